@@ -1,0 +1,31 @@
+# Views of a placed block for the level above, one corner a session, so that
+# no view takes another corner's clock-to-output. Clocks are ideal until the
+# tree is built, so the views carry no insertion delay yet.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The clock port's driving cell would be counted into every arc of the
+# model, so the views are written from the SDC without it.
+set source [open $::env(ABSTRACT_SDC)]
+set lines [split [read $source] "\n"]
+close $source
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s.*\[get_ports\s+clk\]}]
+if { [llength $kept] != [llength $lines] - 1 } {
+  utl::error FLW 930 "abstract: expected one clock driver line in $::env(ABSTRACT_SDC)"
+}
+set views_sdc $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_views.sdc
+set handle [open $views_sdc w]
+puts $handle [join $kept "\n"]
+close $handle
+read_sdc $views_sdc
+
+estimate_parasitics -placement
+set corner [string tolower $::env(ABSTRACT_CORNER)]
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if { $::env(ABSTRACT_LEF) } {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,30 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# M1/M2 rails feed the top's rows, M5 straps join them, and the M8/M9 mesh covers the whole die.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# At 10.8 um every bump pad covers at least one strap of its own net.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+# Default via arrays between M8 and M9 break the cut spacing of the kit.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAMS
+# Their M4 rails are joined by the top's M5 straps that pass over them.
+define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeram7_2048x39} \
+  -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# PARTITIONS
+# A via stack joins each partition's M5 supply pins to the mesh on M8 above it.
+define_pdn_grid -name partition -macro -cells qmb -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M5 M8}

@@ -1,0 +1,42 @@
+source [file join $::env(QM_ROOT) flow common scan.tcl]
+
+# Clock port behind a flop, through clock gates and buffers.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 11 "scan: no clock source for [$inst getName]"
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# DOMAINS
+# Chain 0 takes the top's own flops: the core segment first, then the pclk
+# segment behind a lockup latch. Chains 1 to 4 run through the partitions in the RTL.
+set core_flops {}
+set apb_flops {}
+foreach flop [scan_flops] {
+  switch [clock_port $flop] {
+    clk { lappend core_flops $flop }
+    pclk { lappend apb_flops $flop }
+    default { utl::error FLW 12 "scan: [$flop getName] is clocked from neither clk nor pclk" }
+  }
+}
+
+# ORDER AND STITCH
+set block [ord::get_db_block]
+set start [[[$block findBTerm {scan_in[0]}] getBBox] xMin]
+set strip [expr {5 * [$block getDbUnitsPerMicron]}]
+set core_order [scan_order $core_flops $start $strip]
+set apb_order [scan_order $apb_flops [[[lindex $core_order end] getBBox] xMin] $strip]
+set apb_order [scan_keep_off_end $apb_order *meta*]
+scan_stitch {scan_in[0]} {scan_out[0]} [list $core_order $apb_order]

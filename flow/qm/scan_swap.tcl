@@ -1,0 +1,3 @@
+source [file join $::env(QM_ROOT) flow common scan.tcl]
+
+scan_swap_flops scan_en

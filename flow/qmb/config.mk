@@ -1,0 +1,45 @@
+QMB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SOURCE_ROOT ?= $(QMB_ROOT)
+
+# DESIGN
+export DESIGN_NAME = qmb
+export DESIGN_NICKNAME = qmb
+export PLATFORM = asap7
+
+export VERILOG_FILES = $(addprefix $(SOURCE_ROOT)/rtl/, \
+  qm_pkg.sv cg_icg.sv sync_2ff.sv mem_1r1w_128x64.sv \
+  qmb_link.sv qmb_free.sv qmb_count.sv qmb_drop.sv qmb_walker.sv qmb_tracker.sv qmb.sv)
+export SDC_FILE = $(SOURCE_ROOT)/constraints/qmb_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# SYNTHESIS
+# Flops and clock buffers take the first threshold. The kit's adder map and
+# the coarse ABC pass give slow carry chains at this clock.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+include $(SOURCE_ROOT)/flow/qmb/outline.mk
+export FOOTPRINT_TCL = $(SOURCE_ROOT)/flow/qmb/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SOURCE_ROOT)/flow/qmb/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SOURCE_ROOT)/flow/qmb/pdn.tcl
+export POST_FLOORPLAN_TCL = $(SOURCE_ROOT)/flow/qmb/scan_swap.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(SOURCE_ROOT)/flow/qmb/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(SOURCE_ROOT)/flow/qmb/connect_supplies.tcl

@@ -1,0 +1,117 @@
+# PARTITION QMB THROUGH PLACEMENT
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= python3
+QMB_THREADS := 5
+QMB_WORK := $(BUILD)/qmb
+QMB_INPUTS := $(QMB_WORK)/inputs
+QMB_RESULTS := $(QMB_WORK)/results
+QMB_REPORTS := $(QMB_WORK)/reports
+QMB_LOGS := $(QMB_WORK)/logs
+QMB_STAMPS := $(QMB_WORK)/stamps
+QMB_ABSTRACT := $(QMB_WORK)/abstract
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line:
+# the platform's own list, and DFFHQx4, which has no scan twin.
+QMB_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+QMB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(QMB_INPUTS)/flow/qmb/config.mk \
+  SOURCE_ROOT=$(QMB_INPUTS) \
+  FLOW_VARIANT=base WORK_HOME=$(QMB_WORK) \
+  RESULTS_DIR=$(QMB_RESULTS) REPORTS_DIR=$(QMB_REPORTS) \
+  LOG_DIR=$(QMB_LOGS) OBJECTS_DIR=$(QMB_WORK)/objects \
+  NUM_CORES=$(QMB_THREADS) \
+  DONT_USE_CELLS='$(QMB_DONT_USE)'
+
+QMB_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/qmb.json"))["files"]))' 2>/dev/null)
+QMB_SYNTH_INPUTS := $(QMB_RTL) constraints/qmb_func.sdc flow/qmb/config.mk flow/qmb/outline.mk
+QMB_FLOORPLAN_INPUTS := flow/qmb/pins.tcl flow/qmb/macros.tcl flow/qmb/pdn.tcl flow/qmb/scan_swap.tcl \
+  flow/common/pdn.tcl flow/common/scan.tcl
+QMB_PLACE_INPUTS := flow/qmb/scan_stitch.tcl flow/qmb/connect_supplies.tcl
+QMB_ALL_INPUTS := $(QMB_SYNTH_INPUTS) $(QMB_FLOORPLAN_INPUTS) $(QMB_PLACE_INPUTS)
+QMB_SETTINGS := --setting 'threads=$(QMB_THREADS)' --setting 'dont_use=$(QMB_DONT_USE)'
+STAMP := $(PYTHON) flow/common/stamp.py
+
+.PHONY: qmb-inputs qmb-synth qmb-outline qmb-floorplan qmb-place qmb-report qmb-picture qmb-abstract \
+  qmb-check-sdc qmb-floorplan-check ci-flow ci-early-qmb ci-floorplan-check
+
+# INPUTS
+# Stage inputs are mirrored under build with their dates kept while their
+# content is unchanged, so a fresh checkout rebuilds nothing. A stage whose
+# inputs or settings changed loses its results, so make redoes it and every
+# stage after it, hooks included, which ORFS itself does not track.
+qmb-inputs:
+	@test -n "$(QMB_RTL)" || { echo "designs/qmb.json lists no files"; exit 1; }
+	$(STAMP) sync --root $(ROOT) --into $(QMB_INPUTS) $(QMB_ALL_INPUTS)
+	$(STAMP) stage --stamp $(QMB_STAMPS)/synth $(QMB_SETTINGS) \
+	  --remove '$(QMB_RESULTS)/1_*' --remove '$(QMB_RESULTS)/clock_period.txt' $(QMB_SYNTH_INPUTS)
+	$(STAMP) stage --stamp $(QMB_STAMPS)/floorplan $(QMB_SETTINGS) \
+	  --remove '$(QMB_RESULTS)/2_*' $(QMB_SYNTH_INPUTS) $(QMB_FLOORPLAN_INPUTS)
+	$(STAMP) stage --stamp $(QMB_STAMPS)/place $(QMB_SETTINGS) \
+	  --remove '$(QMB_RESULTS)/3_*' $(QMB_ALL_INPUTS)
+
+# STAGES
+qmb-synth: qmb-inputs
+	$(QMB_ORFS) synth
+	@grep -A3 'Chip area' $(QMB_REPORTS)/synth_stat.txt | head -3
+
+# The outline is written into the tree, since it is frozen with the RTL.
+qmb-outline: qmb-synth
+	$(PYTHON) flow/qmb/floorplan.py --stat $(QMB_REPORTS)/synth_stat.txt \
+	  --netlist $(QMB_RESULTS)/1_2_yosys.v --out flow/qmb/outline.mk
+
+qmb-floorplan: qmb-synth
+	$(QMB_ORFS) floorplan
+
+qmb-place: qmb-floorplan
+	$(QMB_ORFS) place
+	$(MAKE) --no-print-directory qmb-report
+
+# REPORTS
+qmb-report:
+	$(QMB_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_3_place REPORT_STAGE=3_place
+
+qmb-picture:
+	mkdir -p $(QMB_WORK)/picture
+	PICTURE_ODB=$(QMB_RESULTS)/3_place.odb PICTURE_SHAPES=$(QMB_WORK)/picture/3_place.txt \
+	  openroad -no_init -threads $(QMB_THREADS) -exit flow/common/picture.tcl
+	$(KLAYOUT_PYTHON) flow/common/picture.py $(QMB_WORK)/picture/3_place.txt $(QMB_WORK)/picture/3_place.png 300
+
+# Slow and fast views, each corner in a session of its own.
+qmb-abstract: qmb-place
+	mkdir -p $(QMB_ABSTRACT)
+	$(QMB_ORFS) CORNER=WC run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  ABSTRACT_STAGE=3_place ABSTRACT_SDC=$(QMB_INPUTS)/constraints/qmb_func.sdc \
+	  ABSTRACT_DIR=$(QMB_ABSTRACT) ABSTRACT_CORNER=slow ABSTRACT_LEF=1
+	$(QMB_ORFS) CORNER=BC run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  ABSTRACT_STAGE=3_place ABSTRACT_SDC=$(QMB_INPUTS)/constraints/qmb_func.sdc \
+	  ABSTRACT_DIR=$(QMB_ABSTRACT) ABSTRACT_CORNER=fast ABSTRACT_LEF=0
+	ls -l $(QMB_ABSTRACT)
+
+# LANDING CHECKS
+# The partition goes through global and detailed placement. Each mode's SDC
+# is then read on the placed database in a session of its own.
+QMB_CHECK_STAGE ?= 3_place
+qmb-check-sdc:
+	$(QMB_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_func \
+	  CHECK_STAGE=$(QMB_CHECK_STAGE) CHECK_SDC=$(ROOT)/constraints/qmb_func.sdc CHECK_GATED_SHIFT=0
+	$(QMB_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_shift \
+	  CHECK_STAGE=$(QMB_CHECK_STAGE) CHECK_SDC=$(ROOT)/constraints/qmb_shift.sdc CHECK_GATED_SHIFT=1
+
+ci-flow: qmb-place
+	$(MAKE) --no-print-directory qmb-check-sdc
+
+ci-early-qmb: ci-flow
+	signoff run signoff/qmb.toml --early $(QMB_RESULTS)/3_place.odb --out $(BUILD)/signoff_early_qmb
+
+qmb-floorplan-check:
+	openroad -python -exit scripts/check_floorplan.py --level qmb \
+	  --odb $(QMB_RESULTS)/3_place.odb --config flow/qmb/config.mk
+
+# Other levels add their own checks to FLOORPLAN_CHECKS.
+FLOORPLAN_CHECKS += qmb-floorplan-check
+.SECONDEXPANSION:
+ci-floorplan-check: ci-flow $$(FLOORPLAN_CHECKS)

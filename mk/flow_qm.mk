@@ -1,0 +1,52 @@
+# TOP-LEVEL FLOW THROUGH PLACEMENT
+FLOW_HOME ?= /opt/orfs/flow
+QM_WORK := $(BUILD)/qm
+QM_CONFIG := $(ROOT)/flow/qm/config.mk
+QM_RESULTS := $(QM_WORK)/results/asap7/qm/base
+QM_STAMPS := $(QM_WORK)/stamps
+QMB_ABSTRACT ?= $(BUILD)/qmb/abstract
+
+# The platform sets its own list, so the addition must come from the command line.
+# DFFHQx4 has no scan twin, and every flop must become an SDFH.
+QM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+QM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QM_CONFIG) \
+  WORK_HOME=$(QM_WORK) NUM_CORES=3 QMB_ABSTRACT=$(QMB_ABSTRACT) DONT_USE_CELLS='$(QM_DONT_USE)'
+
+QM_RTL = $(shell sed -n 's/.*"\(rtl\/[^"]*\.sv\)".*/\1/p' designs/qm.json)
+QM_SYNTH_IN = $(QM_RTL) constraints/qm_func.sdc flow/qm/config.mk mk/flow_qm.mk \
+  $(wildcard flow/common/*synth*) $(QMB_ABSTRACT)/qmb.lef $(QMB_ABSTRACT)/qmb_slow.lib
+QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl flow/qm/rows.tcl \
+  flow/qm/pdn.tcl flow/qm/bumps.tcl flow/qm/scan_swap.tcl flow/common/scan.tcl
+QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl
+
+# A stage runs again only when the content of its inputs, the previous stage or the
+# tool command line has changed; ORFS's own date checks are bypassed with its do- targets.
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) result, $(5) command
+define qm_stage
+	@mkdir -p $(QM_STAMPS)
+	@for file in $(3); do [ -f $$file ] || { echo "$(1): missing input $$file"; exit 1; }; done
+	@hash=$$( { cat $(QM_STAMPS)/$(2) 2>/dev/null; sha256sum $(3); echo "$(QM_ORFS)"; } | sha256sum | cut -c1-16); \
+	if [ -f $(QM_RESULTS)/$(4) ] && [ "$$(cat $(QM_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, keeping $(4)"; \
+	else \
+	  rm -f $(QM_STAMPS)/$(1) && $(5) && echo $$hash > $(QM_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: qm-synth qm-floorplan qm-place
+qm-synth:
+	$(call qm_stage,synth,none,$(QM_SYNTH_IN),1_synth.odb,\
+	  $(QM_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+qm-floorplan: qm-synth
+	$(call qm_stage,floorplan,synth,$(QM_FLOORPLAN_IN),2_floorplan.odb,\
+	  $(PYTHON_EXE) flow/qm/floorplan.py --work $(QM_WORK) --abstract $(QMB_ABSTRACT) && \
+	  $(QM_ORFS) do-floorplan)
+
+qm-place: qm-floorplan
+	$(call qm_stage,place,floorplan,$(QM_PLACE_IN),3_place.odb,\
+	  $(QM_ORFS) do-place && \
+	  $(QM_ORFS) REPORT_STAGE=3_place RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl \
+	    RUN_LOG_NAME_STEM=3_report run && \
+	  $(QM_ORFS) RUN_SCRIPT=$(ROOT)/flow/qm/report_place.tcl RUN_LOG_NAME_STEM=3_regions run)

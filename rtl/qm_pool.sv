@@ -1,0 +1,136 @@
+// Pool of free cell pointers supplied by the four partitions.
+module qm_pool
+  import qm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  // SUPPLY FROM THE PARTITIONS
+  input  logic [3:0]            fp_valid,
+  input  logic [3:0][15:0]      fp_cell,
+  output logic [3:0]            fp_take,
+  input  logic [3:0]            part_init_done,
+  input  logic [3:0][11:0]      part_free,
+
+  // PICK FOR WRITE-BACK
+  output logic                  pick_valid,
+  output logic [15:0]           pick_cell,
+  input  logic                  pick_take,
+
+  output logic [13:0]           free_cells
+);
+
+  localparam int PTR_BITS = $clog2(POOL_DEPTH);
+  localparam int COUNT_BITS = $clog2(POOL_DEPTH + 1);
+  localparam logic [COUNT_BITS-1:0] DEPTH = COUNT_BITS'(POOL_DEPTH);
+
+  logic [3:0][COUNT_BITS-1:0] count;
+  logic [3:0][15:0]           head_cell;
+  logic [3:0]                 pick_part;
+  logic [3:0]                 used;
+
+  // FIFOS
+  for (genvar p = 0; p < 4; p++) begin : g_part
+    logic [POOL_DEPTH-1:0][15:0] entry;
+    logic [PTR_BITS-1:0]         rd_ptr;
+    logic [PTR_BITS-1:0]         wr_ptr;
+    logic [COUNT_BITS-1:0]       takes;
+    logic                        started;
+
+    for (genvar e = 0; e < POOL_DEPTH; e++) begin : g_entry
+      logic entry_clk;
+      logic entry_write;
+
+      assign entry_write = fp_valid[p] & (wr_ptr == PTR_BITS'(e));
+
+      cg_icg u_cg_entry (
+        .clk     (clk),
+        .en      (entry_write),
+        .rst     (rst),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      logic [15:0] stored;
+
+      always_ff @(posedge entry_clk) begin
+        stored <= fp_cell[p];
+      end
+
+      assign entry[e] = stored;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rd_ptr <= '0;
+        wr_ptr <= '0;
+        count[p] <= '0;
+      end else begin
+        if (fp_valid[p])
+          wr_ptr <= wr_ptr + 1'b1;
+        if (used[p])
+          rd_ptr <= rd_ptr + 1'b1;
+        count[p] <= count[p] + COUNT_BITS'(fp_valid[p]) - COUNT_BITS'(used[p]);
+      end
+    end
+
+    assign head_cell[p] = entry[rd_ptr];
+
+    // Takes owed to the partition: a full FIFO's worth once its sweep has
+    // ended, then one for each pointer used.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        started <= 1'b0;
+        takes <= '0;
+      end else begin
+        started <= started | part_init_done[p];
+        takes <= takes + (part_init_done[p] & ~started ? DEPTH : '0) + COUNT_BITS'(used[p]) - COUNT_BITS'(fp_take[p]);
+      end
+    end
+
+    assign fp_take[p] = (takes != '0);
+  end
+
+  // PICK
+  // The fullest FIFO gives the pointer, the lowest partition among equals.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pick_part[p] = (count[p] != '0);
+      for (int other = 0; other < 4; other++) begin
+        if (other < p && count[other] >= count[p])
+          pick_part[p] = 1'b0;
+        if (other > p && count[other] > count[p])
+          pick_part[p] = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    pick_cell = 16'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (pick_part[p])
+        pick_cell = pick_cell | head_cell[p];
+    end
+  end
+
+  assign pick_valid = |pick_part;
+  assign used = pick_take ? pick_part : 4'b0000;
+
+  // FREE CELLS
+  logic [13:0] sum;
+
+  always_comb begin
+    sum = 14'd0;
+    for (int p = 0; p < 4; p++)
+      sum = sum + 14'(count[p]) + 14'(part_free[p]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      free_cells <= 14'd0;
+    else
+      free_cells <= sum;
+  end
+
+endmodule

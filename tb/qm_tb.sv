@@ -1,0 +1,1727 @@
+// Top-level testbench of the queue manager, checked against the reference model.
+`timescale 1ns/1ps
+
+module qm_tb;
+  import qm_model_pkg::*;
+
+  // RUN LENGTHS
+  localparam int WORKLOAD_WINDOW = 3000;
+  localparam int RATE_WINDOW = 1000;
+  localparam real MIN_RESET_NS = 40.1;     // 4 pclk cycles, which also covers 4 clk cycles
+  localparam real WATCHDOG_NS = 60000.0;
+  localparam int TARGET_PER_KCYCLE = 1000;
+  localparam int EVICT_PER_KCYCLE_MIN = 950;
+
+  // TRAFFIC MODES
+  localparam int ORDER_CELL = 0;
+  localparam int ORDER_GROUP = 1;
+  localparam int ORDER_RANDOM = 2;
+  localparam int FLOW_PACKET = 0;
+  localparam int FLOW_ROTATE = 1;
+  localparam int FLOW_PICK = 2;
+  localparam int PICK_AVAILABLE = 0;
+  localparam int PICK_ANY = 1;
+  localparam int PICK_RANDOM = 2;
+
+  typedef enum int {CORE_RESET, CORE_SWEEP, CORE_RUN} core_state_t;
+
+  typedef struct {
+    longint start;
+    longint finish;
+    bit used;
+  } window_t;
+
+  // CLOCKS, RESETS AND PINS
+  real period_ns = 1.067;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic ing_desc_valid = 1'b0;
+  logic [47:0] ing_desc = '0;
+  wire ing_desc_ready;
+  wire ing_adm_valid;
+  wire [23:0] ing_adm;
+  logic [7:0] egr_deq_req = '0;
+  wire egr_deq_credit;
+  wire egr_cell_valid;
+  wire [15:0] egr_cell;
+  wire egr_evict_valid;
+  wire [15:0] egr_evict;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [4:0] scan_in = '0;
+  wire [4:0] scan_out;
+
+  qm dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .ing_desc_valid  (ing_desc_valid),
+    .ing_desc_ready  (ing_desc_ready),
+    .ing_desc        (ing_desc),
+    .ing_adm_valid   (ing_adm_valid),
+    .ing_adm         (ing_adm),
+    .egr_deq_req     (egr_deq_req),
+    .egr_deq_credit  (egr_deq_credit),
+    .egr_cell_valid  (egr_cell_valid),
+    .egr_cell        (egr_cell),
+    .egr_evict_valid (egr_evict_valid),
+    .egr_evict       (egr_evict),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // core clock from the plusarg, pclk at 10 ns on a phase that never lines up with it
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.067;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns - period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.217;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // BENCH STATE
+  qm_model model = new();
+  prng rng = new(64'd1);
+  longint cycle = 0;
+  longint pcycle = 0;
+  core_state_t core_state = CORE_RESET;
+  longint reset_seen = 0;
+  longint release_seen = 0;
+  longint ready_seen = 0;
+  int sweep_length = 0;
+  int core_resets = 0;
+  int credits = 0;
+  int grants = 0;
+  longint grant_last = 0;
+  longint credit_last = 0;
+  int ready_drops = 0;
+  int apb_accesses = 0;
+  window_t indirect[$];
+  string phase_name = "";
+  int phase_errors = 0;
+
+  // ingress generator
+  bit ing_auto = 1'b0;
+  int ing_rate = 1000;
+  int ing_queues[$];
+  int ing_order = ORDER_CELL;
+  int ing_flow_mode = FLOW_PACKET;
+  logic [31:0] ing_flows[$];
+  int ing_packet_max = 1;
+  int ing_turn = 0;
+  logic [47:0] ing_script[$];
+  bit pkt_open[QUEUES];
+  int pkt_left[QUEUES];
+  logic [31:0] pkt_hash[QUEUES];
+  logic [47:0] held_desc = '0;
+  bit held = 1'b0;
+  bit held_script = 1'b0;
+
+  // egress generator
+  bit egr_auto = 1'b0;
+  bit egr_hold = 1'b0;
+  int egr_rate = 1000;
+  int egr_queues[$];
+  int egr_pick = PICK_AVAILABLE;
+  int egr_turn = 0;
+  int egr_script[$];
+  int egr_force[$];
+  logic req_counted = 1'b0;
+
+  initial begin
+    for (int q = 0; q < QUEUES; q++) begin
+      pkt_open[q] = 1'b0;
+      pkt_left[q] = 0;
+      pkt_hash[q] = '0;
+    end
+  end
+
+  function void fail(string why);
+    model.fail(why);
+  endfunction
+
+  // TRAFFIC GENERATION
+  function logic [47:0] next_auto();
+    int q;
+    int n;
+    int index;
+    bit first;
+    bit last;
+    logic [31:0] hash;
+    n = ing_queues.size();
+    index = model.takes;
+    case (ing_order)
+      ORDER_CELL: begin
+        q = ing_queues[ing_turn % n];
+        ing_turn++;
+      end
+      ORDER_GROUP: q = ing_queues[(index / 4) % n];
+      default: q = ing_queues[rng.below(n)];
+    endcase
+    if (!pkt_open[q]) begin
+      first = 1'b1;
+      pkt_left[q] = 1 + rng.below(ing_packet_max);
+      pkt_hash[q] = rng.next();
+    end else begin
+      first = 1'b0;
+    end
+    pkt_left[q]--;
+    last = (pkt_left[q] == 0);
+    pkt_open[q] = !last;
+    case (ing_flow_mode)
+      FLOW_ROTATE: hash = ing_flows[index % ing_flows.size()];
+      FLOW_PICK: hash = ing_flows[rng.below(ing_flows.size())];
+      default: hash = pkt_hash[q];
+    endcase
+    return make_descriptor(hash, q, first, last);
+  endfunction
+
+  function int next_request();
+    int n;
+    int q;
+    n = egr_queues.size();
+    case (egr_pick)
+      PICK_AVAILABLE: begin
+        for (int k = 0; k < n; k++) begin
+          q = egr_queues[egr_turn % n];
+          egr_turn++;
+          if (model.occ[q] - model.asked[q] > 0) return q;
+        end
+        return -1;
+      end
+      PICK_ANY: begin
+        q = egr_queues[egr_turn % n];
+        egr_turn++;
+        return q;
+      end
+      default: return egr_queues[rng.below(n)];
+    endcase
+  endfunction
+
+  // CREDITS AND INGRESS SLOTS
+  function void credit_pulse();
+    credits++;
+    credit_last = cycle;
+    if (credits > CREDITS) fail($sformatf("egress holds %0d credits, more than the request buffer", credits));
+    if (grants < CREDITS) begin
+      if (grants == 0 && cycle - ready_seen > 4)
+        fail($sformatf("first credit %0d cycles after ing_desc_ready rose", cycle - ready_seen));
+      if (grants > 0 && cycle != grant_last + 1) fail("the 16 credits after the sweep are not granted one per cycle");
+      grant_last = cycle;
+    end
+    grants++;
+  endfunction
+
+  function int open_indirect();
+    window_t w;
+    w.start = cycle;
+    w.finish = NEVER;
+    w.used = 1'b0;
+    indirect.push_back(w);
+    return indirect.size() - 1;
+  endfunction
+
+  function void close_indirect(int i);
+    indirect[i].finish = cycle + 40;
+  endfunction
+
+  function void ready_low();
+    foreach (indirect[i]) begin
+      if (!indirect[i].used && indirect[i].start <= cycle && cycle <= indirect[i].finish) begin
+        indirect[i].used = 1'b1;
+        ready_drops++;
+        return;
+      end
+    end
+    fail("ing_desc_ready low with no indirect register read to explain it");
+  endfunction
+
+  // CORE-SIDE MONITOR AND DRIVERS
+  always @(posedge clk) begin
+    bit taken;
+    bit ignore;
+    bit fresh_reset;
+    logic [7:0] request;
+    bit counted;
+    int q;
+
+    cycle = cycle + 1;
+    model.now = cycle;
+    model.begin_cycle();
+    taken = ing_desc_valid && ing_desc_ready;
+    fresh_reset = 1'b0;
+
+    // reset tracking
+    if (!rst_n) begin
+      if (core_state != CORE_RESET || core_resets == 0) begin
+        core_state = CORE_RESET;
+        reset_seen = cycle;
+        core_resets++;
+        fresh_reset = 1'b1;
+        model.core_reset();
+        credits = 0;
+        grants = 0;
+      end
+    end else if (core_state == CORE_RESET) begin
+      core_state = CORE_SWEEP;
+      release_seen = cycle;
+      model.release_seen();
+    end
+    if (core_state == CORE_SWEEP && ing_desc_ready) begin
+      core_state = CORE_RUN;
+      ready_seen = cycle;
+      sweep_length = int'(cycle - release_seen);
+      if (sweep_length < SWEEP_CYCLES || sweep_length > SWEEP_CYCLES + 6)
+        fail($sformatf("ing_desc_ready rose %0d cycles after rst_n, the sweep takes %0d", sweep_length, SWEEP_CYCLES));
+    end
+
+    // what no port may do while the core is in reset or sweeping
+    ignore = (cycle - reset_seen) <= 3;
+    if (core_state == CORE_RESET && ing_desc_ready && !(core_resets == 1 && ignore))
+      fail("ing_desc_ready high while rst_n is low");
+    if (core_state != CORE_RUN && !ignore) begin
+      if (ing_adm_valid) fail("ing_adm_valid during reset or sweep");
+      if (egr_cell_valid) fail("egr_cell_valid during reset or sweep");
+      if (egr_evict_valid) fail("egr_evict_valid during reset or sweep");
+      if (egr_deq_credit) fail("egr_deq_credit before the sweep ended");
+    end
+
+    // scoreboard
+    if (core_state == CORE_RUN) begin
+      if (egr_cell_valid) model.on_cell(egr_cell);
+      if (egr_evict_valid) model.on_evict(egr_evict);
+      if (ing_adm_valid) model.on_admission(ing_adm);
+      if (taken) model.on_take(ing_desc);
+      if (egr_deq_req[7] && req_counted) model.on_request(int'(egr_deq_req[6:0]));
+      if (egr_deq_credit) credit_pulse();
+      if (!ing_desc_ready) ready_low();
+    end
+    model.end_cycle();
+
+    // ingress driver
+    if (taken && core_state == CORE_RUN) begin
+      if (held_script) void'(ing_script.pop_front());
+      held = 1'b0;
+    end
+    if (fresh_reset) begin
+      if (!held_script) held = 1'b0;
+      for (int k = 0; k < QUEUES; k++) pkt_open[k] = 1'b0;
+    end
+    if (!held) begin
+      if (ing_script.size() > 0) begin
+        held_desc = ing_script[0];
+        held = 1'b1;
+        held_script = 1'b1;
+      end else if (ing_auto && ing_queues.size() > 0 && rng.chance(ing_rate)) begin
+        held_desc = next_auto();
+        held = 1'b1;
+        held_script = 1'b0;
+      end
+    end
+    ing_desc_valid <= held;
+    ing_desc <= held_desc;
+
+    // egress driver
+    request = 8'h00;
+    counted = 1'b0;
+    if (egr_force.size() > 0) begin
+      q = egr_force.pop_front();
+      request = {1'b1, q[6:0]};
+    end else if (core_state == CORE_RUN && credits > 0 && !egr_hold) begin
+      if (egr_script.size() > 0) begin
+        q = egr_script.pop_front();
+        request = {1'b1, q[6:0]};
+        counted = 1'b1;
+        credits--;
+      end else if (egr_auto && egr_queues.size() > 0 && rng.chance(egr_rate)) begin
+        q = next_request();
+        if (q >= 0) begin
+          request = {1'b1, q[6:0]};
+          counted = 1'b1;
+          credits--;
+        end
+      end
+    end
+    egr_deq_req <= request;
+    req_counted <= counted;
+  end
+
+  // APB-SIDE MONITOR
+  always @(posedge pclk) begin
+    pcycle = pcycle + 1;
+    if (!presetn && pcycle > 4 && (apb_pready || apb_pslverr)) fail("apb_pready or apb_pslverr high while presetn is low");
+  end
+
+  // the APB master is reset with the slave
+  always @(negedge presetn) begin
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  end
+
+  // APB MASTER
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int length, output bit aborted);
+    int window;
+    rdata = '0;
+    error = 1'b0;
+    length = 0;
+    aborted = 1'b0;
+    window = -1;
+    while (!presetn) @(posedge pclk);
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    if (write) begin
+      model.config_begin(addr, wdata);
+      if (addr == ADDR_QUEUE_SELECT || addr == ADDR_FLOW_SELECT) window = open_indirect();
+    end
+    @(posedge pclk);
+    length = 1;
+    if (!presetn) aborted = 1'b1;
+    else apb_penable <= 1'b1;
+    while (!aborted) begin
+      @(posedge pclk);
+      length++;
+      if (!presetn) begin
+        aborted = 1'b1;
+      end else if (apb_pready) begin
+        break;
+      end else if (length > 40) begin
+        fail($sformatf("APB %s of %03h never completed", write ? "write" : "read", addr));
+        aborted = 1'b1;
+      end
+    end
+    if (!aborted) begin
+      rdata = apb_prdata;
+      error = apb_pslverr;
+      if (length > APB_MAX_PCLK)
+        fail($sformatf("APB access to %03h took %0d pclk cycles", addr, length));
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (write) model.config_end(addr, aborted ? 2 : (error ? 0 : 1));
+    if (window >= 0) close_indirect(window);
+    apb_accesses++;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    bit error;
+    int length;
+    bit aborted;
+    apb_access(1'b0, addr, '0, data, error, length, aborted);
+    if (error || aborted) fail($sformatf("read of %03h ended with an error", addr));
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    int length;
+    bit aborted;
+    apb_access(1'b1, addr, data, ignored, error, length, aborted);
+    if (error || aborted) fail($sformatf("write of %03h ended with an error", addr));
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register %03h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+  endtask
+
+  // An access while the core is in reset or sweeping must end at once with an error and read zero. One
+  // registered wait state is taken as at once, since any handshake with the core takes longer.
+  task automatic reg_refused(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] data;
+    bit error;
+    int length;
+    bit aborted;
+    apb_access(write, addr, wdata, data, error, length, aborted);
+    if (aborted || !error) fail($sformatf("APB access to %03h during core reset was not refused", addr));
+    else if (length > 3) fail($sformatf("refused APB access to %03h took %0d pclk cycles", addr, length));
+    if (!write && data != 0) fail($sformatf("refused APB read of %03h returned %h", addr, data));
+  endtask
+
+  task automatic read_queue(input int q, output logic [31:0] state, output logic [31:0] enq, output logic [31:0] deq,
+                            output logic [31:0] share);
+    reg_write(ADDR_QUEUE_SELECT, q);
+    reg_read(ADDR_QUEUE_STATE, state);
+    if (!state[31]) reg_read(ADDR_QUEUE_STATE, state);
+    reg_read(ADDR_QUEUE_ENQUEUED, enq);
+    reg_read(ADDR_QUEUE_DEQUEUED, deq);
+    reg_read(ADDR_QUEUE_SHARE, share);
+  endtask
+
+  task automatic check_queue(input int q);
+    logic [31:0] state;
+    logic [31:0] enq;
+    logic [31:0] deq;
+    logic [31:0] share;
+    read_queue(q, state, enq, deq, share);
+    model.check_queue_state(q, state, enq, deq);
+  endtask
+
+  task automatic read_flow(input int index, output int count);
+    logic [31:0] data;
+    reg_write(ADDR_FLOW_SELECT, index);
+    reg_read(ADDR_FLOW_COUNT, data);
+    if (!data[31]) reg_read(ADDR_FLOW_COUNT, data);
+    if (!data[31]) fail($sformatf("FLOW_COUNT of %03h without read done", index));
+    count = int'(data[15:0]);
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int n;
+    n = 0;
+    while (core_state != CORE_RUN) begin
+      @(negedge clk);
+      n++;
+      if (n > 1000) begin
+        fail("ing_desc_ready never rose after the reset");
+        return;
+      end
+    end
+  endtask
+
+  // The end of the sweep reaches the APB side through a synchronizer, so an access in the first pclk
+  // cycles after ing_desc_ready rises may still be refused.
+  task automatic wait_ready_apb();
+    wait_ready();
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic wait_ingress(input int limit);
+    int n;
+    n = 0;
+    while (ing_script.size() > 0 || held || model.arrivals.size() > 0) begin
+      @(negedge clk);
+      n++;
+      if (n > limit) begin
+        fail("descriptors not answered in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_egress(input int limit);
+    int n;
+    n = 0;
+    while (egr_script.size() > 0 || model.requests.size() > 0) begin
+      @(negedge clk);
+      n++;
+      if (n > limit) begin
+        fail("dequeue requests not answered in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_evictions_stop(input int quiet, input int limit);
+    int n;
+    int still;
+    int unsigned last;
+    n = 0;
+    still = 0;
+    last = model.evicted;
+    while (still < quiet) begin
+      @(negedge clk);
+      n++;
+      still++;
+      if (model.evicted != last) begin
+        last = model.evicted;
+        still = 0;
+      end
+      if (n > limit) begin
+        fail("evictions did not stop");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_first_eviction(input int limit);
+    int n;
+    n = 0;
+    while (model.evicted == 0) begin
+      @(negedge clk);
+      n++;
+      if (n > limit) begin
+        fail("no eviction started");
+        return;
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    ing_auto = 1'b0;
+    egr_auto = 1'b0;
+  endtask
+
+  task automatic quiesce();
+    stop_traffic();
+    wait_ingress(4000);
+    wait_egress(8000);
+    wait_cycles(100);
+    if (credits != CREDITS) fail($sformatf("egress holds %0d credits once idle", credits));
+  endtask
+
+  // No cell is lost: once idle, the STATUS free count plus the cells in the queues is 8,192 less the 128 spares.
+  task automatic status_identity();
+    logic [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    if (!data[0]) fail("STATUS initialised bit low");
+    if (data[1]) fail("STATUS protocol error set");
+    if (int'(data[29:16]) != model.free_expected())
+      fail($sformatf("STATUS free cells %0d, expected %0d (cells queued %0d)", data[29:16], model.free_expected(),
+                     model.occ_total));
+    $display("MEASURE free cells %0d, queued %0d", data[29:16], model.occ_total);
+  endtask
+
+  task automatic counters_check();
+    reg_check(ADDR_ADMITTED, model.admitted, 32'hFFFF_FFFF);
+    reg_check(ADDR_DROPPED, model.dropped, 32'hFFFF_FFFF);
+    reg_check(ADDR_EVICTED, model.evicted, 32'hFFFF_FFFF);
+  endtask
+
+  // PHASES
+  task automatic phase(input string name);
+    if (phase_name != "") phase_done();
+    phase_name = name;
+    phase_errors = model.errors;
+  endtask
+
+  task automatic phase_done();
+    if (phase_name != "")
+      $display("PHASE %s %s (cycle %0d)", phase_name, model.errors == phase_errors ? "PASS" : "FAIL", cycle);
+    phase_name = "";
+  endtask
+
+  function void ingress_range(input int first, input int count);
+    ing_queues.delete();
+    for (int i = 0; i < count; i++) ing_queues.push_back(first + i);
+  endfunction
+
+  function void egress_range(input int first, input int count);
+    egr_queues.delete();
+    for (int i = 0; i < count; i++) egr_queues.push_back(first + i);
+  endfunction
+
+  function void one_cell_packets();
+    ing_flow_mode = FLOW_PACKET;
+    ing_packet_max = 1;
+  endfunction
+
+  function int fullest(input int first, input int count);
+    int best;
+    best = first;
+    for (int q = first; q < first + count; q++) if (model.occ[q] > model.occ[best]) best = q;
+    return best;
+  endfunction
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #60.0;
+    presetn = 1'b1;
+    #3.1;
+    rst_n = 1'b1;
+    wait_ready();
+    wait_cycles(24);
+    if (credits != CREDITS) fail($sformatf("%0d credits after the sweep", credits));
+  endtask
+
+  // WORKLOAD
+  // One descriptor and one dequeue request every cycle over 32 queues, so that every queue
+  // is asked at most once per 32 cycles and its unlink loop is hidden.
+  task automatic test_workload();
+    int unsigned admitted0;
+    int unsigned unlinks0;
+    int unsigned dropped0;
+    longint start;
+    int enqueue_rate;
+    int unlink_rate;
+    int span;
+
+    phase("prefill");
+    ingress_range(0, 32);
+    ing_order = ORDER_CELL;
+    ing_flow_mode = FLOW_PACKET;
+    ing_packet_max = 4;
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    wait_cycles(640);
+
+    phase("steady");
+    egress_range(0, 32);
+    egr_pick = PICK_AVAILABLE;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    wait_cycles(400);
+    admitted0 = model.admitted;
+    unlinks0 = model.unlinks;
+    dropped0 = model.dropped;
+    start = cycle;
+    wait_cycles(WORKLOAD_WINDOW);
+    span = int'(cycle - start);
+    enqueue_rate = int'((longint'(model.admitted - admitted0) * 1000) / span);
+    unlink_rate = int'((longint'(model.unlinks - unlinks0) * 1000) / span);
+    $display("MEASURE steady window %0d cycles: %0d admitted, %0d dropped, %0d unlinked, %0d queued", span,
+             model.admitted - admitted0, model.dropped - dropped0, model.unlinks - unlinks0, model.occ_total);
+
+    phase("back_to_back");
+    quiesce();
+    for (int i = 0; i < 40; i++) ing_script.push_back(make_descriptor(rng.next(), 100, 1'b1, 1'b1));
+    wait_ingress(500);
+    for (int i = 0; i < 30; i++) egr_script.push_back(100);
+    wait_egress(1000);
+    for (int i = 0; i < 20; i++) egr_script.push_back(101);
+    wait_egress(500);
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+
+    $display("FIGURE enqueue_per_kcycle %0d", enqueue_rate);
+    $display("FIGURE unlink_per_kcycle %0d", unlink_rate);
+    $display("FIGURE admission_cycles %0d", model.latency_max);
+    $display("FIGURE unlink_cycles %0d", model.spacing_max);
+    if (enqueue_rate < TARGET_PER_KCYCLE) fail($sformatf("enqueue rate %0d per kcycle", enqueue_rate));
+    if (unlink_rate < TARGET_PER_KCYCLE) fail($sformatf("unlink rate %0d per kcycle", unlink_rate));
+    if (model.latency < 0) fail("no admission measured");
+    if (model.latency_max > ADMISSION_MAX) fail($sformatf("admission took up to %0d cycles", model.latency_max));
+    if (model.spacing_pairs == 0) fail("no back-to-back dequeue pair measured");
+    if (model.spacing_max > UNLINK_MAX) fail($sformatf("head unlink spacing up to %0d cycles", model.spacing_max));
+  endtask
+
+  // CORE RESET IN MID-TRAFFIC
+  task automatic test_core_reset();
+    int busy_queue;
+    int unsigned unlinks0;
+    int unsigned empties0;
+    longint start;
+    int span;
+
+    phase("traffic");
+    ingress_range(0, 64);
+    ing_order = ORDER_RANDOM;
+    ing_flow_mode = FLOW_PACKET;
+    ing_packet_max = 3;
+    ing_rate = 900;
+    ing_auto = 1'b1;
+    egress_range(0, 64);
+    egr_pick = PICK_RANDOM;
+    egr_rate = 700;
+    egr_auto = 1'b1;
+    reg_write(ADDR_EVICT_THRESHOLD, 100);
+    reg_write(ADDR_SHARE_TARGET, 300);
+    wait_cycles(800);
+
+    // Requests pile up behind one queue, so the reset finds the request buffer occupied.
+    phase("reset_with_requests");
+    egr_auto = 1'b0;
+    busy_queue = fullest(0, 64);
+    for (int i = 0; i < 16; i++) egr_script.push_back(busy_queue);
+    wait_cycles(24);
+    if (model.requests.size() < 4) fail("requests did not queue up ahead of the reset");
+    @(posedge clk);
+    #0.29;
+    rst_n = 1'b0;
+    egr_hold = 1'b1;
+    egr_script.delete();
+    egr_force.push_back(5);
+    repeat (5) @(posedge pclk);
+    reg_refused(1'b0, ADDR_CTRL, 0);
+    reg_refused(1'b1, ADDR_EVICT_THRESHOLD, 200);
+    reg_refused(1'b0, ADDR_ID, 0);
+    @(posedge clk);
+    #0.41;
+    rst_n = 1'b1;
+    egr_force.push_back(6);
+    reg_refused(1'b0, ADDR_STATUS, 0);
+    wait_ready_apb();
+    if (credits != CREDITS) fail($sformatf("%0d credits after the sweep", credits));
+    egr_hold = 1'b0;
+    reg_check(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF);
+    reg_check(ADDR_EVICT_THRESHOLD, 32'd64, 32'hFFFF_FFFF);
+    reg_check(ADDR_SHARE_TARGET, 32'd256, 32'hFFFF_FFFF);
+    reg_check(ADDR_STATUS, 32'h1, 32'h0000_0007);
+    egr_auto = 1'b1;
+    wait_cycles(300);
+
+    // Every queue must read empty after a reset in mid-traffic.
+    phase("empty_after_reset");
+    egr_pick = PICK_RANDOM;
+    egress_range(0, 64);
+    wait_cycles(100);
+    @(posedge clk);
+    #0.83;
+    rst_n = 1'b0;
+    ing_auto = 1'b0;
+    egr_auto = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    wait_ready();
+    wait_cycles(24);
+    empties0 = model.empties;
+    for (int q = 0; q < QUEUES; q++) egr_script.push_back(q);
+    wait_egress(1000);
+    if (model.empties - empties0 != QUEUES)
+      fail($sformatf("%0d of 128 queues read empty after the reset", model.empties - empties0));
+    check_queue(busy_queue);
+    check_queue(busy_queue ^ 1);
+
+    // Full dequeue throughput right after the sweep.
+    phase("throughput_after_reset");
+    for (int i = 0; i < 384; i++) ing_script.push_back(make_descriptor(rng.next(), 64 + i % 32, 1'b1, 1'b1));
+    wait_ingress(1000);
+    ingress_range(64, 32);
+    ing_order = ORDER_CELL;
+    one_cell_packets();
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    egress_range(64, 32);
+    egr_pick = PICK_AVAILABLE;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    wait_cycles(64);
+    unlinks0 = model.unlinks;
+    start = cycle;
+    wait_cycles(256);
+    span = int'(cycle - start);
+    $display("MEASURE dequeues after reset %0d in %0d cycles", model.unlinks - unlinks0, span);
+    if (model.unlinks - unlinks0 < span) fail($sformatf("only %0d dequeues in %0d cycles after the reset",
+                                                        model.unlinks - unlinks0, span));
+
+    phase("second_reset");
+    ingress_range(0, 128);
+    ing_order = ORDER_RANDOM;
+    ing_packet_max = 4;
+    egress_range(0, 128);
+    egr_pick = PICK_RANDOM;
+    egr_rate = 800;
+    wait_cycles(600);
+    @(posedge clk);
+    #0.11;
+    rst_n = 1'b0;
+    #47.0;
+    rst_n = 1'b1;
+    wait_ready();
+    wait_cycles(600);
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // APB RESET IN MID-TRAFFIC
+  task automatic test_apb_reset();
+    logic [31:0] prior;
+    logic [31:0] after;
+    logic [31:0] value;
+    bit error;
+    int length;
+    bit aborted;
+
+    phase("traffic");
+    ingress_range(0, 32);
+    ing_order = ORDER_CELL;
+    ing_flow_mode = FLOW_PACKET;
+    ing_packet_max = 3;
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    egress_range(0, 32);
+    egr_pick = PICK_AVAILABLE;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    reg_write(ADDR_EVICT_THRESHOLD, 77);
+    reg_write(ADDR_SHARE_TARGET, 123);
+    wait_cycles(200);
+
+    // The core keeps its configuration and counters, and the first access after the release completes.
+    phase("apb_reset_alone");
+    reg_read(ADDR_ADMITTED, prior);
+    @(posedge pclk);
+    #2.3;
+    presetn = 1'b0;
+    #61.7;
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_EVICT_THRESHOLD, '0, value, error, length, aborted);
+    if (error || aborted || value != 77) fail($sformatf("first access after presetn read %h (error %0d)", value, error));
+    reg_check(ADDR_SHARE_TARGET, 123, 32'hFFFF_FFFF);
+    reg_read(ADDR_ADMITTED, after);
+    if (after - prior < 100) fail($sformatf("ADMITTED went from %0d to %0d across the APB reset", prior, after));
+
+    // A write in flight when presetn falls is done once or not at all.
+    phase("write_in_flight");
+    for (int k = 0; k < 10; k++) begin
+      logic [31:0] old;
+      logic [31:0] wanted;
+      old = model.config_value[WORD_EVICT_THRESHOLD];
+      wanted = 400 + k;
+      fork
+        apb_access(1'b1, ADDR_EVICT_THRESHOLD, wanted, value, error, length, aborted);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(1.7 + 0.9 * k);
+          presetn = 1'b0;
+          #MIN_RESET_NS;
+          presetn = 1'b1;
+        end
+      join
+      reg_read(ADDR_EVICT_THRESHOLD, value);
+      if (value != old && value != wanted)
+        fail($sformatf("EVICT_THRESHOLD %0d after a write of %0d cut by presetn (was %0d)", value, wanted, old));
+      model.config_resolve(WORD_EVICT_THRESHOLD, value);
+    end
+    for (int k = 0; k < 6; k++) begin
+      fork
+        apb_access(1'b1, ADDR_QUEUE_SELECT, k, value, error, length, aborted);
+        begin
+          @(posedge pclk);
+          repeat (k + 1) @(posedge pclk);
+          #3.1;
+          presetn = 1'b0;
+          #MIN_RESET_NS;
+          presetn = 1'b1;
+        end
+      join
+      wait_cycles(60);
+    end
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // RESETS AT MINIMUM LENGTH
+  task automatic random_traffic(input int cycles);
+    ingress_range(0, 128);
+    ing_order = ORDER_RANDOM;
+    ing_flow_mode = FLOW_PACKET;
+    ing_packet_max = 4;
+    ing_rate = 900;
+    ing_auto = 1'b1;
+    egress_range(0, 128);
+    egr_pick = PICK_RANDOM;
+    egr_rate = 600;
+    egr_auto = 1'b1;
+    wait_cycles(cycles);
+  endtask
+
+  task automatic both_resets(input bit core_first, input bit core_released_first);
+    @(posedge clk);
+    #0.2;
+    if (core_first) rst_n = 1'b0;
+    else presetn = 1'b0;
+    #3.3;
+    if (core_first) presetn = 1'b0;
+    else rst_n = 1'b0;
+    #MIN_RESET_NS;
+    if (core_released_first) rst_n = 1'b1;
+    else presetn = 1'b1;
+    #2.9;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] value;
+    bit error;
+    int length;
+    bit aborted;
+
+    phase("random_start");
+    random_traffic(1000);
+
+    phase("core_reset_minimum");
+    @(posedge clk);
+    #0.61;
+    rst_n = 1'b0;
+    #MIN_RESET_NS;
+    rst_n = 1'b1;
+    wait_ready();
+    random_traffic(300);
+
+    phase("apb_reset_minimum");
+    reg_write(ADDR_SHARE_TARGET, 99);
+    @(posedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    #MIN_RESET_NS;
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_SHARE_TARGET, '0, value, error, length, aborted);
+    if (error || aborted || value != 99) fail($sformatf("first access after a minimum APB reset read %0d", value));
+    random_traffic(200);
+
+    phase("both_resets");
+    for (int order = 0; order < 4; order++) begin
+      random_traffic(150);
+      both_resets(order[0], order[1]);
+      wait_ready_apb();
+      apb_access(1'b0, ADDR_EVICT_THRESHOLD, '0, value, error, length, aborted);
+      if (error || aborted || value != 64) fail($sformatf("first access after both resets read %0d", value));
+      random_traffic(150);
+    end
+
+    // The core reset lands in every pclk cycle of a register transfer, at a moving clk phase.
+    phase("core_reset_in_transfer");
+    for (int k = 0; k < 12; k++) begin
+      bit write;
+      write = k[0];
+      random_traffic(80);
+      fork
+        apb_access(write, write ? ADDR_EVICT_THRESHOLD : ADDR_CTRL, 500 + k, value, error, length, aborted);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(0.5 + 0.37 * k);
+          rst_n = 1'b0;
+          #MIN_RESET_NS;
+          rst_n = 1'b1;
+        end
+      join
+      if (aborted) fail("register transfer cut by a core reset did not complete");
+      if (!write && error && value != 0) fail($sformatf("refused read returned %h", value));
+      if (!write && !error && value != 3)
+        fail($sformatf("CTRL read %h without an error, core reset %0d pclk cycles into the transfer", value, k));
+      wait_ready_apb();
+      apb_access(1'b0, ADDR_EVICT_THRESHOLD, '0, value, error, length, aborted);
+      if (error || aborted || value != 64) fail($sformatf("first access after the core reset read %0d", value));
+    end
+
+    phase("apb_reset_in_transfer");
+    for (int k = 0; k < 12; k++) begin
+      logic [31:0] old;
+      logic [31:0] wanted;
+      old = model.config_value[WORD_EVICT_THRESHOLD];
+      wanted = 600 + k;
+      random_traffic(40);
+      fork
+        apb_access(1'b1, ADDR_EVICT_THRESHOLD, wanted, value, error, length, aborted);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(0.4 + 0.71 * k);
+          presetn = 1'b0;
+          #MIN_RESET_NS;
+          presetn = 1'b1;
+        end
+      join
+      apb_access(1'b0, ADDR_EVICT_THRESHOLD, '0, value, error, length, aborted);
+      if (error || aborted) fail("first access after an APB reset failed");
+      if (value != old && value != wanted)
+        fail($sformatf("EVICT_THRESHOLD %0d after a write of %0d cut by presetn (was %0d)", value, wanted, old));
+      model.config_resolve(WORD_EVICT_THRESHOLD, value);
+    end
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // FOUR FLOWS IN ROTATION THROUGH ONE QUEUE
+  // Each flow's drop rate over 1,024 arrivals varies by about 0.014 from the draw and by about 0.014 from
+  // the random sampling of its count, so the spread of four rates is held to 0.10, five standard deviations.
+  task automatic test_afd_rotation();
+    localparam int ROTATION = 6144;
+    localparam int MEASURE_FROM = 2048;
+    localparam int AFD_QUEUE = 9;
+    int index[4];
+    real rate[4];
+    real low;
+    real high;
+    real mean;
+    int sent;
+    int total;
+    int count;
+    int unsigned dropped0;
+    int unsigned admitted0;
+    logic [31:0] state;
+    logic [31:0] enq;
+    logic [31:0] deq;
+    logic [31:0] share;
+
+    // A share that the update rule never moves: the gain shift leaves (8191 - occ) >>> 15 at zero.
+    phase("config");
+    reg_write(ADDR_SHARE_TARGET, 8191);
+    reg_write(ADDR_SHARE_CONFIG, 32'h0040_0A0F);
+    ing_flows.delete();
+    for (int f = 0; f < 4; f++) begin
+      index[f] = (1 << 10) | (37 << 3) | f;
+      ing_flows.push_back({20'hA5A50 + f[19:0], index[f][11:0]});
+    end
+
+    phase("rotation");
+    if (model.takes != 0) fail("rotation does not start on a group boundary");
+    model.clear_flow_stats(MEASURE_FROM, ROTATION);
+    egress_range(AFD_QUEUE, 1);
+    egr_pick = PICK_ANY;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    sent = 0;
+    while (sent < ROTATION) begin
+      @(negedge clk);
+      while (ing_script.size() < 32 && sent < ROTATION) begin
+        ing_script.push_back(make_descriptor(ing_flows[sent % 4], AFD_QUEUE, 1'b1, 1'b1));
+        sent++;
+      end
+    end
+    wait_ingress(200);
+    egr_auto = 1'b0;
+    wait_egress(400);
+    low = 1.0;
+    high = 0.0;
+    mean = 0.0;
+    for (int f = 0; f < 4; f++) begin
+      total = model.flow_admit[index[f]] + model.flow_drop[index[f]];
+      rate[f] = total > 0 ? real'(model.flow_drop[index[f]]) / total : 0.0;
+      if (rate[f] < low) low = rate[f];
+      if (rate[f] > high) high = rate[f];
+      mean += rate[f] / 4.0;
+    end
+    $display("MEASURE drop rates %0.3f %0.3f %0.3f %0.3f", rate[0], rate[1], rate[2], rate[3]);
+    if (mean < 0.2) fail($sformatf("AFD dropped only %0.3f of the rotation", mean));
+    if (high - low > 0.10) fail($sformatf("drop rates of equal flows differ by %0.3f, more than 0.10", high - low));
+
+    // Before the shadow buffer wraps, every sample is still counted, so the four counts add up to the groups.
+    phase("counts");
+    wait_cycles(100);
+    total = 0;
+    for (int f = 0; f < 4; f++) begin
+      read_flow(index[f], count);
+      model.check_flow_count(index[f], count);
+      total += count;
+      $display("MEASURE flow %03h count %0d", index[f], count);
+    end
+    if (total != model.samples()) fail($sformatf("flow counts add up to %0d, samples taken %0d", total, model.samples()));
+    read_queue(AFD_QUEUE, state, enq, deq, share);
+    model.check_queue_state(AFD_QUEUE, state, enq, deq);
+    if (share[15:0] != SHARE_INIT) fail($sformatf("share of queue %0d moved to %0d", AFD_QUEUE, share[15:0]));
+
+    phase("afd_disabled");
+    reg_write(ADDR_CTRL, 32'h2);
+    wait_cycles(8);
+    dropped0 = model.dropped;
+    admitted0 = model.admitted;
+    for (int i = 0; i < 1024; i++) ing_script.push_back(make_descriptor(ing_flows[i % 4], AFD_QUEUE, 1'b1, 1'b1));
+    wait_ingress(1400);
+    if (model.dropped != dropped0) fail($sformatf("%0d cells dropped with AFD disabled", model.dropped - dropped0));
+
+    phase("afd_enabled");
+    reg_write(ADDR_CTRL, 32'h3);
+    wait_cycles(8);
+    dropped0 = model.dropped;
+    for (int i = 0; i < 1024; i++) ing_script.push_back(make_descriptor(ing_flows[i % 4], AFD_QUEUE, 1'b1, 1'b1));
+    wait_ingress(1400);
+    if (model.dropped - dropped0 < 512) fail($sformatf("only %0d of 1024 dropped with AFD enabled again", model.dropped - dropped0));
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // ONE HEAVY FLOW IN ONE SHARD
+  // Eight flows on eight rows of shard 2, more rows than the row window holds. Groups of four go to one
+  // queue each, so the shadow counts are exact, and most groups are of one flow.
+  task automatic test_heavy_flow();
+    localparam int GROUPS = 2304;
+    int index[8];
+    logic [31:0] hash[8];
+    int sent;
+    int sum;
+    int count;
+    int drops0;
+    logic [31:0] state;
+    logic [31:0] enq;
+    logic [31:0] deq;
+    logic [31:0] share;
+
+    phase("traffic");
+    for (int f = 0; f < 8; f++) begin
+      index[f] = f == 0 ? (2 << 10) : ((2 << 10) | (f << 3) | 3);
+      hash[f] = {rng.next() & 32'hFFFF_F000} | index[f];
+    end
+    egress_range(40, 8);
+    egr_pick = PICK_AVAILABLE;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    drops0 = ready_drops;
+    sent = 0;
+    while (sent < GROUPS) begin
+      @(negedge clk);
+      while (ing_script.size() < 32 && sent < GROUPS) begin
+        int kind;
+        int light;
+        kind = rng.below(10);
+        light = 1 + rng.below(7);
+        for (int p = 0; p < 4; p++) begin
+          int f;
+          if (kind < 4) f = 0;
+          else if (kind < 8) f = light;
+          else f = rng.below(2) == 0 ? 0 : 1 + rng.below(7);
+          ing_script.push_back(make_descriptor(hash[f], 40 + sent % 8, 1'b1, 1'b1));
+        end
+        sent++;
+      end
+    end
+    wait_ingress(200);
+    if (ready_drops != drops0) fail("ing_desc_ready dropped during single-shard traffic");
+
+    // With the buffer wrapped and only these flows since reset, the counts add up to the 2,048 samples held.
+    phase("flow_counts");
+    egr_auto = 1'b0;
+    wait_egress(2000);
+    wait_cycles(200);
+    sum = 0;
+    for (int f = 0; f < 8; f++) begin
+      read_flow(index[f], count);
+      model.check_flow_count(index[f], count);
+      sum += count;
+      $display("MEASURE flow %03h count %0d (%0d..%0d)", index[f], count, model.count_all[index[f]], model.count_any[index[f]]);
+    end
+    if (sum != SHADOW_DEPTH) fail($sformatf("flow counts add up to %0d, not %0d", sum, SHADOW_DEPTH));
+
+    phase("shadow_counts");
+    sum = 0;
+    for (int q = 40; q < 48; q++) begin
+      read_queue(q, state, enq, deq, share);
+      model.check_queue_state(q, state, enq, deq);
+      sum += int'(state[27:16]);
+    end
+    if (sum != SHADOW_DEPTH) fail($sformatf("shadow counts add up to %0d, not %0d", sum, SHADOW_DEPTH));
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // EVICTION RATE AND VICTIM ORDER
+  // Tier B holds 140 cells a queue, above the mean, so it is in the eviction set; tier A holds the rest
+  // of the buffer and has far more excess, so with 16 members it should take every eviction.
+  task automatic test_evict_rate();
+    int unsigned evicted0;
+    int unsigned tier_b0;
+    int unsigned dropped0;
+    int unsigned tier_b;
+    int evict_rate;
+    longint start;
+    int span;
+    int unsigned empties0;
+
+    phase("fill");
+    reg_write(ADDR_CTRL, 32'h2);
+    for (int r = 0; r < 35; r++)
+      for (int b = 32; b < 48; b++)
+        for (int p = 0; p < 4; p++) ing_script.push_back(make_descriptor(rng.next(), b, 1'b1, 1'b1));
+    ingress_range(0, 16);
+    ing_order = ORDER_GROUP;
+    one_cell_packets();
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    model.order_check = 1'b1;
+    wait_first_eviction(9000);
+
+    phase("eviction_rate");
+    wait_cycles(300);
+    evicted0 = model.evicted;
+    dropped0 = model.dropped;
+    tier_b0 = 0;
+    for (int b = 32; b < 48; b++) tier_b0 += model.evicted_from[b];
+    start = cycle;
+    wait_cycles(RATE_WINDOW);
+    span = int'(cycle - start);
+    tier_b = 0;
+    for (int b = 32; b < 48; b++) tier_b += model.evicted_from[b];
+    tier_b -= tier_b0;
+    evict_rate = int'((longint'(model.evicted - evicted0) * 1000) / span);
+    $display("MEASURE evictions %0d per kcycle, tier B %0d, drops %0d", evict_rate, tier_b, model.dropped - dropped0);
+    if (evict_rate < EVICT_PER_KCYCLE_MIN) fail($sformatf("eviction rate %0d per kcycle with the buffer full", evict_rate));
+    if (tier_b * 50 > model.evicted - evicted0) fail($sformatf("%0d evictions from tier B while tier A had 16 members", tier_b));
+
+    // Requests mixed over evicted queues, queues with cells and empty queues.
+    phase("mixed_requests");
+    empties0 = model.empties;
+    for (int i = 0; i < 600; i++) begin
+      int pick;
+      pick = rng.below(3);
+      egr_script.push_back(pick == 0 ? rng.below(16) : (pick == 1 ? 32 + rng.below(16) : 64 + rng.below(16)));
+    end
+    wait_egress(4000);
+    $display("MEASURE mixed requests: %0d empty", model.empties - empties0);
+    if (model.empties - empties0 < 100) fail("too few empty-queue requests answered");
+
+    phase("identity");
+    ing_auto = 1'b0;
+    model.order_check = 1'b0;
+    wait_ingress(200);
+    wait_evictions_stop(100, 3000);
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // ONE QUEUE FAR OVER ITS SHARE
+  // The threshold is raised, so that queue 0 keeps the free cells below it with a part of the buffer.
+  task automatic test_evict_hog();
+    int unsigned evicted0;
+    int sent;
+    int c;
+
+    phase("setup");
+    reg_write(ADDR_CTRL, 32'h2);
+    for (int q = 1; q < 14; q++)
+      for (int i = 0; i < 10; i++) ing_script.push_back(make_descriptor(rng.next(), q, 1'b1, 1'b1));
+    for (int i = 0; i < 2; i++) ing_script.push_back(make_descriptor(rng.next(), 0, 1'b1, 1'b1));
+    wait_ingress(400);
+    reg_write(ADDR_EVICT_THRESHOLD, 5000);
+
+    phase("hog");
+    ingress_range(0, 1);
+    ing_order = ORDER_CELL;
+    one_cell_packets();
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    wait_first_eviction(6000);
+    evicted0 = model.evicted;
+    wait_cycles(1500);
+    $display("MEASURE evictions from queue 0: %0d", model.evicted - evicted0);
+    for (int q = 1; q < 14; q++)
+      if (model.evicted_from[q] != 0 || model.occ[q] != 10) fail($sformatf("queue %0d lost cells to eviction", q));
+
+    // Queues with a cell or two in the eviction set while dequeues aim at them.
+    phase("race");
+    ing_auto = 1'b0;
+    wait_ingress(100);
+    for (int i = 0; i < 1200; i++) begin
+      int pick;
+      pick = rng.below(8);
+      egr_script.push_back(pick < 6 ? 20 + pick % 4 : 100 + rng.below(4));
+    end
+    sent = 0;
+    c = 0;
+    while (sent < 400) begin
+      @(negedge clk);
+      while (ing_script.size() < 32 && sent < 400) begin
+        int q;
+        if (sent % 2 == 0) begin
+          q = 0;
+        end else begin
+          q = 20 + c % 4;
+          c++;
+        end
+        for (int p = 0; p < 4; p++) ing_script.push_back(make_descriptor(rng.next(), q, 1'b1, 1'b1));
+        sent++;
+      end
+    end
+    wait_ingress(400);
+    wait_egress(6000);
+
+    phase("survivors");
+    for (int q = 1; q < 14; q++)
+      for (int i = 0; i < 11; i++) egr_script.push_back(q);
+    wait_egress(3000);
+    for (int q = 1; q < 14; q++)
+      if (model.dequeued[q] != 10 || model.evicted_from[q] != 0)
+        fail($sformatf("queue %0d gave %0d of its 10 cells to egress", q, model.dequeued[q]));
+
+    phase("identity");
+    reg_write(ADDR_EVICT_THRESHOLD, 64);
+    wait_evictions_stop(200, 6000);
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // EVERY EVICTION IN ONE PARTITION
+  // The buffer is filled with eviction off. Heads are then dequeued in batches of one partition at a
+  // time, and each batch is taken back by admissions before the next batch is freed, so the free cells
+  // are always of one partition when a spare is drawn. Cells of PART go to the victims and the rest back
+  // to the fillers. Dropped descriptors then move the shadow samples onto the victims, so that only the
+  // victims have a positive excess when eviction is turned on.
+  localparam int PART = 2;
+  localparam int VICTIMS = 16;
+  localparam int FILLER_FIRST = 20;
+  localparam int SORT_TARGET = 256;
+  localparam int BOOST_ROUNDS = 63;
+
+  task automatic absorb(input int heads[$], input bit to_victims);
+    int need;
+    int tries;
+    foreach (heads[i]) egr_script.push_back(heads[i]);
+    wait_egress(2000);
+    wait_cycles(48);
+    tries = 0;
+    while (model.occ_total < USABLE_CELLS && tries < 6) begin
+      need = USABLE_CELLS - model.occ_total;
+      for (int g = 0; g < (need + 3) / 4; g++) begin
+        int target;
+        target = to_victims ? 0 : FILLER_FIRST;
+        if (to_victims) begin
+          for (int v = 0; v < VICTIMS; v++) if (model.occ[v] < model.occ[target]) target = v;
+        end else begin
+          for (int f = FILLER_FIRST; f < QUEUES; f++)
+            if (model.occ[f] + 4 * model.shadow_any[f] < model.occ[target] + 4 * model.shadow_any[target]) target = f;
+        end
+        for (int p = 0; p < 4; p++) ing_script.push_back(make_descriptor(rng.next(), target, 1'b1, 1'b1));
+        wait_ingress(200);
+      end
+      tries++;
+      if (model.occ_total < USABLE_CELLS) wait_cycles(32);
+    end
+    if (model.occ_total != USABLE_CELLS) fail($sformatf("sort left %0d cells free", USABLE_CELLS - model.occ_total));
+  endtask
+
+  function int victim_cells_in_part();
+    int n;
+    n = 0;
+    for (int v = 0; v < VICTIMS; v++)
+      foreach (model.cells[v][k]) if (partition_of(model.cells[v][k]) == PART) n++;
+    return n;
+  endfunction
+
+  task automatic test_evict_partition();
+    int heads[$];
+    int rounds;
+    int sent;
+    int unsigned part0;
+    int unsigned evicted0;
+    int unsigned admitted0;
+    int unsigned dropped0;
+    logic [31:0] status;
+    int part_rate;
+    int worst;
+    longint start;
+    int span;
+
+    phase("fill");
+    reg_write(ADDR_CTRL, 32'h0);
+    ingress_range(FILLER_FIRST, QUEUES - FILLER_FIRST);
+    ing_order = ORDER_GROUP;
+    one_cell_packets();
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    while (model.occ_total < USABLE_CELLS && cycle < 12000) @(negedge clk);
+    ing_auto = 1'b0;
+    wait_ingress(100);
+    while (model.takes % 4 != 0) begin
+      ing_script.push_back(make_descriptor(rng.next(), FILLER_FIRST, 1'b1, 1'b1));
+      wait_ingress(100);
+    end
+    if (model.occ_total != USABLE_CELLS) begin
+      reg_read(ADDR_STATUS, status);
+      fail($sformatf("fill stopped at %0d cells with STATUS showing %0d free", model.occ_total, status[29:16]));
+    end
+
+    phase("sort");
+    rounds = 0;
+    while (victim_cells_in_part() < SORT_TARGET && rounds < 30) begin
+      heads.delete();
+      for (int q = 0; q < QUEUES; q++)
+        if ((q < VICTIMS || q >= FILLER_FIRST) && model.cells[q].size() > 0 && model.head_partition(q) != PART)
+          heads.push_back(q);
+      absorb(heads, 1'b0);
+      heads.delete();
+      for (int q = FILLER_FIRST; q < QUEUES; q++)
+        if (model.cells[q].size() > 0 && model.head_partition(q) == PART) heads.push_back(q);
+      absorb(heads, 1'b1);
+      rounds++;
+    end
+    heads.delete();
+    for (int v = 0; v < VICTIMS; v++) if (model.cells[v].size() > 0 && model.head_partition(v) != PART) heads.push_back(v);
+    if (heads.size() > 0) absorb(heads, 1'b0);
+    $display("MEASURE sort: %0d rounds, %0d victim cells in partition %0d", rounds, victim_cells_in_part(), PART);
+    for (int v = 0; v < VICTIMS; v++)
+      foreach (model.cells[v][k]) if (partition_of(model.cells[v][k]) != PART) fail($sformatf("victim %0d holds cell %h", v, model.cells[v][k]));
+
+    phase("boost");
+    admitted0 = model.admitted;
+    sent = 0;
+    while (sent < BOOST_ROUNDS * VICTIMS) begin
+      @(negedge clk);
+      while (ing_script.size() < 32 && sent < BOOST_ROUNDS * VICTIMS) begin
+        int v;
+        int r;
+        v = sent % VICTIMS;
+        r = sent / VICTIMS;
+        for (int p = 0; p < 4; p++)
+          ing_script.push_back(make_descriptor(32'h5EED_0000 | v, v, r == 0 && p == 0, r == BOOST_ROUNDS - 1 && p == 3));
+        sent++;
+      end
+    end
+    wait_ingress(200);
+    if (model.admitted != admitted0) fail("a descriptor was admitted with the buffer full");
+    worst = -1000;
+    for (int f = FILLER_FIRST; f < QUEUES; f++) if (model.excess_max(f) > worst) worst = model.excess_max(f);
+    $display("MEASURE highest filler excess bound %0d", worst);
+    worst = 100000;
+    for (int v = 0; v < VICTIMS; v++) if (model.excess_min(v) < worst) worst = model.excess_min(v);
+    $display("MEASURE lowest victim excess bound %0d", worst);
+
+    phase("evict");
+    ingress_range(0, VICTIMS);
+    ing_order = ORDER_GROUP;
+    one_cell_packets();
+    ing_auto = 1'b1;
+    reg_write(ADDR_CTRL, 32'h2);
+    wait_first_eviction(2000);
+    wait_cycles(200);
+    evicted0 = model.evicted;
+    dropped0 = model.dropped;
+    part0 = model.evicted_in_partition[PART];
+    start = cycle;
+    wait_cycles(RATE_WINDOW);
+    span = int'(cycle - start);
+    reg_read(ADDR_STATUS, status);
+    part_rate = int'((longint'(model.evicted_in_partition[PART] - part0) * 1000) / span);
+    $display("MEASURE STATUS free cells %0d at the end of the window, %0d arrivals dropped in it", status[29:16],
+             model.dropped - dropped0);
+    $display("MEASURE evictions into partition %0d: %0d per kcycle, %0d of %0d", PART, part_rate,
+             model.evicted_in_partition[PART] - part0, model.evicted - evicted0);
+    if (part_rate < EVICT_PER_KCYCLE_MIN) fail($sformatf("eviction rate into one partition %0d per kcycle", part_rate));
+    if ((model.evicted - evicted0) - (model.evicted_in_partition[PART] - part0) > (model.evicted - evicted0) / 50)
+      fail("evictions left the partition");
+
+    phase("identity");
+    ing_auto = 1'b0;
+    wait_ingress(200);
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_evictions_stop(100, 2000);
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // REGISTERS
+  task automatic share_word(input int q, output logic [31:0] share);
+    reg_write(ADDR_QUEUE_SELECT, q);
+    reg_read(ADDR_QUEUE_SHARE, share);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] share;
+    int expected_share;
+    int count;
+    bit stuck;
+
+    // Queue 50 stays below SHARE_TARGET and queue 51 above it. Both fill in the first epoch.
+    phase("reset_values");
+    for (int i = 0; i < 12; i++) ing_script.push_back(make_descriptor(rng.next(), 50, 1'b1, 1'b1));
+    for (int i = 0; i < 300; i++) ing_script.push_back(make_descriptor(rng.next(), 51, 1'b1, 1'b1));
+    wait_ingress(400);
+    if (cycle > release_seen + 900) fail("share setup ran late into the first epoch");
+    reg_check(ADDR_ID, 32'h514D_0001, 32'hFFFF_FFFF);
+    reg_check(12'h001, 32'h514D_0001, 32'hFFFF_FFFF);
+    reg_check(ADDR_CTRL, 32'h3, 32'hFFFF_FFFF);
+    reg_check(ADDR_STATUS, 32'h1, 32'hC000_FFFF);
+    reg_check(ADDR_EVICT_THRESHOLD, 32'd64, 32'hFFFF_FFFF);
+    reg_check(ADDR_SHARE_TARGET, 32'd256, 32'hFFFF_FFFF);
+    reg_check(ADDR_SHARE_CONFIG, 32'h0040_0A03, 32'hFFFF_FFFF);
+    reg_check(ADDR_QUEUE_SELECT, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_QUEUE_STATE, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_QUEUE_ENQUEUED, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_QUEUE_DEQUEUED, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_QUEUE_SHARE, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_FLOW_SELECT, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_FLOW_COUNT, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_DROPPED, 32'h0, 32'hFFFF_FFFF);
+    reg_check(ADDR_EVICTED, 32'h0, 32'hFFFF_FFFF);
+    reg_check(12'h040, 32'h0, 32'hFFFF_FFFF);
+    reg_check(12'hFFC, 32'h0, 32'hFFFF_FFFF);
+
+    // One arrival in each later epoch updates the share once, from the occupancy it meets.
+    phase("share_epoch_1");
+    while (cycle < release_seen + 1024 + 200) @(negedge clk);
+    ing_script.push_back(make_descriptor(rng.next(), 50, 1'b1, 1'b1));
+    ing_script.push_back(make_descriptor(rng.next(), 51, 1'b1, 1'b1));
+    wait_ingress(100);
+    share_word(50, share);
+    expected_share = SHARE_INIT + ((256 - 12) >>> 3);
+    if (share != {12'h0, 4'd1, 16'(expected_share)})
+      fail($sformatf("queue 50 share word %h, expected share %0d in epoch 1", share, expected_share));
+    share_word(51, share);
+    expected_share = SHARE_INIT + ((256 - 300) >>> 3);
+    if (share != {12'h0, 4'd1, 16'(expected_share)})
+      fail($sformatf("queue 51 share word %h, expected share %0d in epoch 1", share, expected_share));
+    if (cycle > release_seen + 2048 - 100) fail("epoch 1 share reads ran into epoch 2");
+
+    phase("share_epoch_2");
+    while (cycle < release_seen + 2048 + 200) @(negedge clk);
+    ing_script.push_back(make_descriptor(rng.next(), 50, 1'b1, 1'b1));
+    wait_ingress(100);
+    share_word(50, share);
+    expected_share = SHARE_INIT + ((256 - 12) >>> 3) + ((256 - 13) >>> 3);
+    if (share != {12'h0, 4'd2, 16'(expected_share)})
+      fail($sformatf("queue 50 share word %h, expected share %0d in epoch 2", share, expected_share));
+    check_queue(50);
+    check_queue(51);
+
+    phase("read_write");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    reg_check(ADDR_CTRL, 32'h3, 32'h3);
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_check(ADDR_CTRL, 32'h1, 32'h3);
+    reg_write(ADDR_EVICT_THRESHOLD, 32'hFFFF_FFFF);
+    reg_check(ADDR_EVICT_THRESHOLD, 32'h3FFF, 32'h3FFF);
+    reg_write(ADDR_EVICT_THRESHOLD, 32'h1234);
+    reg_check(ADDR_EVICT_THRESHOLD, 32'h1234, 32'h3FFF);
+    reg_write(ADDR_EVICT_THRESHOLD, 32'd64);
+    reg_write(ADDR_CTRL, 32'h3);
+    reg_write(ADDR_SHARE_TARGET, 32'hFFFF_FFFF);
+    reg_check(ADDR_SHARE_TARGET, 32'h1FFF, 32'h1FFF);
+    reg_write(ADDR_SHARE_TARGET, 32'd256);
+    reg_write(ADDR_SHARE_CONFIG, 32'hFFFF_FFFF);
+    reg_check(ADDR_SHARE_CONFIG, 32'hFFFF_0F0F, 32'hFFFF_0F0F);
+    reg_write(ADDR_SHARE_CONFIG, 32'h0040_0A03);
+    reg_write(ADDR_ID, 32'h0);
+    reg_check(ADDR_ID, 32'h514D_0001, 32'hFFFF_FFFF);
+    reg_write(ADDR_ADMITTED, 32'h0);
+    reg_check(ADDR_ADMITTED, model.admitted, 32'hFFFF_FFFF);
+    reg_write(12'h040, 32'hFFFF_FFFF);
+    reg_check(12'h040, 32'h0, 32'hFFFF_FFFF);
+
+    // A request beyond the credits is lost and sets the overflow bit, which a write of one clears. Requests
+    // for one queue leave the buffer one unlink loop apart, so two cycles after a credit comes back and is
+    // spent the buffer is full.
+    phase("overflow");
+    for (int i = 0; i < 24; i++) egr_script.push_back(51);
+    while (egr_script.size() > 4) @(negedge clk);
+    stuck = 1'b1;
+    for (int n = 0; n < 100 && stuck; n++) begin
+      @(negedge clk);
+      if (credits == 0 && cycle == credit_last + 2) begin
+        egr_force.push_back(51);
+        stuck = 1'b0;
+      end
+    end
+    if (stuck) fail("request buffer never filled");
+    wait_egress(1000);
+    wait_cycles(40);
+    if (credits != CREDITS) fail($sformatf("egress holds %0d credits after a lost request", credits));
+    reg_check(ADDR_STATUS, 32'h5, 32'h7);
+    reg_write(ADDR_STATUS, 32'h4);
+    reg_check(ADDR_STATUS, 32'h1, 32'h7);
+
+    // Sixteen groups of one flow give it a count of exactly sixteen.
+    phase("flow_count");
+    while (model.takes % 4 != 0) begin
+      ing_script.push_back(make_descriptor(rng.next(), 52, 1'b1, 1'b1));
+      wait_ingress(100);
+    end
+    for (int i = 0; i < 64; i++) ing_script.push_back(make_descriptor(32'hCAFE_0123, 52, 1'b1, 1'b1));
+    wait_ingress(200);
+    wait_cycles(40);
+    read_flow(12'h123, count);
+    model.check_flow_count(12'h123, count);
+    if (count != 16) fail($sformatf("FLOW_COUNT of a flow with 16 samples reads %0d", count));
+
+    phase("traffic");
+    ingress_range(0, 8);
+    ing_order = ORDER_RANDOM;
+    ing_flow_mode = FLOW_PACKET;
+    ing_packet_max = 3;
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    egress_range(0, 8);
+    egr_pick = PICK_AVAILABLE;
+    egr_rate = 500;
+    egr_auto = 1'b1;
+    wait_cycles(600);
+    quiesce();
+    for (int q = 0; q < 4; q++) check_queue(q);
+
+    phase("identity");
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run();
+    phase_done();
+    $display("MEASURE %0d cycles, %0d APB accesses, %0d ready drops, sweep %0d cycles", cycle, apb_accesses, ready_drops,
+             sweep_length);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", model.errors);
+    $finish;
+  endtask
+
+  initial begin
+    string test;
+    int seed;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(64'(seed));
+    fork
+      begin
+        #WATCHDOG_NS;
+        fail($sformatf("watchdog expired in phase %s", phase_name));
+        finish_run();
+      end
+    join_none
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "reset_min": test_reset_min();
+      "afd_rotation": test_afd_rotation();
+      "heavy_flow": test_heavy_flow();
+      "evict_rate": test_evict_rate();
+      "evict_hog": test_evict_hog();
+      "evict_partition": test_evict_partition();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
