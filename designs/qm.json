@@ -26,25 +26,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.067, "target_ns": 1.067},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.067,
+      "target_ns": 1.067
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "qm_tb",
-    "files": ["model/qm_model.sv", "tb/qm_tb.sv"],
+    "files": [
+      "model/qm_model.sv",
+      "tb/qm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_min",
+      "+test=afd_rotation",
+      "+test=heavy_flow",
+      "+test=evict_rate",
+      "+test=evict_hog",
+      "+test=evict_partition",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/qm_model.sv",
-  "macros": ["qmb", "fakeregfile_128x64", "fakeram7_2048x39"],
+  "macros": [
+    "qmb",
+    "fakeregfile_128x64",
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/qm/config.mk", "sdc": ["constraints/qm_func.sdc"]},
-  "goal": {"figure": "bench_unlink_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/qm/config.mk",
+    "sdc": [
+      "constraints/qm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unlink_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,7 +48,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_min",
+      "+test=afd_rotation",
+      "+test=heavy_flow",
+      "+test=evict_rate",
+      "+test=evict_hog",
+      "+test=evict_partition",
+      "+test=registers"
     ],
     "instance": "dut.u_qmb0"
   },

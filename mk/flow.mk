@@ -26,7 +26,7 @@ QMB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='$(QMB_DONT_USE)'
 
 QMB_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/qmb.json"))["files"]))' 2>/dev/null)
-QMB_SYNTH_INPUTS := $(QMB_RTL) constraints/qmb_func.sdc flow/qmb/config.mk flow/qmb/outline.mk
+QMB_SYNTH_INPUTS := designs/qmb.json $(QMB_RTL) constraints/qmb_func.sdc flow/qmb/config.mk flow/qmb/outline.mk
 QMB_FLOORPLAN_INPUTS := flow/qmb/pins.tcl flow/qmb/macros.tcl flow/qmb/pdn.tcl flow/qmb/scan_swap.tcl \
   flow/common/pdn.tcl flow/common/scan.tcl
 QMB_PLACE_INPUTS := flow/qmb/scan_stitch.tcl flow/qmb/connect_supplies.tcl
@@ -111,7 +111,6 @@ qmb-floorplan-check:
 	openroad -python -exit scripts/check_floorplan.py --level qmb \
 	  --odb $(QMB_RESULTS)/3_place.odb --config flow/qmb/config.mk
 
-# Other levels add their own checks to FLOORPLAN_CHECKS.
-FLOORPLAN_CHECKS += qmb-floorplan-check
-.SECONDEXPANSION:
-ci-floorplan-check: ci-flow $$(FLOORPLAN_CHECKS)
+# Another level adds its own check with a rule of its own that names this
+# target and that check, without a recipe.
+ci-floorplan-check: ci-flow qmb-floorplan-check

@@ -4,21 +4,23 @@ QM_WORK := $(BUILD)/qm
 QM_CONFIG := $(ROOT)/flow/qm/config.mk
 QM_RESULTS := $(QM_WORK)/results/asap7/qm/base
 QM_STAMPS := $(QM_WORK)/stamps
-QMB_ABSTRACT ?= $(BUILD)/qmb/abstract
+QM_REPORTS := $(QM_WORK)/reports/asap7/qm/base
+QM_PARTITION ?= $(BUILD)/qmb/abstract
 
 # The platform sets its own list, so the addition must come from the command line.
 # DFFHQx4 has no scan twin, and every flop must become an SDFH.
 QM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 QM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QM_CONFIG) \
-  WORK_HOME=$(QM_WORK) NUM_CORES=3 QMB_ABSTRACT=$(QMB_ABSTRACT) DONT_USE_CELLS='$(QM_DONT_USE)'
+  WORK_HOME=$(QM_WORK) NUM_CORES=3 QMB_ABSTRACT=$(QM_PARTITION) DONT_USE_CELLS='$(QM_DONT_USE)'
 
 QM_RTL = $(shell sed -n 's/.*"\(rtl\/[^"]*\.sv\)".*/\1/p' designs/qm.json)
-QM_SYNTH_IN = $(QM_RTL) constraints/qm_func.sdc flow/qm/config.mk mk/flow_qm.mk \
-  $(wildcard flow/common/*synth*) $(QMB_ABSTRACT)/qmb.lef $(QMB_ABSTRACT)/qmb_slow.lib
-QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl flow/qm/rows.tcl \
+QM_SYNTH_IN = $(QM_RTL) constraints/qm_func.sdc flow/qm/config.mk \
+  $(wildcard flow/common/*synth*) $(QM_PARTITION)/qmb.lef $(QM_PARTITION)/qmb_slow.lib
+QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl \
   flow/qm/pdn.tcl flow/qm/bumps.tcl flow/qm/scan_swap.tcl flow/common/scan.tcl
-QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl
+QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl \
+  flow/common/picture.tcl flow/common/picture.py
 
 # A stage runs again only when the content of its inputs, the previous stage or the
 # tool command line has changed; ORFS's own date checks are bypassed with its do- targets.
@@ -34,14 +36,21 @@ define qm_stage
 	fi
 endef
 
-.PHONY: qm-synth qm-floorplan qm-place
-qm-synth:
+.PHONY: qm-partition qm-synth qm-floorplan qm-place ci-early-qm
+
+# The partition's views come from its own placed run unless another set is named.
+qm-partition:
+ifeq ($(QM_PARTITION),$(BUILD)/qmb/abstract)
+	$(MAKE) --no-print-directory qmb-abstract
+endif
+
+qm-synth: qm-partition
 	$(call qm_stage,synth,none,$(QM_SYNTH_IN),1_synth.odb,\
 	  $(QM_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 qm-floorplan: qm-synth
 	$(call qm_stage,floorplan,synth,$(QM_FLOORPLAN_IN),2_floorplan.odb,\
-	  $(PYTHON_EXE) flow/qm/floorplan.py --work $(QM_WORK) --abstract $(QMB_ABSTRACT) && \
+	  $(PYTHON_EXE) flow/qm/floorplan.py --work $(QM_WORK) --abstract $(QM_PARTITION) && \
 	  $(QM_ORFS) do-floorplan)
 
 qm-place: qm-floorplan
@@ -49,4 +58,11 @@ qm-place: qm-floorplan
 	  $(QM_ORFS) do-place && \
 	  $(QM_ORFS) REPORT_STAGE=3_place RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report run && \
-	  $(QM_ORFS) RUN_SCRIPT=$(ROOT)/flow/qm/report_place.tcl RUN_LOG_NAME_STEM=3_regions run)
+	  $(QM_ORFS) RUN_SCRIPT=$(ROOT)/flow/qm/report_place.tcl RUN_LOG_NAME_STEM=3_regions run && \
+	  PICTURE_ODB=$(QM_RESULTS)/3_place.odb PICTURE_SHAPES=$(QM_REPORTS)/3_place.shapes \
+	    openroad -no_init -exit flow/common/picture.tcl && \
+	  $(PYTHON_EXE) flow/common/picture.py $(QM_REPORTS)/3_place.shapes $(QM_REPORTS)/3_place.png 400)
+
+# CI does not place the top, so its constraints are read on the synthesized netlist.
+ci-early-qm: qm-synth
+	signoff run signoff/qm.toml --early $(QM_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff_early_qm

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Run as: openroad -python -exit scripts/check_floorplan.py --level qmb --odb PLACED.odb --config flow/qmb/config.mk
 import argparse
 import fnmatch
 import re
@@ -21,6 +20,7 @@ LEVELS = {
         "pins": [("*", "bottom")],
         "clock": ("clk", "right"),
         "chains": [("scan_in", "scan_out")],
+        "balanced": [[0]],
         "chain_spread": 0.0,
     },
     "qm": {
@@ -30,6 +30,9 @@ LEVELS = {
         "pins": [("ing_*", "left"), ("egr_*", "right"), ("*", "bottom")],
         "clock": None,
         "chains": [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(5)],
+        # Chain 0 holds the top's own flops by design; the four partition
+        # chains must match.
+        "balanced": [[0], [1, 2, 3, 4]],
         "chain_spread": 0.10,
     },
 }
@@ -222,6 +225,7 @@ def check_chains(block, level, block_chains):
         bterm = block.findBTerm(scan_in)
         if bterm is None or bterm.getNet() is None:
             fail(f"chain input {scan_in} is missing or open")
+            lengths.append(0)
             continue
         net = bterm.getNet()
         length = 0
@@ -261,8 +265,12 @@ def check_chains(block, level, block_chains):
     missing = flops - on_chain
     if missing:
         fail(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    if lengths and min(lengths) > 0 and (max(lengths) - min(lengths)) > rules["chain_spread"] * max(lengths):
-        fail(f"chain lengths {lengths} differ by more than {rules['chain_spread'] * 100:.0f}%")
+    for group in rules["balanced"]:
+        sizes = [lengths[index] for index in group if index < len(lengths)]
+        if not sizes or min(sizes) == 0:
+            fail(f"chains {group} are missing or empty")
+        elif max(sizes) - min(sizes) > rules["chain_spread"] * max(sizes):
+            fail(f"chain lengths {sizes} differ by more than {rules['chain_spread'] * 100:.0f}%")
 
     enable = block.findBTerm("scan_en")
     if enable is None or enable.getNet() is None:

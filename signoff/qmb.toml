@@ -12,3 +12,21 @@ sdc = ["constraints/qmb_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qmb_shift.sdc"]
+
+# Port budgets: each bus between the levels has one cycle of flight, of which the
+# top's launch or capture register and the wire in the band take 640 ps.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

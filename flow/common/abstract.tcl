@@ -1,12 +1,11 @@
-# Views of a placed block for the level above, one corner a session, so that
-# no view takes another corner's clock-to-output. Clocks are ideal until the
-# tree is built, so the views carry no insertion delay yet.
-
+# DESIGN AT ONE CORNER
 source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# CONSTRAINTS
 # The clock port's driving cell would be counted into every arc of the
 # model, so the views are written from the SDC without it.
 set source [open $::env(ABSTRACT_SDC)]
@@ -22,6 +21,10 @@ puts $handle [join $kept "\n"]
 close $handle
 read_sdc $views_sdc
 
+# VIEWS
+# One corner a session, so that no view takes another corner's
+# clock-to-output. Clocks are ideal until the tree is built, so the views
+# carry no insertion delay yet.
 estimate_parasitics -placement
 set corner [string tolower $::env(ABSTRACT_CORNER)]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \

@@ -1,7 +1,4 @@
-# Landing checks on a placed stage, one mode's SDC a session: every object
-# that the SDC names exists, every endpoint is constrained, every macro is
-# legal and every supply pin reaches the grid. Any failure exits non-zero.
-
+# DESIGN
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,7 +13,8 @@ proc fail { message } {
 }
 
 # SDC OBJECTS
-# Each query that the SDC makes must find something.
+# Each query that the SDC makes must find something. One mode's SDC is read
+# a session, since constraints cannot be unloaded.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command sdc_checked_$command
   proc $command { args } [string map [list COMMAND $command] {
@@ -72,16 +70,16 @@ foreach problem [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   if { $::env(CHECK_GATED_SHIFT) && [string match "*unconstrained endpoints*" $message] } {
     set left {}
     foreach name $objects {
-      set inst [$block findInst [file dirname $name]]
-      if { $inst != "NULL" && [clock_gated $inst] } {
+      set pin [get_pins $name]
+      if { [clock_gated [sta::sta_to_db_inst [get_cells -of_objects $pin]]] } {
         incr excused
         continue
       }
-      set launch [all_fanin -to [get_pins $name] -startpoints_only -flat]
+      set launch [get_fanin -to $pin -startpoints_only -flat]
       set gated [llength $launch]
-      foreach pin $launch {
-        set source [$block findInst [file dirname [get_full_name $pin]]]
-        if { [get_property $pin is_port] || $source == "NULL" || ![clock_gated $source] } {
+      foreach start $launch {
+        if { [get_property $start is_port]
+             || ![clock_gated [sta::sta_to_db_inst [get_cells -of_objects $start]]] } {
           set gated 0
         }
       }

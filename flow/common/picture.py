@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Draws the rectangles that picture.tcl wrote: python3 flow/common/picture.py SHAPES PNG [WIDTH]
 import sys
 
 import klayout.db as db

@@ -1,5 +1,3 @@
-# Rectangles of a placed database for picture.py, in um: the die, the core,
-# each macro, each cell under its top-level unit, and each signal pin.
 read_db $::env(PICTURE_ODB)
 set block [ord::get_db_block]
 set units [expr { double([$block getDbUnitsPerMicron]) }]
@@ -11,6 +9,7 @@ proc box_line { handle kind box } {
     [expr { [$box yMin] / $units }] [expr { [$box xMax] / $units }] [expr { [$box yMax] / $units }]]
 }
 
+# OUTLINE, MACROS, CELLS BY UNIT, PINS
 box_line $handle die [$block getDieArea]
 box_line $handle core [$block getCoreArea]
 foreach inst [$block getInsts] {

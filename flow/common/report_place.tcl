@@ -1,7 +1,4 @@
-# Timing, area and congestion of a placed stage, for the run records. Run by
-# ORFS's 'make run' so that the stage's libraries and layers are set.
-# Clocks are ideal until the tree is built.
-
+# DESIGN
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
@@ -52,6 +49,7 @@ set core_area [expr { double([$core dx]) * [$core dy] / $units / $units }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
 
 # TIMING
+# Clocks are ideal until the tree is built.
 set wns [sta::format_time [sta::worst_slack_cmd max] 1]
 set tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
 set whs [sta::format_time [sta::worst_slack_cmd min] 1]
@@ -62,13 +60,17 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
 check_setup -verbose > $out.check_setup.rpt
 
 # LOGIC DEPTH OF THE WORST PATHS
-# The worst path of each pair of units (first name in the hierarchy, or the
-# port), with its slack in ps and the number of logic stages.
+# The worst path of each pair of units (first name in the hierarchy, "top"
+# for the level's own registers, "port" for its pins), with its slack in ps
+# and the number of logic stages.
 proc unit_of { name } {
-  if { [regexp {^([A-Za-z0-9_]+)[./]} $name -> unit] } {
+  if { [regexp {^(u_[A-Za-z0-9_]+)[./]} $name -> unit] } {
     return $unit
   }
-  return "ports"
+  if { [string first "/" $name] >= 0 } {
+    return "top"
+  }
+  return "port"
 }
 set seen {}
 set depth_file [open $out.depth.rpt w]

@@ -1,9 +1,8 @@
-# Full scan by odb edits. The kit's scan_replace crashes on ASAP7, and the
-# only scan flop (SDFH) has QN alone, so every chain inverts at each stage.
-
 # FLOP SWAP
-# Every DFFHQN becomes the SDFH of the same drive and threshold. SE joins the
-# scan enable port's net at once. SI stays open until the chain is stitched.
+# Done by odb edits, since scan_replace crashes on ASAP7. Every DFFHQN becomes
+# the SDFH of the same drive and threshold, which has QN alone, so a chain
+# inverts at each stage. SE joins the scan enable at once and SI stays open
+# until the chain is stitched.
 proc scan_swap_flops { enable_port } {
   set block [ord::get_db_block]
   set db [ord::get_db]

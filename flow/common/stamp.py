@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Content stamps for the ORFS stages, which otherwise rebuild on file dates.
-
-sync copies each source into a mirror folder only when its content differs,
-so the mirror keeps its dates across fresh checkouts. stage hashes the files
-and settings that a stage reads and, when they differ from the last stamp,
-removes the stage's results so that make redoes it and everything after it.
-"""
-
 import argparse
 import glob
 import hashlib
@@ -15,6 +7,8 @@ import shutil
 import sys
 
 
+# A mirrored file is rewritten only when its content differs, so it keeps
+# its date across fresh checkouts and make sees nothing new.
 def sync(root, mirror, paths):
     changed = 0
     for path in paths:
@@ -47,6 +41,8 @@ def digest(files, settings):
     return hasher.hexdigest()
 
 
+# ORFS tracks neither hook scripts nor settings, so a stage whose inputs
+# changed loses its results, and make then redoes it and every later stage.
 def stage(stamp, results, files, settings):
     value = digest(files, settings)
     old = open(stamp).read().strip() if os.path.isfile(stamp) else ""

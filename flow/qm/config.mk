@@ -30,6 +30,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 # Units keep their boundaries, so that placement reports name the unit of every cell.
 export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
 export QM_ROOT
@@ -37,7 +38,6 @@ export POST_FLOORPLAN_TCL = $(QM_FLOW)/scan_swap.tcl
 -include $(WORK_HOME)/floorplan/outline.mk
 export MACRO_PLACEMENT_TCL = $(QM_FLOW)/macros.tcl
 export IO_CONSTRAINTS = $(QM_FLOW)/pins.tcl
-export POST_TAPCELL_TCL = $(QM_FLOW)/rows.tcl
 export PDN_TCL = $(QM_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(QM_FLOW)/bumps.tcl
 

@@ -50,9 +50,9 @@ def liberty_areas(path):
 def synth_units(path):
     """Standard cells of each module in the statistics, by unit name."""
     units = {}
-    sections = re.split(r"^=== (\S+) ===$", Path(path).read_text(), flags=re.M)
+    sections = re.split(r"^=== (.+?) ===$", Path(path).read_text(), flags=re.M)
     for module, text in zip(sections[1::2], sections[2::2]):
-        if module == "design":
+        if module.startswith("design"):
             continue
         unit = module.lstrip("\\").split("$")[0]
         cells = units.setdefault(unit, {})

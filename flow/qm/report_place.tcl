@@ -52,7 +52,9 @@ foreach inst [$block getInsts] {
   }
 }
 set band_rows [row_area $::outline(band)]
-set strip_rows [row_area $::outline(strip)]
+lassign $::outline(strip) strip_x0 strip_y0 strip_x1 strip_y1
+lassign $::outline(band) band_x0 band_y0 band_x1 band_y1
+set strip_rows [expr {[row_area $::outline(strip)] - [row_area [list $strip_x0 $band_y0 $strip_x1 $band_y1]]}]
 puts $out [format "band_cells %d" $cell_count(band)]
 puts $out [format "band_cell_area_um2 %.1f" $cell_area(band)]
 puts $out [format "band_row_area_um2 %.1f" $band_rows]

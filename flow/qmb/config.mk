@@ -6,17 +6,16 @@ export DESIGN_NAME = qmb
 export DESIGN_NICKNAME = qmb
 export PLATFORM = asap7
 
-export VERILOG_FILES = $(addprefix $(SOURCE_ROOT)/rtl/, \
-  qm_pkg.sv cg_icg.sv sync_2ff.sv mem_1r1w_128x64.sv \
-  qmb_link.sv qmb_free.sv qmb_count.sv qmb_drop.sv qmb_walker.sv qmb_tracker.sv qmb.sv)
+export VERILOG_FILES = $(addprefix $(SOURCE_ROOT)/, $(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SOURCE_ROOT)/designs/qmb.json))
 export SDC_FILE = $(SOURCE_ROOT)/constraints/qmb_func.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # SYNTHESIS
-# Flops and clock buffers take the first threshold. The kit's adder map and
-# the coarse ABC pass give slow carry chains at this clock.
+# Flops and clock buffers take the first threshold. The kit's adder map
+# gives slow carry chains at this clock, so it is left empty.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Derive the partition outline from the synthesized cell area.
-
-The core height is that of one macro stack: three register files and the
-halos between them. The width then gives 54% utilization with the standard
-cells after the scan swap, the tap cells and the six macros.
-"""
-
 import argparse
 import math
 import os
@@ -101,6 +94,10 @@ def main():
     macros = MACROS * macro_width * macro_height
 
     # OUTLINE
+    # The core is as tall as one stack of three macros with the halos between
+    # them. Its width gives the target utilization, counting the cells after
+    # the scan swap, the taps and the macros, and leaves room for every pin
+    # on the bottom edge between the stacks.
     core_height = snap(STACK * macro_height + (STACK - 1) * HALO, ROW)
     rows = round(core_height / ROW)
     pins = ports(args.netlist)

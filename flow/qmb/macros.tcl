@@ -1,8 +1,3 @@
-# Two stacks of three register files against the side edges, pins facing
-# the logic between them (MY on the left, R0 on the right). The flow-count
-# pair sits at the bottom, beside the partition pins, and the link macros
-# stand above it. Halos are kept as the row cut in the tapcell step.
-
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,6 +18,10 @@ if { [llength $counts] != 2 || [llength $links] != 4 || [llength $names] != 6 } 
 }
 
 # STACKS
+# Two stacks of three against the side edges, pins facing the logic between
+# them (MY on the left, R0 on the right). The flow-count pair sits at the
+# bottom, beside the partition pins, with the link macros above it. The
+# keep-out around each macro is the row cut of the tapcell step.
 set left [list [lindex $counts 0] [lindex $links 0] [lindex $links 1]]
 set right [list [lindex $counts 1] [lindex $links 2] [lindex $links 3]]
 set master [[lindex $counts 0] getMaster]

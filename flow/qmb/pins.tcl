@@ -1,9 +1,3 @@
-# Every pin is on the bottom edge, which faces the band in the placed copies,
-# between the two macro stacks. Each bus gets its own stretch of the edge in
-# the order below, from the inner corner (bottom right of this master)
-# outward: clock, unlink, link write and pool, lookup and decrement, status,
-# then the static and test pins. Stretches are sized by pin count.
-
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -14,6 +8,11 @@ set span_low [expr { [$core xMin] + $clearance }]
 set span_high [expr { [$core xMax] - $clearance }]
 
 # BUSES BY PREFIX
+# Every pin is on the bottom edge, which faces the band in the placed copies,
+# between the macro stacks. Each bus gets its own stretch, sized by its pin
+# count, in this order from the inner corner (bottom right of the master):
+# clock, unlink, link write and pool, lookup and decrement, status, then
+# the static and test pins.
 set order {clk ul ur ud ec lw fp lk rs dc st cfg rst part scan test}
 set groups [dict create]
 foreach bterm [$block getBTerms] {
