@@ -16,17 +16,17 @@ The plan was reviewed before design work by reading it against the requirements 
      - A fixed 1-in-4 sampler aliases with round-robin ingress. Four equal flows in strict rotation put every sample on one flow, which is then dropped at 75% while the others never are.
      - serious
      - One sample at an LFSR-drawn position in each group of four, with a one-entry buffer ahead of the shadow RAM because two samples can then fall in adjacent cycles.
-     - ``+test=sampler``
+     - ``+test=afd_rotation``
    * - R2
      - With a single victim and one unlink per queue per loop, a full buffer frees one cell in 14 cycles while arrivals come every cycle.
      - serious
      - An eviction set, and one eviction a cycle to the best member that is not busy.
-     - ``+test=evict``
+     - ``+test=evict_rate``
    * - R3
      - The head loop holds at most 14 unlinks, so tracker entries past 14 could never be used.
      - serious
      - An eviction holds its entry until its cell is recycled, and the top holds credits per partition.
-     - ``+test=evict_one_partition``
+     - ``+test=evict_partition``
    * - R4
      - Six 8.36 x 33.6 um macros in one column are 202 um tall, against a partition of about 136 um.
      - serious
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - The excess score needs each queue's fair share, which sits in the tail table, whose read port is busy every cycle.
      - minor
      - The score uses the shadow count and the occupancy only.
-     - ``+test=evict``
+     - ``+test=evict_rate``
    * - R11
      - Nothing tells a partition that the pool has room, so supplied pointers are lost or never offered.
      - minor
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reading it against the requirements 
      - One queue far over its share and 13 small queues with no excess: a set filled to 14 members evicts the small queues empty while the large one loses a cell in 14.
      - serious
      - Only queues with positive excess are members. With no member ready, no eviction is issued, and arrivals are dropped when no cell is free.
-     - ``+test=evict``
+     - ``+test=evict_hog``
    * - S2
      - All flows in one shard over more rows than the window holds: lookups and decrements need 1.25 reads a cycle from one read port, so a stall rule limits ingress to 0.8 arrivals a cycle.
      - serious
@@ -81,14 +81,14 @@ The plan was reviewed before design work by reading it against the requirements 
      - A set member that empties within the score lag is evicted again. The walker reads the link word of the spare and recycles the spare, so two queues share a cell.
      - serious
      - Issue requires the live occupancy, net of unlinks already issued, to be non-zero, as well as the busy bit to be clear.
-     - ``+test=evict``
+     - ``+test=evict_hog``
    * - S4
      - Dequeue responses carry no queue, so a response that passes another, or a request that gets no response, shifts every later match at the scheduler.
      - serious
      - One response per request, in request order, with an empty code that carries the queue.
-     - ``+test=workload``
+     - ``+test=workload``, ``+test=evict_rate`` (mixed requests)
    * - S5
      - The tracker was sized from the residency, but a credit is away for the whole credit loop, so one partition takes fewer than one eviction a cycle.
      - serious
      - ``ENTRIES`` is derived from the credit loop, and the credit is checked after the head-table read.
-     - ``+test=evict_one_partition``
+     - ``+test=evict_partition``

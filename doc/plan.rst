@@ -347,3 +347,453 @@ Bus plan
      - 1
      - M6/M7
      - 1
+
+Floorplan
+---------
+
+The partition was hardened first, and its outline is frozen with the RTL. The top's outline follows from the partition's die and from the shadow buffer, which is 166.6 um tall and must stand upright. The top has not been placed yet, so its outline below is a derivation that the top's first placement run will confirm or replace.
+
+Partition
+~~~~~~~~~
+
+The partition came out at about half the size first planned. Run 2026-12-24-qmb-place placed 10,966 cells against the 22,000 expected, and nothing was added to make up the difference, so the outline is smaller than the first estimate of 59 x 136 um. Its height is one stack of three macros with the 2 um gaps between them, rounded up to whole rows. Its width is set for 54% utilization of the cells after the scan swap, the taps and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 59.616 x 107.190 um
+   * - core
+     - 57.456 x 105.030 um, 1.08 um inside the die edge
+   * - macros
+     - six ``fakeregfile_128x64`` (8.36 x 33.6 um) in two stacks of three against the side edges, MY on the left and R0 on the right, the flow-count pair at the pin edge
+   * - cells (taps and fill excluded)
+     - 10,966
+   * - flops, clock gates
+     - 1,842, 37
+   * - taps
+     - 973
+   * - utilization (cells, taps and macros over the core)
+     - 54.0% at synthesis, 54.2% at placement
+   * - SLVT share of cells
+     - 10.3%, against a cap of 28%
+   * - pins
+     - 189
+
+The utilization at synthesis is from run 2026-12-24-qmb-synth and every other figure from run 2026-12-24-qmb-place.
+
+Every pin is on the bottom edge of the master, which faces the band in all four placed copies, in the 36.7 um between the two stacks. The 189 pins need at least 18 um there at two M5 tracks a pin. Each bus has a stretch of its own, sized by its pin count, in this order from the inner corner:
+
+- clock
+- unlink request, unlink response, unlink done and eviction credit
+- link write, free pointer supply and pool take
+- lookup, drop result and decrement
+- status
+- configuration, reset, partition number and test
+
+The buses of the unlink loop are therefore the nearest to the centre of the die.
+
+Top outline
+~~~~~~~~~~~
+
+The outline is derived as follows.
+
+- The west strip holds the shadow buffer (20.33 um), a 2 um halo, 14 um of rows and another 2 um halo, 38.33 um in all. The rows between the buffer and the partitions must be at least 14 um wide to get taps, so the strip is wider than the 30 um first estimated.
+- The core is as wide as the strip, two partitions of 59.616 um and a 12 um channel, 169.614 um on the site grid.
+- With 1.08 um margins the die is 171.774 um wide. The height is twice the width cut to whole rows, which gives a core of 341.280 um and a die of 343.440 um (2:1 within 0.1%).
+- The band is the core height less two rows of partitions of 107.190 um, which leaves 126.900 um.
+
+The floorplan script applies the same rules, and it widens the strip, and the die with it, when the band or the strip cannot hold the top's synthesized logic at 54%. At this outline the top has 17,761 um2 of rows in the band and 7,253 um2 in the strip outside the macro keep-outs, which hold 13,500 um2 of logic with scan at 54%. The planned 19,000 cells need about 2,640 um2 at the partition's 0.139 um2 a cell (run 2026-12-24-qmb-synth, scan swap included). The outline is therefore set by the partitions and the shadow buffer, and not by the top's logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Lower-left corner (um)
+     - Orientation
+     - Notes
+   * - die
+     - 0, 0
+     -
+     - 171.774 x 343.440 um, 0.0590 mm2
+   * - ``u_qmb0``
+     - 39.744, 235.170
+     - R0
+     - north-west
+   * - ``u_qmb1``
+     - 111.024, 235.170
+     - MY
+     - north-east
+   * - ``u_qmb2``
+     - 39.744, 1.080
+     - MX
+     - south-west
+   * - ``u_qmb3``
+     - 111.024, 1.080
+     - R180
+     - south-east
+   * - tail table
+     - 90.720, 154.980
+     - R0
+     - west of the channels' centre line
+   * - head table
+     - 111.456, 154.980
+     - MY
+     - east of the centre line
+   * - shadow buffer
+     - 1.080, 88.560
+     - MY
+     - pins facing east, reaching about 20 um into each row of partitions
+
+The partitions sit on the 0.432 um grid that sites and M5 tracks share, which leaves channels of 11.664 um. The band runs from y = 108.270 to 235.170 um. Its centre, where the channels' centre line crosses it, is at (105.192, 171.720), and all distances below are measured from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Place
+   * - west
+     - ``ing_*``
+     - M6
+     - middle 80% of the band's height, on M6 because the shadow buffer blocks M1 to M4 there
+   * - east
+     - ``egr_*``
+     - M4
+     - middle 80% of the band's height
+   * - south
+     - ``pclk``, ``presetn``, ``apb_*``
+     - M5
+     - under the west strip
+   * - south
+     - ``clk``
+     - M5
+     - centre of the channel between ``u_qmb2`` and ``u_qmb3``
+   * - south
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``
+     - M5
+     - west half of that channel
+   * - south
+     - ``scan_out``
+     - M5
+     - east half of that channel
+
+Clocking
+--------
+
+Insertion from ``clk`` to any flop or macro is capped at 595 ps across both levels, with skew within 100 ps, because the ingress and egress neighbours balance to that figure. The cap binds at the slow corner, where insertion is longest.
+
+The clock enters at the centre of the south channel and runs north through it to the centre of the band, 171.7 um from the pin. From there four branches of 80.8 um (17.4 um across and 63.5 um up or down) reach the partition clock pins at the partitions' inner corners. The copies are mirrored, so the four branches are equal. The top's own tree hangs from the same point. Its farthest sink is the shadow buffer's clock pin, 165 um away in the strip, and the east end of the band is 129 um away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget
+     - Basis
+   * - trunk, ``clk`` to each partition clock pin
+     - 200 ps
+     - 148 ps derived for 252 um of M5 and three BUFx12f
+   * - partition tree, clock pin to any flop or macro
+     - 250 ps
+     - about 300 ps for a flat 52,000-cell block in the closing notes
+   * - margin
+     - 145 ps
+     -
+   * - total
+     - 595 ps
+     - the cap
+
+We derived the trunk delay from the slow-corner LVT Liberty and the platform's M5 resistance and capacitance (19.3 ohm and 0.172 fF a um), with the clock wire set to M5 as the sign-off tool's closing notes for ASAP7 advise. A model of the trunk alone, timed in OpenSTA with the 5% late derate, has three BUFx12f (at the pin, halfway up the channel and at the band centre) and four branches into the partitions' root buffers. It reaches the partition pins at 148 ps with a 72 ps slew. We budget 200 ps, since the placed trunk will detour round the keep-outs and its buffers will move in legalization.
+
+The partition's 250 ps rests on the closing notes, where a flat block of 52,000 cells had about 300 ps of insertion in LVT with a BUFx12 tree and the clock wire set to M5. A partition has 1,842 flops, 37 clock gates and six macros on 59.6 x 107.2 um, a small part of that, so we expect its tree, gate level included, to stay inside 250 ps.
+
+The margin covers the difference between the partition views the top is built against and the routed partition. In the closing notes, an abstract taken right after a block's tree put its clock latency 40 ps above the routed block's, and a top balanced to it missed hold. We therefore build the top's tree against the routed partition's views. The top's own sinks are balanced to the partitions' pin latency plus 250 ps, about 400 ps, so the top's tree is padded rather than stretched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Skew component
+     - Budget
+   * - within a partition
+     - 40 ps
+   * - between the four partition clock pins
+     - 15 ps
+   * - the top's own sinks against the partitions' mean
+     - 45 ps
+   * - total
+     - 100 ps
+
+The tree builder puts SRAMs and hardened blocks on one macro tree, which in the closing notes clocked a top's SRAM 150 ps before its flops. At both levels we disconnect the SRAM clock pins before the tree is built and hang them on the register tree afterwards.
+
+Power
+-----
+
+The grid is built per level.
+
+- The partition has M1/M2 rails, M5 straps at 2.976 um that are its supply pins, and an M4/M5 ring in the die margin that joins the straps over the macro stacks. The macros' M4 rails are joined by the M5 straps.
+- The top has M1/M2 rails in its own rows, M5 straps at 5.4 um, and M8 and M9 straps of 1.6 um at 10.8 um over the whole die. A via stack joins M8 to each partition's M5 pins.
+- The supply comes from bumps on M9, each feeding every strap of its net under its pad.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Macro power is the figure used for IR analysis, 1.2 mW per 128x64 and 3.5 mW per 2048x39. Logic power is an estimate from the cell counts, at the typical corner (0.7 V) where sign-off reads power, and at 937.5 MHz.
+
+- Every flop counts 2.2 uW. This is its clock pin's internal energy with a data activity of 0.2 (1.24 uW from the LVT Liberty of SDFHx1), its 0.49 fF pin, and 1.5 fF of tree wire and buffers, all switched every cycle. No credit is taken for clock gating.
+- Every other cell counts 0.15 uW, for 0.2 transitions a cycle into 2.5 fF of pins and wire and its internal energy.
+- Leakage is a few uW a partition at the typical corner and is left out.
+
+The top's flop count is not known yet, so the top is taken at its planned 19,000 cells with the partition's share of flops (16.8%), 3,192 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Logic (mW, estimate)
+     - Macros (mW)
+     - Total (mW)
+     - Area (mm2)
+     - Density (W/mm2)
+   * - one partition
+     - 5.4
+     - 7.2
+     - 12.6
+     - 0.00639
+     - 1.98
+   * - top outside the partitions
+     - 9.4
+     - 5.9
+     - 15.3
+     - 0.03343
+     - 0.46
+   * - die
+     - 31.1
+     - 34.7
+     - 65.8
+     - 0.05899
+     - 1.11
+
+The density over a partition is the one that sizes the feed, because the bumps are as far apart there as anywhere else.
+
+Static drop and bump pitch
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Static drop is held to 3% per rail. The drops of the two levels add, so the sign-off limits give 1% to the partition, from its M5 pins to its cells, and 2% to the top, from the bumps to the partition pins and to the top's own cells. Of the top's 2% we give 1.5% to the M8/M9 mesh and keep 0.5% for the via stacks, the top's own straps and rails, and the die edge.
+
+The closing notes give a reference grid on ASAP7 at 1.6 W/mm2 with each rail's bumps 50 um apart. Fed at one point a bump it read 2.7%, and fed at points on the straps under a 16 um pad it read 1.3%, with the block's own drop of 0.2% on top. M9 is thin (0.4 ohm a square at sign-off), so we feed on the straps under the pad as that grid did. The mesh drop grows with the power density and with the square of the pitch::
+
+  drop = 1.3% x (density / 1.6 W/mm2) x (pitch / 50 um)^2
+
+At 1.98 W/mm2 the 1.5% share allows a pitch of 48.3 um, and the whole 2% would allow 55.8 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch a rail
+     - Mesh drop at 1.98 W/mm2
+     - Logic power at which the mesh reads 2%
+     - Bumps a rail
+   * - 40 um
+     - 1.03%
+     - 3.2 times the estimate
+     - the VSS array, offset by half a pitch, does not fit the die's width
+   * - 45 um
+     - 1.30%
+     - 2.3 times the estimate
+     - 3 x 7 of each rail
+   * - 50 um
+     - 1.60%
+     - 1.6 times the estimate
+     - 3 x 6 of each rail
+
+We take 45 um a rail with 16 um pads. The mesh then reads 1.30% at the estimate and leaves 0.70% of the top's share for the stacks, rails and edge. The logic power can grow to 2.3 times the estimate before the mesh alone takes the whole 2%, which covers the doubt in the estimate and a top larger than planned. Both rails get the same whole array, VSS offset by half a pitch in both directions. The scaling assumes an array without edges. At 45 um the west edge lies 41 um from the nearest VDD column and 63 um from the nearest VSS column, and the shadow buffer stands there, so the IR runs of both levels must confirm the figure.
+
+Budgets
+-------
+
+Loops
+~~~~~
+
+The sign-off bench, run on the RTL of commit 3a29b90, measured 12 cycles for admission and 10 for the unlink loop, against 14 each. The tables set the plan's steps beside the RTL's. The bench measures only the totals, and the split is read from the RTL's pipeline registers. In both loops the partition holds one register more than the step tables above planned. The shard registers the row read and the window merge apart, and the walker registers its response after the merge. The partition latencies ``QMB_LOOKUP_LAT`` (5) and ``QMB_UNLINK_LAT`` (4) already count these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Admission step
+     - Plan
+     - RTL
+   * - west input register
+     - 1
+     - 1
+   * - tail-table read, data registered in the station's launch register
+     - 2
+     - 2
+   * - lookup flight, capture in the partition
+     - 1
+     - 1
+   * - shard row read, data registered, window merge
+     - 2
+     - 3
+   * - drop test
+     - 2
+     - 2
+   * - result flight, capture at the top
+     - 1
+     - 1
+   * - write-back and cell pointer
+     - 1
+     - 1
+   * - output register to the west pins
+     - 1
+     - 1
+   * - total
+     - 11
+     - 12
+   * - margin left of 14
+     - 3
+     - 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unlink step
+     - Plan
+     - RTL
+   * - issue register
+     - 1
+     - 1
+   * - head-table read, data registered in the station's launch register
+     - 2
+     - 2
+   * - request flight, capture in the partition
+     - 1
+     - 1
+   * - tracker check and link read, data registered
+     - 2
+     - 2
+   * - merge with colliding link writes
+     - 1
+     - 1
+   * - response register
+     - 0
+     - 1
+   * - response flight, capture at the top
+     - 1
+     - 1
+   * - new head written and busy bit cleared
+     - 1
+     - 1
+   * - total
+     - 9
+     - 10
+   * - margin left of 14
+     - 5
+     - 4
+
+The margin is held for stations that placement may need. The bus flight below shows that no bus needs one at this outline. The same bench run measured 1,000 enqueues and 1,000 unlinks per 1,000 cycles, which is the one of each a cycle required.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Each bus between the levels has one cycle of flight, from a register on one side to a register on the other. Of the 1,067 ps, the top side takes 640 ps for its launch register's clock-to-output, or its capture register's setup, and the wire through the band. The partition side keeps 427 ps, uncertainty included, for its edge register or port buffer and the route to its pin. The partition's constraints and its sign-off configuration carry 640 ps input and output delays against the mean clock arrival.
+
+In run 2026-12-24-qmb-place the partition met its side with 116.3 ps to spare at the slow corner, with ideal clocks. The worst path ends at the port ``fp_cell[1]``, whose register also feeds ten loads inside the partition. The other outputs have 200 ps and more.
+
+Bus flight
+~~~~~~~~~~
+
+The table gives each bus's longest wire, from a top station at the band centre to the bus's farthest partition pin, measured as the Manhattan distance at the derived outline. A station placed nearer its partition only shortens the wire. The delays were derived as for the clock trunk, from the slow-corner LVT Liberty, the platform's M6 resistance and capacitance (11.9 ohm and 0.176 fF a um) and the 5% late derate. Towards the partition, the path is the station's SDFHx1 clock-to-output, a BUFx4 and the wire, up to the partition pin. Towards the top, it is the partition's BUFx4 port buffer, the wire and the station's setup time. That buffer belongs to the partition's side, so these figures are pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Towards
+     - Width
+     - Longest wire (um)
+     - Delay (ps)
+     - Left of 640 ps
+   * - unlink request
+     - partition
+     - 20
+     - 84.8
+     - 110
+     - 530
+   * - unlink response
+     - top
+     - 41
+     - 92.8
+     - 97
+     - 543
+   * - unlink done
+     - partition
+     - 1
+     - 93.0
+     - 112
+     - 528
+   * - eviction credit
+     - top
+     - 1
+     - 93.2
+     - 97
+     - 543
+   * - link write
+     - partition
+     - 28
+     - 98.6
+     - 114
+     - 526
+   * - free pointer supply
+     - top
+     - 17
+     - 102.1
+     - 102
+     - 538
+   * - pool take
+     - partition
+     - 1
+     - 102.1
+     - 115
+     - 525
+   * - lookup
+     - partition
+     - 28
+     - 107.5
+     - 116
+     - 524
+   * - drop result
+     - top
+     - 18
+     - 111.0
+     - 106
+     - 534
+   * - decrement
+     - partition
+     - 11
+     - 113.2
+     - 118
+     - 522
+   * - status
+     - top
+     - 14
+     - 115.9
+     - 108
+     - 532
+   * - configuration
+     - partition
+     - 1
+     - 116.1
+     - 119
+     - 521
+
+No bus needs a repeater at this outline, and M7 is a few ps faster than M6 for the same length, since its capacitance is lower. With a BUFx6f every 200 um on M6 a repeated wire costs about 0.47 ps a um, so 640 ps would carry a bus about 1.2 mm. That is more than the die's half perimeter of 515 um, so the budget holds for any station placement.
+
+Three effects use part of the spare time:
+
+- The partition's outputs are timed into 10 fF, and the band wire adds up to 21 fF (117 um of M6). That costs the partition's BUFx4 about 10 ps, which falls on the top's side in flat timing.
+- The budgets count from the mean clock arrival, so the skew between a station and a partition edge register, within the 100 ps above, falls on the bus.
+- The minimum input and output delays are zero, so hold across the boundary is seen only in flat timing, and is repaired on the top's side.
