@@ -346,16 +346,16 @@ Both resets are asserted asynchronously at the pins and released through two-sta
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` low clears every core-domain register, including the configuration registers, the counters, the occupancies, shadow counts and credits, and the partitions' state. The SRAMs keep their contents. While it is low, ``ing_desc_ready`` is low, and ``ing_adm_valid``, ``egr_cell_valid``, ``egr_evict_valid`` and ``egr_deq_credit`` are low from the third ``clk`` edge after it is seen low. Descriptors and requests in flight are lost with their credits. The egress side must set its credit count to zero when it sees ``rst_n`` low.
+``rst_n`` low clears every core-domain register, including the configuration registers, the counters, the occupancies, shadow counts and credits, and the partitions' state. The SRAMs keep their contents. The logic sees the reset through the synchronizer, so ``ing_desc_ready``, ``ing_adm_valid``, ``egr_cell_valid``, ``egr_evict_valid`` and ``egr_deq_credit`` are low from the third ``clk`` edge after ``rst_n`` is seen low until the sweep ends. A descriptor or request taken in the first three cycles of the reset is lost, as are those in flight, with their credits. The egress side must set its credit count to zero when it sees ``rst_n`` low.
 
 An APB access to a core register while the core is in reset, or during the sweep, completes at once with ``apb_pslverr`` high, reads zero and writes nothing. An access in flight when the core reset arrives completes within 12 ``pclk`` cycles with ``apb_pslverr`` high.
 
-After ``rst_n`` rises, the sweep clears the head and tail tables (each queue gets its initial spare, ``SHARE_INIT`` and epoch zero), the flow-count shards and the link words, and threads the free lists. The sweep takes ``SWEEP_CYCLES`` (136) ``clk`` cycles from the release seen by the logic. Then ``STATUS`` bit 0 rises, ``ing_desc_ready`` rises and the 16 credits are granted. A descriptor or request offered in the first cycle of the sweep is not taken.
+After ``rst_n`` rises, the sweep clears the head and tail tables (each queue gets its initial spare, ``SHARE_INIT`` and epoch zero), the flow-count shards and the link words, and threads the free lists. ``ing_desc_ready`` rises ``SWEEP_CYCLES`` (136) ``clk`` cycles after the first edge at which ``rst_n`` is seen high. The count includes the synchronizer and the wait for the four partitions' sweeps. Then ``STATUS`` bit 0 rises, ``ing_desc_ready`` rises and the 16 credits are granted. A descriptor or request offered in the first cycle of the sweep is not taken.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-``presetn`` low clears the APB slave and both sides of the register handshake. The core keeps running, keeps its configuration and counters, and traffic goes on. While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low. A write in flight when ``presetn`` falls is either done once or not at all. The first access after ``presetn`` rises completes normally.
+``presetn`` low clears the APB slave and both sides of the register handshake. The core keeps running, keeps its configuration and counters, and traffic goes on. ``apb_pready`` and ``apb_pslverr`` are low from the third ``pclk`` edge after ``presetn`` is seen low until it rises. A write in flight when ``presetn`` falls is either done once or not at all. The first access after ``presetn`` rises completes normally.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~

@@ -194,7 +194,9 @@ Free lists and pool
 
 Each link macro threads its own free list through its words. After the sweep the first two rows of each macro are the initial spares, and rows 2 to 127 are threaded in order, so each list starts with 504 cells. Queue ``q`` starts with the spare in partition ``q[1:0]``, macro ``q[3:2]``, row ``q[6]`` and slot ``q[5:4]``.
 
-A partition offers one free pointer for each take pulse that it receives from the top. ``qm_pool`` keeps four pointers per partition, sends a take pulse whenever it uses one, and grants four takes to each partition after its sweep. Write-back takes from the fullest of the four, lowest number first.
+A partition offers one free pointer for each take pulse that it receives from the top. ``qm_pool`` keeps ``POOL_DEPTH`` (8) pointers per partition, sends a take pulse whenever it uses one, and grants eight takes to each partition after its sweep. Write-back takes from the fullest of the four, lowest number first. A used slot is filled again about five cycles later (take launch and flight, the pop in the partition, the pointer's flight back), so a depth of four would let one partition feed only 0.8 admissions a cycle when it holds all the free cells. Eight slots cover that loop with margin.
+
+Each free list is first in, first out, with pushes at the tail. A pop from a one-cell list needs no link read, and a push into an empty list writes no link. The walker's macro is never chosen for a pop in the same cycle. ``st_free`` counts the cells on the lists and in the per-macro push queues.
 
 Flow counts
 -----------

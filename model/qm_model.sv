@@ -254,7 +254,7 @@ package qm_model_pkg;
       reset_state();
     endfunction
 
-    // Each kind of failure, its text without figures, is printed three times at most.
+    // Each kind of failure, its text without figures, is printed three times at most in a phase.
     function void fail(string why);
       string kind;
       kind = "";
@@ -533,7 +533,7 @@ package qm_model_pkg;
       changes.push_back(c);
     endfunction
 
-    // outcome: 0 not written, 1 written, 2 unknown until read back
+    // An outcome of 0 means not written, 1 written, and 2 unknown until read back.
     function void config_end(logic [11:0] addr, int outcome);
       int word;
       int i;
@@ -751,6 +751,8 @@ package qm_model_pkg;
       r = requests.pop_front();
       q = r.queue;
       asked[q]--;
+      // The empty code is legal if the queue was empty at some moment after the request was sent,
+      // counting an admitted cell from APPEND_SLACK cycles after its ing_adm, since issue time is internal.
       if (word[15:13] == 3'b111) begin
         empties++;
         if (word[12:7] != 0 || int'(word[6:0]) != q)

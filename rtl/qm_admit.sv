@@ -130,8 +130,13 @@ module qm_admit
   end
 
   for (genvar k = 2; k <= LAST; k++) begin : g_stage
-    logic stage_clk;
-    logic forward;
+    logic        stage_clk;
+    logic        forward;
+    logic [6:0]  stage_queue;
+    logic        stage_first;
+    logic [1:0]  stage_shard;
+    logic [63:0] stage_word;
+    logic        stage_flag;
 
     assign forward = wb_valid & (wb_queue == in_queue[k]);
 
@@ -154,12 +159,6 @@ module qm_admit
       .test_en (scan_en),
       .gclk    (stage_clk)
     );
-
-    logic [6:0]  stage_queue;
-    logic        stage_first;
-    logic [1:0]  stage_shard;
-    logic [63:0] stage_word;
-    logic        stage_flag;
 
     always_ff @(posedge stage_clk) begin
       stage_queue <= in_queue[k];

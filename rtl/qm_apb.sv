@@ -187,7 +187,6 @@ module qm_apb (
   logic req_clk;
   logic access;
   logic write_access;
-  logic read_access;
 
   sync_2ff u_sync_req (
     .clk (clk),
@@ -201,7 +200,6 @@ module qm_apb (
 
   assign access = (req_clk ^ ack_toggle) & init_done & ~handshake_rst;
   assign write_access = access & access_write;
-  assign read_access = access & ~access_write;
 
   // CONFIGURATION REGISTERS
   logic config_clk;
@@ -383,19 +381,18 @@ module qm_apb (
     endcase
   end
 
+  // The read data is not reset. An access that the core served just before
+  // a core reset may still complete, and it must return what was read.
   cg_icg u_cg_rdata (
     .clk     (clk),
-    .en      (read_access),
-    .rst     (rst),
+    .en      (access),
+    .rst     (1'b0),
     .test_en (scan_en),
     .gclk    (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (rst)
-      core_rdata <= 32'd0;
-    else
-      core_rdata <= read_word;
+    core_rdata <= access_write ? 32'd0 : read_word;
   end
 
 endmodule

@@ -130,8 +130,9 @@ module qm_dequeue
   assign store = accept & ~bypass;
 
   for (genvar e = 0; e < HOLD; e++) begin : g_slot
-    logic slot_clk;
-    logic slot_write;
+    logic       slot_clk;
+    logic       slot_write;
+    logic [6:0] slot_queue;
 
     assign slot_write = store & (wr_ptr == PTR_BITS'(e));
 
@@ -142,8 +143,6 @@ module qm_dequeue
       .test_en (scan_en),
       .gclk    (slot_clk)
     );
-
-    logic [6:0] slot_queue;
 
     always_ff @(posedge slot_clk) begin
       slot_queue <= req_queue;

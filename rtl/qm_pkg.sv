@@ -14,12 +14,12 @@ package qm_pkg;
   localparam int QMB_UNLINK_LAT = 4;
 
   // TRACKER
-  localparam int ENTRIES = 24;
+  localparam int ENTRIES = 32;
   localparam int DRAIN_CYCLES = 4;
 
   // EGRESS AND POOL
   localparam int REQ_DEPTH = 16;
-  localparam int POOL_DEPTH = 4;
+  localparam int POOL_DEPTH = 8;
 
   // SHADOW BUFFER
   localparam int SHADOW_DEPTH = 2048;

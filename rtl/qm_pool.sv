@@ -31,6 +31,12 @@ module qm_pool
   logic [3:0]                 used;
 
   // FIFOS
+  // A pointer slot comes back in five cycles: the take leaves in the cycle
+  // that the pointer is used, and the new pointer is in the FIFO four
+  // cycles later. A partition that alone holds the free cells can feed one
+  // admission a cycle only if POOL_DEPTH covers that loop.
+  localparam logic [PTR_BITS-1:0] LAST_ENTRY = PTR_BITS'(POOL_DEPTH - 1);
+
   for (genvar p = 0; p < 4; p++) begin : g_part
     logic [POOL_DEPTH-1:0][15:0] entry;
     logic [PTR_BITS-1:0]         rd_ptr;
@@ -39,8 +45,9 @@ module qm_pool
     logic                        started;
 
     for (genvar e = 0; e < POOL_DEPTH; e++) begin : g_entry
-      logic entry_clk;
-      logic entry_write;
+      logic        entry_clk;
+      logic        entry_write;
+      logic [15:0] stored;
 
       assign entry_write = fp_valid[p] & (wr_ptr == PTR_BITS'(e));
 
@@ -51,8 +58,6 @@ module qm_pool
         .test_en (scan_en),
         .gclk    (entry_clk)
       );
-
-      logic [15:0] stored;
 
       always_ff @(posedge entry_clk) begin
         stored <= fp_cell[p];
@@ -68,9 +73,9 @@ module qm_pool
         count[p] <= '0;
       end else begin
         if (fp_valid[p])
-          wr_ptr <= wr_ptr + 1'b1;
+          wr_ptr <= (wr_ptr == LAST_ENTRY) ? '0 : wr_ptr + 1'b1;
         if (used[p])
-          rd_ptr <= rd_ptr + 1'b1;
+          rd_ptr <= (rd_ptr == LAST_ENTRY) ? '0 : rd_ptr + 1'b1;
         count[p] <= count[p] + COUNT_BITS'(fp_valid[p]) - COUNT_BITS'(used[p]);
       end
     end
@@ -78,7 +83,7 @@ module qm_pool
     assign head_cell[p] = entry[rd_ptr];
 
     // Takes owed to the partition: a full FIFO's worth once its sweep has
-    // ended, then one for each pointer used.
+    // ended, then one for each pointer used. A use sends its take at once.
     always_ff @(posedge clk) begin
       if (rst) begin
         started <= 1'b0;
@@ -89,7 +94,7 @@ module qm_pool
       end
     end
 
-    assign fp_take[p] = (takes != '0);
+    assign fp_take[p] = used[p] | (takes != '0);
   end
 
   // PICK

@@ -37,10 +37,12 @@ module qm_victim
   localparam int MEMBERS = QUEUES / GROUPS;
 
   // STATE
-  // The score is occupancy plus four times the shadow count, kept whole so
-  // that the search needs no adders. Each array is updated through shared
-  // read-modify-write ports, one per event source.
+  // The score is occupancy plus four times the shadow count, so its lowest
+  // two bits are those of the occupancy and only the bits above them are
+  // stored. The search then needs no adders. Each array is updated through
+  // shared read-modify-write ports, one per event source.
   logic [QUEUES-1:0][12:0] occupancy;
+  logic [QUEUES-1:0][11:0] score_high;
   logic [QUEUES-1:0][13:0] score;
 
   // PORT READS
@@ -59,21 +61,21 @@ module qm_victim
   endfunction
 
   logic [QUEUES-1:0][13:0] count_wide;
-  logic [QUEUES-1:0][13:0] score_high;
+  logic [QUEUES-1:0][13:0] high_wide;
   logic [12:0]             unlink_count;
   logic [13:0]             unlink_score;
   logic [11:0]             shadow_high;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_wide
     assign count_wide[q] = {1'b0, occupancy[q]};
-    assign score_high[q] = {2'b00, score[q][13:2]};
+    assign high_wide[q] = {2'b00, score_high[q]};
   end
 
   assign admit_count = 13'(pick(count_wide, admit_queue));
   assign unlink_count = 13'(pick(count_wide, unlink_queue));
-  assign admit_score = pick(score, admit_queue);
-  assign unlink_score = pick(score, unlink_queue);
-  assign shadow_high = 12'(pick(score_high, shadow_queue));
+  assign admit_score = {12'(pick(high_wide, admit_queue)), admit_count[1:0]};
+  assign unlink_score = {12'(pick(high_wide, unlink_queue)), unlink_count[1:0]};
+  assign shadow_high = 12'(pick(high_wide, shadow_queue));
 
   // DECODED SELECTS
   logic [QUEUES-1:0] admit_select;
@@ -109,8 +111,8 @@ module qm_victim
   logic [3:0] unlink_step;
   logic [12:0] admit_count_new;
   logic [12:0] unlink_count_new;
-  logic [13:0] admit_score_new;
-  logic [13:0] unlink_score_new;
+  logic [11:0] admit_high_new;
+  logic [11:0] unlink_high_new;
   logic [11:0] shadow_high_new;
 
   assign admit_unlink = admit_valid & unlink_valid & (admit_queue == unlink_queue);
@@ -124,8 +126,8 @@ module qm_victim
   assign admit_step = 4'd1 - 4'(admit_unlink) + (admit_shadow ? shadow_step : 4'd0);
   assign unlink_step = 4'b1111 + 4'(admit_unlink) + (unlink_shadow ? shadow_step : 4'd0);
 
-  assign admit_score_new = admit_score + {{10{admit_step[3]}}, admit_step};
-  assign unlink_score_new = unlink_score + {{10{unlink_step[3]}}, unlink_step};
+  assign admit_high_new = 12'((admit_score + {{10{admit_step[3]}}, admit_step}) >> 2);
+  assign unlink_high_new = 12'((unlink_score + {{10{unlink_step[3]}}, unlink_step}) >> 2);
   assign shadow_high_new = shadow_up ? shadow_high + 12'd1 : shadow_high - 12'd1;
 
   // ENTRIES
@@ -144,7 +146,7 @@ module qm_victim
     logic        keep_count;
     logic        queue_clk;
     logic [12:0] count;
-    logic [13:0] value;
+    logic [11:0] high;
     logic        filled;
 
     assign take_admit = ~rst & admit_valid & admit_select[q];
@@ -163,11 +165,12 @@ module qm_victim
     always_ff @(posedge queue_clk) begin
       count <= ({13{take_admit}} & admit_count_new) | ({13{take_unlink}} & unlink_count_new) | ({13{keep_count}} & count);
       filled <= (take_admit & admit_filled) | (take_unlink & unlink_filled) | (keep_count & filled);
-      value <= ({14{take_admit}} & admit_score_new) | ({14{take_unlink}} & unlink_score_new) | ({14{take_shadow}} & {shadow_high_new, value[1:0]});
+      high <= ({12{take_admit}} & admit_high_new) | ({12{take_unlink}} & unlink_high_new) | ({12{take_shadow}} & shadow_high_new);
     end
 
     assign occupancy[q] = count;
-    assign score[q] = value;
+    assign score_high[q] = high;
+    assign score[q] = {high, count[1:0]};
     assign nonempty[q] = filled;
   end
 
@@ -193,107 +196,78 @@ module qm_victim
       mean <= 8'(total >> 7);
   end
 
-  // CANDIDATE REGISTER
+  // SEARCH
+  // Four stages of at most two comparison levels each. Every stage masks
+  // its candidates with the newest busy bits, and the first three also
+  // with the candidate that may leave in this cycle, so that its group
+  // offers the next member in time. The last stage masks the candidate
+  // only when it is actually issued. A key puts the member under the
+  // score, inverted, so that the lower queue wins among equal scores.
   logic        cand_valid;
   logic [13:0] cand_score;
 
-  // STAGE 1, BEST OF EACH GROUP
-  // The candidate that may leave in this cycle is left out, so its group
-  // offers the next member in time.
+  function automatic logic wins(input logic valid_a, input logic [16:0] key_a, input logic valid_b, input logic [16:0] key_b);
+    wins = valid_a & (~valid_b | (key_a >= key_b));
+  endfunction
+
+  // STAGE A, BEST OF EACH HALF GROUP
   logic [QUEUES-1:0] ready;
 
-  for (genvar q = 0; q < QUEUES; q++) begin : g_ready
-    logic spec_hit;
+  assign ready = nonempty & ~busy & ~({QUEUES{evict_mode & cand_valid}} & cand_select);
 
-    assign spec_hit = evict_mode & cand_valid & (cand_queue == 7'(q));
-    assign ready[q] = nonempty[q] & ~busy[q] & ~spec_hit;
-  end
+  logic [GROUPS-1:0][1:0]       a_valid;
+  logic [GROUPS-1:0][1:0][13:0] a_score;
+  logic [GROUPS-1:0][1:0][2:0]  a_member;
 
-  logic [GROUPS-1:0]       s1_valid;
-  logic [GROUPS-1:0][13:0] s1_score;
-  logic [GROUPS-1:0][2:0]  s1_member;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_stage_a
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [3:0]       in_valid;
+      logic [3:0][16:0] in_key;
+      logic [1:0]       l1_valid;
+      logic [1:0][16:0] l1_key;
+      logic [16:0]      best_key;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [7:0]       l0_valid;
-    logic [7:0][13:0] l0_score;
-    logic [3:0]       l1_valid;
-    logic [3:0][13:0] l1_score;
-    logic [3:0][2:0]  l1_member;
-    logic [1:0]       l2_valid;
-    logic [1:0][13:0] l2_score;
-    logic [1:0][2:0]  l2_member;
-    logic             l3_valid;
-    logic [13:0]      l3_score;
-    logic [2:0]       l3_member;
-
-    // The lower member wins a tie, being the lower queue.
-    always_comb begin
-      for (int m = 0; m < MEMBERS; m++) begin
-        l0_valid[m] = ready[m*GROUPS + g];
-        l0_score[m] = score[m*GROUPS + g];
+      for (genvar k = 0; k < 4; k++) begin : g_in
+        assign in_valid[k] = ready[(4*h + k)*GROUPS + g];
+        assign in_key[k] = {score[(4*h + k)*GROUPS + g], ~3'(4*h + k)};
       end
-      for (int n = 0; n < 4; n++) begin
-        if (l0_valid[2*n] & (~l0_valid[2*n+1] | (l0_score[2*n] >= l0_score[2*n+1]))) begin
-          l1_score[n] = l0_score[2*n];
-          l1_member[n] = 3'(2*n);
-        end else begin
-          l1_score[n] = l0_score[2*n+1];
-          l1_member[n] = 3'(2*n+1);
+
+      always_comb begin
+        for (int n = 0; n < 2; n++) begin
+          l1_key[n] = wins(in_valid[2*n], in_key[2*n], in_valid[2*n+1], in_key[2*n+1]) ? in_key[2*n] : in_key[2*n+1];
+          l1_valid[n] = in_valid[2*n] | in_valid[2*n+1];
         end
-        l1_valid[n] = l0_valid[2*n] | l0_valid[2*n+1];
+        best_key = wins(l1_valid[0], l1_key[0], l1_valid[1], l1_key[1]) ? l1_key[0] : l1_key[1];
       end
-      for (int n = 0; n < 2; n++) begin
-        if (l1_valid[2*n] & (~l1_valid[2*n+1] | (l1_score[2*n] >= l1_score[2*n+1]))) begin
-          l2_score[n] = l1_score[2*n];
-          l2_member[n] = l1_member[2*n];
-        end else begin
-          l2_score[n] = l1_score[2*n+1];
-          l2_member[n] = l1_member[2*n+1];
-        end
-        l2_valid[n] = l1_valid[2*n] | l1_valid[2*n+1];
-      end
-      if (l2_valid[0] & (~l2_valid[1] | (l2_score[0] >= l2_score[1]))) begin
-        l3_score = l2_score[0];
-        l3_member = l2_member[0];
-      end else begin
-        l3_score = l2_score[1];
-        l3_member = l2_member[1];
-      end
-      l3_valid = l2_valid[0] | l2_valid[1];
-    end
 
-    always_ff @(posedge clk) begin
-      if (rst)
-        s1_valid[g] <= 1'b0;
-      else
-        s1_valid[g] <= l3_valid;
-    end
+      always_ff @(posedge clk) begin
+        if (rst)
+          a_valid[g][h] <= 1'b0;
+        else
+          a_valid[g][h] <= l1_valid[0] | l1_valid[1];
+      end
 
-    always_ff @(posedge clk) begin
-      s1_score[g] <= l3_score;
-      s1_member[g] <= l3_member;
+      always_ff @(posedge clk) begin
+        a_score[g][h] <= best_key[16:3];
+        a_member[g][h] <= ~best_key[2:0];
+      end
     end
   end
 
-  // STAGE 2, BEST OF EACH FOUR GROUPS
-  // The key puts the member below the score, inverted, so that among equal
-  // scores the lower queue wins, and the left group wins a full tie.
-  logic [3:0]       s2_valid;
-  logic [3:0][16:0] s2_key;
-  logic [3:0][1:0]  s2_group;
+  // STAGE B, BEST OF EACH PAIR OF GROUPS
+  logic [7:0]       b_valid;
+  logic [7:0][16:0] b_key;
+  logic [7:0]       b_odd;              // the odd group of the pair won
 
-  for (genvar j = 0; j < 4; j++) begin : g_quad
+  for (genvar p = 0; p < 8; p++) begin : g_stage_b
     logic [3:0]       in_valid;
     logic [3:0][16:0] in_key;
     logic [1:0]       l1_valid;
     logic [1:0][16:0] l1_key;
-    logic [1:0][1:0]  l1_group;
-    logic             l2_valid;
-    logic [16:0]      l2_key;
-    logic [1:0]       l2_group;
 
     for (genvar k = 0; k < 4; k++) begin : g_in
-      localparam int G = 4*j + k;
+      localparam int G = 2*p + k/2;
+      localparam int H = k % 2;
       logic [MEMBERS-1:0] group_busy;
       logic [6:0]         queue;
 
@@ -301,92 +275,101 @@ module qm_victim
         assign group_busy[m] = busy[m*GROUPS + G];
       end
 
-      assign queue = {s1_member[G], 4'(G)};
-      assign in_valid[k] = s1_valid[G] & ~group_busy[s1_member[G]] & ~(evict_mode & cand_valid & (cand_queue == queue));
-      assign in_key[k] = {s1_score[G], ~s1_member[G]};
+      assign queue = {a_member[G][H], 4'(G)};
+      assign in_valid[k] = a_valid[G][H] & ~group_busy[a_member[G][H]] & ~(evict_mode & cand_valid & (cand_queue == queue));
+      assign in_key[k] = {a_score[G][H], ~a_member[G][H]};
     end
 
     always_comb begin
       for (int n = 0; n < 2; n++) begin
-        if (in_valid[2*n] & (~in_valid[2*n+1] | (in_key[2*n] >= in_key[2*n+1]))) begin
-          l1_key[n] = in_key[2*n];
-          l1_group[n] = 2'(2*n);
-        end else begin
-          l1_key[n] = in_key[2*n+1];
-          l1_group[n] = 2'(2*n+1);
-        end
+        l1_key[n] = wins(in_valid[2*n], in_key[2*n], in_valid[2*n+1], in_key[2*n+1]) ? in_key[2*n] : in_key[2*n+1];
         l1_valid[n] = in_valid[2*n] | in_valid[2*n+1];
       end
-      if (l1_valid[0] & (~l1_valid[1] | (l1_key[0] >= l1_key[1]))) begin
-        l2_key = l1_key[0];
-        l2_group = l1_group[0];
-      end else begin
-        l2_key = l1_key[1];
-        l2_group = l1_group[1];
-      end
-      l2_valid = l1_valid[0] | l1_valid[1];
     end
 
     always_ff @(posedge clk) begin
       if (rst)
-        s2_valid[j] <= 1'b0;
+        b_valid[p] <= 1'b0;
       else
-        s2_valid[j] <= l2_valid;
+        b_valid[p] <= l1_valid[0] | l1_valid[1];
     end
 
     always_ff @(posedge clk) begin
-      s2_key[j] <= l2_key;
-      s2_group[j] <= l2_group;
+      b_key[p] <= wins(l1_valid[0], l1_key[0], l1_valid[1], l1_key[1]) ? l1_key[0] : l1_key[1];
+      b_odd[p] <= ~wins(l1_valid[0], l1_key[0], l1_valid[1], l1_key[1]);
     end
   end
 
-  // STAGE 3, BEST OF THE FOUR
-  // Masked with the newest busy bits and with the candidate being issued now.
-  logic [3:0]       s3_valid;
-  logic [3:0][6:0]  s3_queue;
-  logic [1:0]       l1_valid;
-  logic [1:0][16:0] l1_key;
-  logic [1:0][6:0]  l1_queue;
-  logic             best_valid;
-  logic [16:0]      best_key;
-  logic [6:0]       best_queue;
+  // STAGE C, BEST OF EACH FOUR PAIRS
+  logic [1:0]       c_valid;
+  logic [1:0][16:0] c_key;
+  logic [1:0][6:0]  c_queue;
 
-  for (genvar j = 0; j < 4; j++) begin : g_last
-    assign s3_queue[j] = {~s2_key[j][2:0], j[1:0], s2_group[j]};
-    assign s3_valid[j] = s2_valid[j] & ~busy[s3_queue[j]] & ~(evict_taken & cand_valid & (cand_queue == s3_queue[j]));
-  end
+  for (genvar r = 0; r < 2; r++) begin : g_stage_c
+    logic [3:0]       in_valid;
+    logic [3:0][16:0] in_key;
+    logic [3:0][6:0]  in_queue;
+    logic [1:0]       l1_valid;
+    logic [1:0][16:0] l1_key;
+    logic [1:0][6:0]  l1_queue;
+    logic             pick_first;
 
-  always_comb begin
-    for (int n = 0; n < 2; n++) begin
-      if (s3_valid[2*n] & (~s3_valid[2*n+1] | (s2_key[2*n] >= s2_key[2*n+1]))) begin
-        l1_key[n] = s2_key[2*n];
-        l1_queue[n] = s3_queue[2*n];
-      end else begin
-        l1_key[n] = s2_key[2*n+1];
-        l1_queue[n] = s3_queue[2*n+1];
+    for (genvar k = 0; k < 4; k++) begin : g_in
+      localparam int P = 4*r + k;
+
+      assign in_queue[k] = {~b_key[P][2:0], 3'(P), b_odd[P]};
+      assign in_valid[k] = b_valid[P] & ~(|(busy & decode(in_queue[k]))) & ~(evict_mode & cand_valid & (cand_queue == in_queue[k]));
+      assign in_key[k] = b_key[P];
+    end
+
+    always_comb begin
+      for (int n = 0; n < 2; n++) begin
+        if (wins(in_valid[2*n], in_key[2*n], in_valid[2*n+1], in_key[2*n+1])) begin
+          l1_key[n] = in_key[2*n];
+          l1_queue[n] = in_queue[2*n];
+        end else begin
+          l1_key[n] = in_key[2*n+1];
+          l1_queue[n] = in_queue[2*n+1];
+        end
+        l1_valid[n] = in_valid[2*n] | in_valid[2*n+1];
       end
-      l1_valid[n] = s3_valid[2*n] | s3_valid[2*n+1];
     end
-    if (l1_valid[0] & (~l1_valid[1] | (l1_key[0] >= l1_key[1]))) begin
-      best_key = l1_key[0];
-      best_queue = l1_queue[0];
-    end else begin
-      best_key = l1_key[1];
-      best_queue = l1_queue[1];
+
+    assign pick_first = wins(l1_valid[0], l1_key[0], l1_valid[1], l1_key[1]);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        c_valid[r] <= 1'b0;
+      else
+        c_valid[r] <= l1_valid[0] | l1_valid[1];
     end
-    best_valid = l1_valid[0] | l1_valid[1];
+
+    always_ff @(posedge clk) begin
+      c_key[r] <= pick_first ? l1_key[0] : l1_key[1];
+      c_queue[r] <= pick_first ? l1_queue[0] : l1_queue[1];
+    end
   end
+
+  // STAGE D, THE CANDIDATE
+  logic [1:0] d_valid;
+  logic       d_first;
+
+  for (genvar r = 0; r < 2; r++) begin : g_stage_d
+    assign d_valid[r] = c_valid[r] & ~(|(busy & decode(c_queue[r]))) & ~(evict_taken & cand_valid & (cand_queue == c_queue[r]));
+  end
+
+  assign d_first = wins(d_valid[0], c_key[0], d_valid[1], c_key[1]);
 
   always_ff @(posedge clk) begin
     if (rst)
       cand_valid <= 1'b0;
     else
-      cand_valid <= best_valid;
+      cand_valid <= d_valid[0] | d_valid[1];
   end
 
   always_ff @(posedge clk) begin
-    cand_queue <= best_queue;
-    cand_score <= 14'(best_key >> 3);
+    cand_queue <= d_first ? c_queue[0] : c_queue[1];
+    cand_score <= d_first ? c_key[0][16:3] : c_key[1][16:3];
   end
 
   // ISSUE CHECK

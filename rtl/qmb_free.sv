@@ -49,21 +49,29 @@ module qmb_free
 
   logic [3:0]       pop_issue;
   logic [3:0][8:0]  head;
-  logic [3:0][8:0]  tail;
-  logic [3:0][9:0]  length;
   logic [3:0]       busy;
+  logic [3:0]       ready;
 
   // LISTS
-  // A list is a FIFO threaded through its macro: a push writes the link of
-  // the tail, a pop reads the link of the head. A list never gives out its
-  // last cell, so a pop never reads a link that a push is still writing.
+  // A list is a FIFO threaded through its macro. A push writes the link of
+  // the tail and a pop reads the link of the head. The last cell is popped
+  // without using the link read, and a push into an empty list writes no
+  // link. The last cell is not popped while a push for its list waits, so a
+  // pop never reads a link that a push is still writing.
   for (genvar m = 0; m < 4; m++) begin : g_list
     logic                  list_clk;
     logic                  pop_return;
+    logic                  push_write;
+    logic                  push_direct;
+    logic                  push_done;
+    logic                  queue_waiting;
     logic [8:0]            list_head;
     logic [8:0]            list_tail;
     logic [9:0]            list_length;
     logic                  list_busy;
+    logic                  list_ready;
+    logic                  list_single;
+    logic                  pop_last;
     logic [QUEUE_BITS-1:0] queue_rd;
     logic [QUEUE_BITS-1:0] queue_wr;
     logic [QUEUE_BITS:0]   queue_count;
@@ -72,54 +80,73 @@ module qmb_free
     logic                  queue_write;
 
     assign pop_return = pop_ret_valid & (pop_ret_macro == 2'(m));
+    assign queue_waiting = (queue_count != '0);
+    assign push_write = queue_waiting & list_ready;
+    assign push_direct = queue_waiting & ~list_ready;
+    assign push_done = push_accept[m] | push_direct;
 
     cg_icg u_cg_list (
       .clk     (clk),
-      .en      (pop_issue[m] | pop_return | push_accept[m]),
+      .en      (pop_issue[m] | pop_return | push_done),
       .rst     (rst),
       .test_en (scan_en),
       .gclk    (list_clk)
     );
 
+    // The flags hold length >= 1 and length == 1, kept beside the length so
+    // that the pop arbitration starts from registers.
     always_ff @(posedge list_clk) begin
       if (rst) begin
         list_head <= FIRST_FREE;
         list_tail <= LAST_FREE;
         list_length <= INITIAL_LENGTH;
+        list_ready <= 1'b1;
+        list_single <= 1'b0;
       end else begin
-        if (pop_return)
+        if (pop_return & ~pop_last)
           list_head <= pop_ret_next;
-        if (push_accept[m])
+        if (push_direct)
+          list_head <= queue_cell[queue_rd];
+        if (push_done)
           list_tail <= queue_cell[queue_rd];
-        if (push_accept[m] & ~pop_issue[m])
+        if (push_done & ~pop_issue[m]) begin
           list_length <= list_length + 10'd1;
-        if (pop_issue[m] & ~push_accept[m])
+          list_ready <= 1'b1;
+          list_single <= (list_length == 10'd0);
+        end
+        if (pop_issue[m] & ~push_done) begin
           list_length <= list_length - 10'd1;
+          list_ready <= (list_length >= 10'd2);
+          list_single <= (list_length == 10'd2);
+        end
       end
     end
 
-    // A pop keeps its list busy until the new head is back from the macro.
+    // A pop keeps its list busy until the word read is back from the macro.
+    // The word read for the last cell is dropped.
     always_ff @(posedge clk) begin
-      if (rst)
+      if (rst) begin
         list_busy <= 1'b0;
-      else if (pop_issue[m])
+        pop_last <= 1'b0;
+      end else if (pop_issue[m]) begin
         list_busy <= 1'b1;
-      else if (pop_return)
+        pop_last <= list_single;
+      end else if (pop_return) begin
         list_busy <= 1'b0;
+      end
     end
 
     assign head[m] = list_head;
-    assign tail[m] = list_tail;
-    assign length[m] = list_length;
     assign busy[m] = list_busy;
+    assign ready[m] = list_ready & ~(list_single & queue_waiting);
 
     // PUSH QUEUE
     // Released cells wait here while the top's link write holds the port.
     assign queue_write = rel_valid & (rel_cell[10:9] == 2'(m));
     assign push_room[m] = ((queue_count + (QUEUE_BITS+1)'(queue_write)) < (QUEUE_BITS+1)'(PUSH_DEPTH));
-    assign push_valid[m] = (queue_count != '0);
-    assign push_row[m] = tail[m][8:2];
-    assign push_slot[m] = tail[m][1:0];
+    assign push_valid[m] = push_write;
+    assign push_row[m] = list_tail[8:2];
+    assign push_slot[m] = list_tail[1:0];
     assign push_data[m] = {3'b000, part_id, 2'(m), queue_cell[queue_rd]};
 
     cg_icg u_cg_queue (
@@ -143,43 +170,59 @@ module qmb_free
       end else begin
         if (queue_write)
           queue_wr <= queue_wr + 1'b1;
-        if (push_accept[m])
+        if (push_done)
           queue_rd <= queue_rd + 1'b1;
-        queue_count <= queue_count + (QUEUE_BITS+1)'(queue_write) - (QUEUE_BITS+1)'(push_accept[m]);
+        queue_count <= queue_count + (QUEUE_BITS+1)'(queue_write) - (QUEUE_BITS+1)'(push_done);
       end
     end
   end
 
   // POP ARBITRATION
-  // The list is chosen from registered state alone. A choice that meets the
-  // walker on the same macro is dropped for this cycle, which keeps the
-  // walker's capture register off the arbitration path.
+  // The list is chosen from registered state and the take just captured,
+  // so a pointer leaves one cycle after its take. A choice is made for each
+  // macro that the walker may read, and the walker's capture register only
+  // selects among them at the end of the path.
   logic [TAKE_BITS-1:0] takes;
   logic [3:0]           eligible;
   logic [1:0]           next_list;
-  logic                 choice_valid;
-  logic                 walker_conflict;
+  logic [3:0]           grant_free;
+  logic [3:0][3:0]      grant_beside;
+  logic [3:0]           grant;
 
   for (genvar m = 0; m < 4; m++) begin : g_eligible
-    assign eligible[m] = init_done & (takes != '0) & ~busy[m] & (length[m] >= 10'd2);
+    assign eligible[m] = init_done & ((takes != '0) | take) & ~busy[m] & ready[m];
   end
 
-  // Round robin from the list after the last one popped
+  // Round robin from the list after the last one popped: the lowest
+  // candidate at or above the pointer, else the lowest candidate.
+  function automatic logic [3:0] round_robin(input logic [3:0] candidate, input logic [1:0] pointer);
+    logic [3:0] upper;
+    upper = candidate & ~((4'b0001 << pointer) - 4'b0001);
+    if (upper != 4'b0000)
+      round_robin = upper & (~upper + 4'b0001);
+    else
+      round_robin = candidate & (~candidate + 4'b0001);
+  endfunction
+
+  assign grant_free = round_robin(eligible, next_list);
+
+  for (genvar w = 0; w < 4; w++) begin : g_beside
+    assign grant_beside[w] = round_robin(eligible & ~(4'b0001 << w), next_list);
+  end
+
+  assign grant = walk_valid ? grant_beside[walk_macro] : grant_free;
+  assign pop_valid = (grant != 4'b0000);
+  assign pop_issue = grant;
+
   always_comb begin
-    choice_valid = 1'b0;
-    pop_macro = next_list;
-    for (int k = 3; k >= 0; k--) begin
-      if (eligible[next_list + 2'(k)]) begin
-        choice_valid = 1'b1;
-        pop_macro = next_list + 2'(k);
-      end
+    pop_macro = 2'd0;
+    for (int m = 1; m < 4; m++) begin
+      if (grant[m])
+        pop_macro = 2'(m);
     end
   end
 
-  assign walker_conflict = walk_valid & (walk_macro == pop_macro);
-  assign pop_valid = choice_valid & ~walker_conflict;
   assign pop_cell = head[pop_macro];
-  assign pop_issue = pop_valid ? (4'b0001 << pop_macro) : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -302,8 +302,9 @@ module qm_tb;
     end
 
     // what no port may do while the core is in reset or sweeping
+    // ready falls through the reset synchronizer, by the third edge after rst_n
     ignore = (cycle - reset_seen) <= 3;
-    if (core_state == CORE_RESET && ing_desc_ready && !(core_resets == 1 && ignore))
+    if (core_state == CORE_RESET && ing_desc_ready && !ignore)
       fail("ing_desc_ready high while rst_n is low");
     if (core_state != CORE_RUN && !ignore) begin
       if (ing_adm_valid) fail("ing_adm_valid during reset or sweep");
@@ -373,9 +374,16 @@ module qm_tb;
   end
 
   // APB-SIDE MONITOR
+  // The slave sees presetn through its synchronizer, so it may still answer
+  // at the first three pclk edges after presetn falls.
+  longint presetn_seen = 0;
+
   always @(posedge pclk) begin
     pcycle = pcycle + 1;
-    if (!presetn && pcycle > 4 && (apb_pready || apb_pslverr)) fail("apb_pready or apb_pslverr high while presetn is low");
+    if (presetn)
+      presetn_seen = pcycle;
+    if (!presetn && pcycle > 4 && pcycle - presetn_seen > 3 && (apb_pready || apb_pslverr))
+      fail("apb_pready or apb_pslverr high while presetn is low");
   end
 
   // the APB master is reset with the slave
@@ -416,7 +424,7 @@ module qm_tb;
       end else if (apb_pready) begin
         break;
       end else if (length > 40) begin
-        fail($sformatf("APB %s of %03h never completed", write ? "write" : "read", addr));
+        fail($sformatf("APB access to %03h (write %0d) never completed", addr, write));
         aborted = 1'b1;
       end
     end
@@ -620,6 +628,7 @@ module qm_tb;
     if (phase_name != "") phase_done();
     phase_name = name;
     phase_errors = model.errors;
+    model.kinds.delete();
   endtask
 
   task automatic phase_done();
@@ -730,6 +739,7 @@ module qm_tb;
   // CORE RESET IN MID-TRAFFIC
   task automatic test_core_reset();
     int busy_queue;
+    int sum;
     int unsigned unlinks0;
     int unsigned empties0;
     longint start;
@@ -827,10 +837,10 @@ module qm_tb;
                                                         model.unlinks - unlinks0, span));
 
     phase("second_reset");
-    ingress_range(0, 128);
+    ingress_range(64, 64);
     ing_order = ORDER_RANDOM;
     ing_packet_max = 4;
-    egress_range(0, 128);
+    egress_range(64, 64);
     egr_pick = PICK_RANDOM;
     egr_rate = 800;
     wait_cycles(600);
@@ -839,8 +849,34 @@ module qm_tb;
     rst_n = 1'b0;
     #47.0;
     rst_n = 1'b1;
+    ingress_range(0, 8);
+    ing_order = ORDER_GROUP;
+    egress_range(0, 8);
     wait_ready();
     wait_cycles(600);
+
+    // The shadow buffer still holds the samples taken before the reset on queues 64 to 127, and none of them
+    // may be retired, so those queues read zero.
+    phase("shadow_after_reset");
+    ing_auto = 1'b0;
+    wait_ingress(200);
+    while (model.takes % 4 != 0) begin
+      ing_script.push_back(make_descriptor(rng.next(), 0, 1'b1, 1'b1));
+      wait_ingress(100);
+    end
+    quiesce();
+    sum = 0;
+    for (int q = 0; q < 8; q++) begin
+      logic [31:0] state;
+      logic [31:0] enq;
+      logic [31:0] deq;
+      logic [31:0] share;
+      read_queue(q, state, enq, deq, share);
+      model.check_queue_state(q, state, enq, deq);
+      sum += int'(state[27:16]);
+    end
+    if (sum != model.samples()) fail($sformatf("shadow counts add up to %0d after the reset, samples taken %0d", sum, model.samples()));
+    for (int q = 64; q < 68; q++) check_queue(q);
 
     phase("identity");
     quiesce();
@@ -1077,12 +1113,13 @@ module qm_tb;
     int count;
     int unsigned dropped0;
     int unsigned admitted0;
+    int unsigned cut0;
     logic [31:0] state;
     logic [31:0] enq;
     logic [31:0] deq;
     logic [31:0] share;
 
-    // A share that the update rule never moves: the gain shift leaves (8191 - occ) >>> 15 at zero.
+    // With a gain shift of 15 and a target of 8191, (8191 - occ) >>> 15 is zero, so the share stays put.
     phase("config");
     reg_write(ADDR_SHARE_TARGET, 8191);
     reg_write(ADDR_SHARE_CONFIG, 32'h0040_0A0F);
@@ -1155,6 +1192,18 @@ module qm_tb;
     for (int i = 0; i < 1024; i++) ing_script.push_back(make_descriptor(ing_flows[i % 4], AFD_QUEUE, 1'b1, 1'b1));
     wait_ingress(1400);
     if (model.dropped - dropped0 < 512) fail($sformatf("only %0d of 1024 dropped with AFD enabled again", model.dropped - dropped0));
+
+    // Packets of four cells, one flow a queue. A packet is cut at its first cell when AFD drops it.
+    phase("packets");
+    cut0 = model.dropped;
+    for (int i = 0; i < 1024; i++) begin
+      int f;
+      f = (i / 4) % 4;
+      ing_script.push_back(make_descriptor(ing_flows[f], 10 + f, i % 4 == 0, i % 4 == 3));
+    end
+    wait_ingress(1400);
+    if ((model.dropped - cut0) % 4 != 0 || model.dropped == cut0)
+      fail($sformatf("%0d cells of four-cell packets dropped, not whole packets", model.dropped - cut0));
 
     phase("identity");
     quiesce();
@@ -1241,8 +1290,8 @@ module qm_tb;
   endtask
 
   // EVICTION RATE AND VICTIM ORDER
-  // Tier B holds 140 cells a queue, above the mean, so it is in the eviction set; tier A holds the rest
-  // of the buffer and has far more excess, so with 16 members it should take every eviction.
+  // Tier B holds 140 cells a queue, above the mean, so it is in the eviction set. Tier A holds the rest
+  // of the buffer and has far more excess, and with 16 members it should take every eviction.
   task automatic test_evict_rate();
     int unsigned evicted0;
     int unsigned tier_b0;

@@ -5,7 +5,7 @@ const
   ENTRIES : 1;                    -- eviction entries of the partition
   REQUEST_DEPTH : 2;
   DRAIN_CYCLES : 1;
-  LINK_WRITE_STAGES : 1;          -- partition capture to macro write
+  LINK_WRITE_STAGES : 1;          -- registers after the launch, the last is the capture
   STAGES : 4;                     -- head read, partition capture, link read, top capture
   ACK_DEPTH : 3;
   PENDING_DEPTH : REQUEST_DEPTH + STAGES;
@@ -98,6 +98,16 @@ begin
   return !s.busy[q] | (carries_cell(wb) & wb.queue = q);
 end;
 
+function issues_request(wb : unlink_t) : boolean;
+begin
+  return s.requests > 0 & idle(s.request[0], wb);
+end;
+
+function evictable(q : queue_t; wb : unlink_t) : boolean;
+begin
+  return idle(q, wb) & s.live[q] > 0;
+end;
+
 function new_head(q : queue_t; wb : unlink_t) : cell_t;
 begin
   if carries_cell(wb) & wb.queue = q then return wb.next; end;
@@ -121,13 +131,11 @@ begin
   return exists k : 0..CELLS-1 do k < s.frees & s.free[k] = c end;
 end;
 
--- Link writes captured by the partition and not yet in the macro.
+-- The capture register writes the macro at this edge.
 procedure forward(c : cell_t; var next : cell_t);
 begin
-  for k : 0..LINK_WRITE_STAGES-1 do
-    if s.link_stage[k].valid & s.link_stage[k].cell = c then
-      next := s.link_stage[k].next;
-    end;
+  if s.link_stage[LINK_WRITE_STAGES-1].valid & s.link_stage[LINK_WRITE_STAGES-1].cell = c then
+    next := s.link_stage[LINK_WRITE_STAGES-1].next;
   end;
 end;
 
@@ -194,9 +202,12 @@ begin
 end;
 
 -- CLOCK
+-- Every section reads the registers before the edge (s) and writes them after it (n).
 ruleset arrive : queue_input_t; request : queue_input_t; victim : queue_input_t; drop : boolean do
 rule "cycle"
-  (request = QUEUES | s.requests < REQUEST_DEPTH) & (!drop | s.arrival.valid)
+  (request = QUEUES | s.requests < REQUEST_DEPTH)
+  & (victim = QUEUES | (!issues_request(s.pipe[STAGES-1]) & evictable(victim, s.pipe[STAGES-1])))
+  & (!drop | (s.arrival.valid & !isundefined(s.pool)))
 ==>
 var
   n : state_t;
@@ -234,47 +245,41 @@ begin
     end;
     if wb.kind != EVICT then
       assert s.pendings > 0 & s.pending[0] = wb.queue "dequeue response out of request order";
-      for k : 0..PENDING_DEPTH-2 do
+      for k : 0..PENDING_DEPTH-1 do
         if k + 1 < s.pendings then
           n.pending[k] := s.pending[k+1];
         else
           undefine n.pending[k];
         end;
       end;
-      undefine n.pending[PENDING_DEPTH-1];
       n.pendings := s.pendings - 1;
     end;
   end;
 
   -- TOP: ISSUE
   clear_unlink(issued);
-  if s.requests > 0 then
+  if issues_request(wb) then
     q := s.request[0];
-    if idle(q, wb) then
-      issued.valid := true;
-      issued.queue := q;
-      if s.live[q] > 0 then
-        issued.kind := DEQUEUE;
+    issued.valid := true;
+    issued.queue := q;
+    if s.live[q] > 0 then
+      issued.kind := DEQUEUE;
+    else
+      issued.kind := EMPTY;
+    end;
+    for k : 0..REQUEST_DEPTH-1 do
+      if k + 1 < s.requests then
+        n.request[k] := s.request[k+1];
       else
-        issued.kind := EMPTY;
+        undefine n.request[k];
       end;
-      for k : 0..REQUEST_DEPTH-2 do
-        if k + 1 < s.requests then
-          n.request[k] := s.request[k+1];
-        else
-          undefine n.request[k];
-        end;
-      end;
-      undefine n.request[REQUEST_DEPTH-1];
-      n.requests := s.requests - 1;
     end;
+    n.requests := s.requests - 1;
   end;
-  if !issued.valid & victim != QUEUES then
-    if idle(victim, wb) & s.live[victim] > 0 then
-      issued.valid := true;
-      issued.queue := victim;
-      issued.kind := EVICT;
-    end;
+  if victim != QUEUES then
+    issued.valid := true;
+    issued.queue := victim;
+    issued.kind := EVICT;
   end;
   if carries_cell(issued) then
     q := issued.queue;
@@ -314,17 +319,16 @@ begin
       q := u.queue;
       assert s.hold[c].stage = NONE "unlink names a cell that the tracker holds";
       if u.kind = EVICT then
-        assert entries() < ENTRIES "eviction with no free tracker entry";
+        assert entries() < ENTRIES "unlink with no free tracker entry";
       end;
       assert s.length[q] > 0 & s.queued[q][0] = c "unlinked cell is not the oldest of its queue";
-      for k : 0..CELLS-2 do
+      for k : 0..CELLS-1 do
         if k + 1 < s.length[q] then
           n.queued[q][k] := s.queued[q][k+1];
         else
           undefine n.queued[q][k];
         end;
       end;
-      undefine n.queued[q][CELLS-1];
       n.length[q] := s.length[q] - 1;
       n.hold[c].stage := READ;
       n.hold[c].evict := u.kind = EVICT;
@@ -341,14 +345,13 @@ begin
   if s.ack_capture then
     assert s.answers > 0 "acknowledgement with no response waiting";
     c := s.answered[0];
-    for k : 0..ACK_DEPTH-2 do
+    for k : 0..ACK_DEPTH-1 do
       if k + 1 < s.answers then
         n.answered[k] := s.answered[k+1];
       else
         undefine n.answered[k];
       end;
     end;
-    undefine n.answered[ACK_DEPTH-1];
     n.answers := s.answers - 1;
     n.hold[c].stage := DRAINING;
     n.hold[c].timer := DRAIN_CYCLES;
@@ -472,6 +475,7 @@ begin
 
   -- OCCUPANCY
   for i : queue_t do
+    assert s.live[i] + gain[i] >= loss[i] "unlink issued for a queue that holds no cell";
     n.live[i] := s.live[i] + gain[i] - loss[i];
   end;
 
