@@ -29,6 +29,7 @@
   "bench": {
     "top": "qm_tb",
     "files": [
+      "rtl/macros/fakeram7_2048x39.v",
       "rtl/mem_1rw_2048x39.sv",
       "rtl/qm_station.sv",
       "rtl/qm_init.sv",

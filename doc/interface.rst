@@ -336,7 +336,7 @@ All registers are 32 bits, in the core domain, reached over APB through a handsh
      - 0
      - evicted cells since reset, wrapping
 
-A write to ``QUEUE_SELECT`` clears the read-done bit and reads the head and tail words of that queue at the next free slot of each table, and ``QUEUE_STATE`` is captured at the same time. A write to ``FLOW_SELECT`` clears its read-done bit and sends a lookup without increment to the shard. Either read can take one ingress cycle, during which ``ing_desc_ready`` is low.
+A write to ``QUEUE_SELECT`` clears the read-done bit and reads the head and tail words of that queue at the next free slot of each table, and ``QUEUE_STATE`` is captured at the same time. A write to ``FLOW_SELECT`` clears its read-done bit and sends a lookup without increment to the shard. Either read can take one ingress cycle, during which ``ing_desc_ready`` is low. A flow-count read whose lookup gives its read slot to a queued decrement (plan, Flow counts) returns zero with the read-done bit set. Software that needs the count must read it twice and take the larger value, and traffic must be quiet for an exact figure.
 
 Resets
 ------
