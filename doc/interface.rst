@@ -228,7 +228,7 @@ Ordering where requests meet
    * - eviction of a queue emptied by a dequeue still in flight
      - not issued: issue requires the occupancy net of issued unlinks to be non-zero
    * - link write to a cell whose unlink is in flight
-     - cannot occur for a live cell, because the written cell is a spare and a spare is never unlinked; the partition forwards a link write that meets the link read of the same cell, so the read returns the written value
+     - occurs when an admission makes an empty queue non-empty, since its old spare becomes the head that the next unlink reads; the link write reaches the macro at least three cycles before that read, and the partition also forwards a link write that meets the link read of the same cell, so the read returns the written value
    * - a cell freed and reallocated while an operation in flight names it
      - a cell is recycled only after the top has written the queue's new head and every unlink that could carry the old head has drained; a request that still names a held cell sets the ``STATUS`` protocol-error bit and is answered from the link memory unchanged
    * - two read-modify-writes of one flow-count row

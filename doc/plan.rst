@@ -182,12 +182,14 @@ A partition keeps every unlink from its acceptance until its cell is back on a f
 4. The cell stays held until the top's acknowledgement arrives and then for ``DRAIN_CYCLES`` more, which covers a head-table read that began before the new head was written.
 5. The cell is pushed on its macro's free list. An eviction's entry is then freed and one eviction credit is returned.
 
-Dequeues hold a cell for the fixed time between steps 1 and 5 and need no credit, because at most one unlink is issued per cycle. Evictions take one of ``ENTRIES`` entries, which the top rations by credits: each partition grants ``ENTRIES`` credits after its sweep and one more for each entry freed. The top checks the credit after the head-table read, because only then is the owner known.
+The tracker is one first-in, first-out list of ``ENTRIES`` slots that holds dequeues and evictions alike. Every unlink stays 4 + A + ``DRAIN_CYCLES`` + 1 cycles, where A (4) is the time from the response register to the capture of its acknowledgement, 13 cycles in all. At most one unlink reaches a partition per cycle, so the list can never hold more than 13, and a dequeue always finds a slot as long as ``ENTRIES`` is at least 13. Evictions are also rationed by credits: each partition grants ``ENTRIES`` credits after its sweep and one more for each eviction slot freed, when its cell leaves for the free list. The top checks the credit after the head-table read, because only then is the owner known, and a cancelled eviction clears its busy bit and gives its cell back to the occupancy. The protocol models showed that a tracker smaller than the hold time would refuse a dequeue once evictions fill it.
+
+A queue can issue its next unlink only after its new head has been written. The busy bit is cleared at the edge after the head-table write, and the next issue reads the table, so no bypass of the new head is needed.
 
 Sizing the tracker
 ~~~~~~~~~~~~~~~~~~
 
-An eviction credit is away from the top for the whole loop: request launch and flight, residency in the partition, credit flight and the counter update. If every victim's head lies in one partition and one eviction is issued every cycle, that partition needs as many entries as the credit loop has cycles. ``ENTRIES`` is therefore at least the credit loop, measured in the bench, and lies in the accepted range of 16 to 32.
+An eviction credit is away from the top for the whole loop: request launch and flight (2), residency in the partition (13), credit flight and the counter update (2), 17 cycles in all. If every victim's head lies in one partition and one eviction is issued every cycle, that partition needs as many entries as the credit loop has cycles, so ``ENTRIES`` must be at least 17. The accepted range is 16 to 32, and we set ``ENTRIES`` to 32 because the partition came out well under its planned size (see Floorplan). With 32 entries the credit stall cannot occur in legal traffic, and the eviction runs of the testbench measure one eviction a cycle into one partition instead.
 
 Free lists and pool
 -------------------

@@ -8,13 +8,13 @@ The unlink protocol between ``qm`` and its partitions is checked by two Murphi m
 What the models check
 ---------------------
 
-Both models carry a reference of their own: the admitted cells of each queue in admission order and, in the pipeline model, the dequeue requests in the order they were taken. Against it they check:
+Both models carry a reference of their own, which holds the admitted cells of each queue in admission order and, in the pipeline model, the dequeue requests in the order they were taken. Against it they check the following.
 
-- ownership: every cell is in exactly one place, which is a partition's free list, the supply bus, the pool, a queue as its spare, a queue as one of its cells, or the tracker;
-- data: an unlink names the oldest cell of its queue, its next pointer is the queue's next cell (or the spare when the queue empties), no link word is read before it is written, and a queue at rest has its oldest cell in the head table;
-- order: dequeue answers leave in request order, and acknowledgements reach the partition in the order of its responses;
-- messages: a message that its receiver cannot take in its present state is an error. These are an unlink of a cell that the tracker holds (the ``STATUS`` protocol error), an eviction or unlink with no free tracker entry, an acknowledgement with no response waiting, a response for a queue with no unlink, a supply with no take outstanding, a take beyond the pool depth, a credit with none outstanding, and a link write to a cell on a free list;
-- deadlock: no state without a next step, and from every state one is reachable in which no request, unlink, hold, credit or refill is outstanding.
+- Ownership. Every cell is in exactly one place, which is a partition's free list, the supply bus, the pool, a queue as its spare, a queue as one of its cells, or the tracker.
+- Data. An unlink names the oldest cell of its queue, and its next pointer is the queue's next cell (or the spare when the queue empties). No link word is read before it is written, and a queue at rest has its oldest cell in the head table.
+- Order. Dequeue answers leave in request order, and acknowledgements reach the partition in the order of its responses.
+- Messages. A message that its receiver cannot take in its present state is an error. These are an unlink of a cell that the tracker holds (the ``STATUS`` protocol error), an unlink with no free tracker entry, an acknowledgement with no response waiting, a response for a queue with no unlink, a supply with no take outstanding, a take beyond the pool depth, a credit with none outstanding, and a link write to a cell on a free list.
+- Deadlock. No state is without a next step, and from every state one can be reached in which no request, unlink, hold, credit or refill is outstanding.
 
 The idle fields of every register and message are left undefined, so a read of one is reported as an error too.
 
@@ -61,7 +61,7 @@ Pipeline model
      - 14 cycles
    * - admission, tail read to write-back
      - 1 cycle
-     - about 11 cycles
+     - 8 cycles
    * - link write, write-back to macro write
      - 2 cycles: launch, capture
      - 2 cycles
@@ -91,12 +91,12 @@ The stated bypasses and stalls are all in: tail forwarding at write-back (the ar
 
 Left out: a second partition, so acknowledgement routing and the pool's choice between partitions are only in the message model. The free list is a stack whose link words are left undefined rather than threaded through the macro. The four link macros and their write-port arbitration, with the queue in which a free push waits, are not modelled. Eviction candidates are any queue (the issue checks decide), so the excess score, the threshold and the score lag are not modelled. Egress credits are replaced by sending requests only while the buffer has room. ``REUSE_MIN`` is not checked, because the loops are shortened.
 
-Two further configurations run in ``make model``. In the late link-write configuration the link write reaches the partition two cycles later, so that it lands at the read's edge or at the response's edge. It keeps one request buffer entry to stay short. In the registered-release configuration the busy bit clears at the edge after the new head is written and issue reads the head table with no forwarding.
+Two further configurations run in ``make model``. In the late link-write configuration the link write reaches the partition two cycles later, so that it lands at the read's edge or at the response's edge. It keeps one request buffer entry to stay short. In the registered-release configuration the busy bit clears at the edge after the new head is written and issue reads the head table with no forwarding. In the recycle-at-response configuration a cell goes back to the free list as its response leaves the partition, with no acknowledgement and no drain.
 
 Results
 -------
 
-Measured on two threads of a shared machine. The run times vary by about a quarter with the load.
+Measured on two threads of a shared machine, where the run times vary by about a quarter with the load. The whole of ``make model``, mutants included, takes about 11 minutes. The mutant that breaks the cancel takes about 3 minutes, because the liveness check needs the whole state space. The others stop within seconds.
 
 .. list-table::
    :header-rows: 1
@@ -110,22 +110,27 @@ Measured on two threads of a shared machine. The run times vary by about a quart
      - no error
      - 2,182,198
      - 6,915,468
-     - 107 s
+     - 89 s
    * - pipeline model
      - no error
      - 384,898
      - 4,071,078
-     - 148 s
+     - 143 s
    * - pipeline, late link write
      - no error
      - 168,520
      - 1,373,646
-     - 49 s
+     - 52 s
    * - pipeline, registered release
      - no error
      - 251,494
      - 2,619,834
-     - 97 s
+     - 91 s
+   * - pipeline, recycle at response
+     - no error
+     - 79,837
+     - 861,201
+     - 30 s
 
 Each check was seen to fail on a mutant. Every mutant below gives a counterexample with the error named, and ``make model`` fails if one does not.
 
@@ -194,5 +199,5 @@ The models found no error in the protocol as the plan states it. They forced the
 - Tracker entries. Dequeue holds must not take the ``ENTRIES`` eviction entries. The credits ration evictions only, so when every entry holds an eviction a dequeue would find the tracker full, be left unheld, and set the protocol error. Dequeues are held in a structure of their own, whose depth is the fixed hold time because at most one unlink is issued per cycle.
 - Credit return. An eviction credit is returned only when the cell is on its free list. Returned at the acknowledgement, it lets the top send an eviction that finds no free entry.
 - Cancel. A cancelled eviction clears its busy bit and gives the cell back to the live occupancy in the same step. Otherwise a dequeue request for that queue waits at the head of the buffer for ever.
-- Hold after the response. With either release rule above, no unlink names a cell after its queue's new head is written, and the pipeline model also passes with ``DRAIN_CYCLES`` = 0 (220,948 states) and with the cell recycled as its response leaves (79,837 states). The hold until the acknowledgement and the drain therefore add no correctness. We keep them, because they turn a missed new-head forward into a protocol error where it would otherwise hand out a cell that a queue still holds.
+- Hold after the response. With either release rule above, no unlink names a cell after its queue's new head is written, and the pipeline model also passes with the cell recycled as its response leaves. The hold until the acknowledgement and the drain therefore add no correctness at the model's latencies. We keep them, because they turn a missed new-head forward into a protocol error where it would otherwise hand out a cell that a queue still holds.
 - Bus order. The message model relies on the buses in one direction between a station and a partition keeping their order. Acknowledgements then match responses in order without carrying a cell, and a supply of a recycled cell can never overtake the response that unlinked it.

@@ -2,7 +2,7 @@
 const
   QUEUES : 2;
   PARTITIONS : 2;
-  CELLS_PER_PARTITION : 3;       -- partition 1 owns the last two cells only
+  CELLS_PER_PARTITION : 3;        -- partition 1 owns the last two cells only
   CELLS : 5;
   ENTRIES : 1;                    -- eviction entries per partition
   BUS_DEPTH : 6;                  -- messages in flight each way per partition

@@ -24,7 +24,6 @@ done
 
 passed=0
 failed=0
-summary=()
 
 # Copy a model with exact text replacements. Each pair must match exactly once.
 derive() {
@@ -98,8 +97,7 @@ check() {
   else
     failed=$((failed + 1))
   fi
-  summary+=("$(printf '%-40s %-4s %s' "$name" "$result" "$detail")")
-  echo "${summary[-1]}"
+  printf '%-40s %-4s %s\n' "$name" "$result" "$detail"
 }
 
 messages=$here/qm_messages.m
