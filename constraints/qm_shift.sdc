@@ -9,6 +9,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# PARTITION CONSTANTS
+# Cell pointers name at most 8,192 cells, so every partition ties bits 15:13 of the pointers
+# that it returns low and its timing view has no arc for them. Case analysis holds those
+# pins, so the top's capture registers are constants rather than unconstrained endpoints.
+set_case_analysis 0 [get_pins {u_qmb*/fp_cell[13] u_qmb*/fp_cell[14] u_qmb*/fp_cell[15]}]
+set_case_analysis 0 [get_pins {u_qmb*/ur_cell[13] u_qmb*/ur_cell[14] u_qmb*/ur_cell[15]}]
+
 # PORT LOADS AND DRIVERS
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

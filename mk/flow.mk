@@ -80,7 +80,7 @@ qmb-picture:
 	  openroad -no_init -threads $(QMB_THREADS) -exit flow/common/picture.tcl
 	$(KLAYOUT_PYTHON) flow/common/picture.py $(QMB_WORK)/picture/3_place.txt $(QMB_WORK)/picture/3_place.png 300
 
-# Slow and fast views, each corner in a session of its own.
+# Slow, fast and typical views, each corner in a session of its own.
 qmb-abstract: qmb-place
 	mkdir -p $(QMB_ABSTRACT)
 	$(QMB_ORFS) CORNER=WC run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
@@ -89,6 +89,9 @@ qmb-abstract: qmb-place
 	$(QMB_ORFS) CORNER=BC run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	  ABSTRACT_STAGE=3_place ABSTRACT_SDC=$(QMB_INPUTS)/constraints/qmb_func.sdc \
 	  ABSTRACT_DIR=$(QMB_ABSTRACT) ABSTRACT_CORNER=fast ABSTRACT_LEF=0
+	$(QMB_ORFS) CORNER=TC run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	  ABSTRACT_STAGE=3_place ABSTRACT_SDC=$(QMB_INPUTS)/constraints/qmb_func.sdc \
+	  ABSTRACT_DIR=$(QMB_ABSTRACT) ABSTRACT_CORNER=typical ABSTRACT_LEF=0
 	ls -l $(QMB_ABSTRACT)
 
 # LANDING CHECKS

@@ -19,16 +19,16 @@ QM_SYNTH_IN = $(QM_RTL) constraints/qm_func.sdc flow/qm/config.mk \
   $(wildcard flow/common/*synth*) $(QM_PARTITION)/qmb.lef $(QM_PARTITION)/qmb_slow.lib
 QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl \
   flow/qm/pdn.tcl flow/qm/bumps.tcl flow/qm/scan_swap.tcl flow/common/scan.tcl
-QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl \
+QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/connect_supplies.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl \
   flow/common/picture.tcl flow/common/picture.py
 
-# A stage runs again only when the content of its inputs, the previous stage or the
-# tool command line has changed; ORFS's own date checks are bypassed with its do- targets.
+# A stage runs again only when the content of its inputs, the previous stage or its
+# commands has changed; ORFS's own date checks are bypassed with its do- targets.
 # $(1) stage, $(2) previous stage, $(3) inputs, $(4) result, $(5) command
 define qm_stage
 	@mkdir -p $(QM_STAMPS)
 	@for file in $(3); do [ -f $$file ] || { echo "$(1): missing input $$file"; exit 1; }; done
-	@hash=$$( { cat $(QM_STAMPS)/$(2) 2>/dev/null; sha256sum $(3); echo "$(QM_ORFS)"; } | sha256sum | cut -c1-16); \
+	@hash=$$( { cat $(QM_STAMPS)/$(2) 2>/dev/null; sha256sum $(3); echo "$(5)"; } | sha256sum | cut -c1-16); \
 	if [ -f $(QM_RESULTS)/$(4) ] && [ "$$(cat $(QM_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, keeping $(4)"; \
 	else \
@@ -53,14 +53,17 @@ qm-floorplan: qm-synth
 	  $(PYTHON_EXE) flow/qm/floorplan.py --work $(QM_WORK) --abstract $(QM_PARTITION) && \
 	  $(QM_ORFS) do-floorplan)
 
+# Setup repair runs once more after detailed placement. Its database then stands
+# as the placed result that the clock tree stage reads.
 qm-place: qm-floorplan
 	$(call qm_stage,place,floorplan,$(QM_PLACE_IN),3_place.odb,\
-	  $(QM_ORFS) do-place && \
+	  $(QM_ORFS) do-place do-3_6_place_repair_timing && \
+	  cp $(QM_RESULTS)/3_6_place_repair_timing.odb $(QM_RESULTS)/3_place.odb && \
 	  $(QM_ORFS) REPORT_STAGE=3_place RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report run && \
 	  $(QM_ORFS) RUN_SCRIPT=$(ROOT)/flow/qm/report_place.tcl RUN_LOG_NAME_STEM=3_regions run && \
 	  PICTURE_ODB=$(QM_RESULTS)/3_place.odb PICTURE_SHAPES=$(QM_REPORTS)/3_place.shapes \
-	    openroad -no_init -exit flow/common/picture.tcl && \
+	    openroad -no_init -threads 3 -exit flow/common/picture.tcl && \
 	  $(PYTHON_EXE) flow/common/picture.py $(QM_REPORTS)/3_place.shapes $(QM_REPORTS)/3_place.png 400)
 
 # CI does not place the top, so its constraints are read on the synthesized netlist.

@@ -120,3 +120,8 @@ Not yet checked
 - Hold, clock latency and skew: no tree yet. The abstract in ``build/qmb/abstract`` has ideal clocks.
 - The flow times the placed design with ``scan_en`` held low, so shift paths get no hold repair from it yet.
 - IR drop and DRC: not run at this stage.
+
+Run at ENTRIES 32
+-----------------
+
+``ENTRIES`` was raised from 24 to 32, the top of the accepted range, because the partition came out at about half its planned size. The outline was kept. The run at commit ``f51e65f`` gave 11,573 cells (607 more), 1,951 flops, 45 clock gates, 55.7% utilization, 9.1% SLVT and +152.5 ps of setup slack, with no congestion markers. Clocks are still ideal.

@@ -4,3 +4,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-24-qmb-place,398d811,qmb,place,144.2,0,-9.6,0,,3246.6,10776,ring and global_connect; shift check excuses gated endpoints
 2026-12-24-qmb-place,398d811,qmb,place,165.9,0,-10.3,0,,3250.0,10752,worst paths are output ports
 2026-12-24-qmb-place,398d811,qmb,place,116.3,0,-10.6,0,,3271.5,10966,latest RTL in the tree; worst path an output port with a shared register
+2026-12-24-qm-place,94cb418,qm,place,-296.3,-51857.7,-199.1,0,,9198.4,71380,stand-in partition view; flat synthesis; band full and 39107 cells spread over the west strip
+2026-12-24-qm-place,398d811,qm,place,,,,,,,,failed DPL-0036 on a repair buffer in a channel whose rows were removed
+2026-12-24-qm-place,398d811,qm,place,-114.9,-146587.4,-198.5,0,,7662.1,53414,hierarchical synthesis; outline grown for the band at 54%; channel rows kept
+2026-12-24-qm-place,3a29b90,qm,place,-135.1,-59339.2,11.0,0,,7372.4,51098,placed partition views; density 0.70; worst path QUEUE_STATE capture
+2026-12-24-qm-place,a3b606d,qm,place,-6.4,-38.1,11.1,0,,7666.2,53196,setup repair after detailed placement; supplies connected; partition constants held
+2026-12-24-qmb-place,f51e65f,qmb,place,152.5,0,-10.8,0,,3361.7,11573,ENTRIES 32; utilization 55.7% on the frozen-size outline

@@ -17,3 +17,20 @@ sdc = ["constraints/qm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qm_shift.sdc"]
+
+# The partition's views come from its own placed run (make qmb-abstract).
+[[macro]]
+name = "qmb"
+lef = "build/qmb/abstract/qmb.lef"
+lib = { slow = "build/qmb/abstract/qmb_slow.lib", fast = "build/qmb/abstract/qmb_fast.lib", typical = "build/qmb/abstract/qmb_typical.lib" }
+
+# Clock, reset and test pins in the functional mode: no budget of their own
+# (the resets are bounded by set_max_delay, scan is held by case analysis),
+# only the neighbour's driver and load.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

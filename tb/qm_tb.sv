@@ -1097,6 +1097,9 @@ module qm_tb;
   endtask
 
   // FOUR FLOWS IN ROTATION THROUGH ONE QUEUE
+  // The four flows are in the four shards, so every partition's drop test must drop at the same rate.
+  // Before the shadow buffer wraps, a flow's count after n arrivals is close to n / 16, so with the share
+  // held at SHARE_INIT the mean drop rate over arrivals a to b is 1 - 16 * SHARE_INIT * ln(b / a) / (b - a).
   // Each flow's drop rate over 1,024 arrivals varies by about 0.014 from the draw and by about 0.014 from
   // the random sampling of its count, so the spread of four rates is held to 0.10, five standard deviations.
   task automatic test_afd_rotation();
@@ -1108,6 +1111,7 @@ module qm_tb;
     real low;
     real high;
     real mean;
+    real expected;
     int sent;
     int total;
     int count;
@@ -1125,7 +1129,7 @@ module qm_tb;
     reg_write(ADDR_SHARE_CONFIG, 32'h0040_0A0F);
     ing_flows.delete();
     for (int f = 0; f < 4; f++) begin
-      index[f] = (1 << 10) | (37 << 3) | f;
+      index[f] = (f << 10) | (37 << 3) | f;
       ing_flows.push_back({20'hA5A50 + f[19:0], index[f][11:0]});
     end
 
@@ -1158,7 +1162,10 @@ module qm_tb;
       mean += rate[f] / 4.0;
     end
     $display("MEASURE drop rates %0.3f %0.3f %0.3f %0.3f", rate[0], rate[1], rate[2], rate[3]);
-    if (mean < 0.2) fail($sformatf("AFD dropped only %0.3f of the rotation", mean));
+    expected = 1.0 - 16.0 * SHARE_INIT * $ln(real'(ROTATION) / MEASURE_FROM) / (ROTATION - MEASURE_FROM);
+    $display("MEASURE expected drop rate %0.3f", expected);
+    if (mean < expected - 0.05 || mean > expected + 0.05)
+      fail($sformatf("AFD dropped %0.3f of the rotation, expected %0.3f", mean, expected));
     if (high - low > 0.10) fail($sformatf("drop rates of equal flows differ by %0.3f, more than 0.10", high - low));
 
     // Before the shadow buffer wraps, every sample is still counted, so the four counts add up to the groups.
@@ -1212,28 +1219,68 @@ module qm_tb;
     phase_done();
   endtask
 
-  // ONE HEAVY FLOW IN ONE SHARD
-  // Eight flows on eight rows of shard 2, more rows than the row window holds. Groups of four go to one
-  // queue each, so the shadow counts are exact, and most groups are of one flow.
+  // FLOW COUNTS IN EVERY SHARD
+  // Eight flows on eight rows of shard 2 carry most of the traffic, more rows than the row window holds,
+  // so decrements queue up there. Four light flows share those rows, and pairs of flows share a row in
+  // the other shards, with column 1 in every shared row. Each flow goes to one queue only, so once the
+  // traffic is quiet the flow counts of a queue add up to its shadow count exactly.
+  localparam int HEAVY_FLOWS = 8;
+  localparam int LIGHT_FLOWS = 4;
+  localparam int OTHER_FLOWS = 9;
+  localparam int COUNT_FLOWS = HEAVY_FLOWS + LIGHT_FLOWS + OTHER_FLOWS;
+  localparam int COUNT_QUEUE = 40;
+
   task automatic test_heavy_flow();
     localparam int GROUPS = 2304;
-    int index[8];
-    logic [31:0] hash[8];
+    localparam int ORDER_GROUPS = 200;
+    int index[COUNT_FLOWS];
+    int owner[COUNT_FLOWS];
+    logic [31:0] hash[COUNT_FLOWS];
+    int queue_sum[8];
+    int order[40];
     int sent;
     int sum;
     int count;
+    int again;
     int drops0;
     logic [31:0] state;
     logic [31:0] enq;
     logic [31:0] deq;
     logic [31:0] share;
 
-    phase("traffic");
-    for (int f = 0; f < 8; f++) begin
-      index[f] = f == 0 ? (2 << 10) : ((2 << 10) | (f << 3) | 3);
-      hash[f] = {rng.next() & 32'hFFFF_F000} | index[f];
+    // flow table
+    for (int f = 0; f < HEAVY_FLOWS; f++) begin
+      index[f] = (2 << 10) | ((3 + 13 * f) << 3) | f;
+      owner[f] = COUNT_QUEUE + f;
     end
-    egress_range(40, 8);
+    index[HEAVY_FLOWS + 0] = (2 << 10) | (16 << 3) | 6;
+    index[HEAVY_FLOWS + 1] = (2 << 10) | (29 << 3) | 1;
+    index[HEAVY_FLOWS + 2] = (2 << 10) | (42 << 3) | 0;
+    index[HEAVY_FLOWS + 3] = (2 << 10) | (55 << 3) | 7;
+    for (int k = 0; k < LIGHT_FLOWS; k++) owner[HEAVY_FLOWS + k] = COUNT_QUEUE + 4 + k;
+    for (int j = 0; j < OTHER_FLOWS; j++) begin
+      int shard;
+      int f;
+      shard = j / 3 == 2 ? 3 : j / 3;
+      f = HEAVY_FLOWS + LIGHT_FLOWS + j;
+      case (j % 3)
+        0: index[f] = (shard << 10) | ((20 + shard) << 3) | 1;
+        1: index[f] = (shard << 10) | ((20 + shard) << 3) | ((shard + 4) % 8);
+        default: index[f] = (shard << 10) | ((70 + shard) << 3) | (6 - shard);
+      endcase
+      owner[f] = COUNT_QUEUE + j % 8;
+    end
+    for (int f = 0; f < COUNT_FLOWS; f++) hash[f] = (rng.next() & 32'hFFFF_F000) | index[f];
+    order = '{1, 8, 3, 5, 7, 2, 9, 4, 6, 1, 3, 10, 5, 7, 2, 4, 11, 6, 1, 3,
+              6, 2, 7, 8, 5, 3, 6, 1, 9, 7, 4, 1, 5, 10, 6, 2, 7, 1, 11, 5};
+
+    // A light flow stays below the initial share, so it may only be dropped on a wrong count. The light
+    // flows come only in the last groups, after the shadow buffer has wrapped, in a fixed order over the
+    // heavy rows in which no lookup hits the row window and decrements pile up. There a light flow comes
+    // once right after the heavy flow of its row, to ride along with a decrement, and once three rows
+    // later, to give its slot to a decrement.
+    phase("traffic");
+    egress_range(COUNT_QUEUE, 8);
     egr_pick = PICK_AVAILABLE;
     egr_rate = 1000;
     egr_auto = 1'b1;
@@ -1243,42 +1290,50 @@ module qm_tb;
       @(negedge clk);
       while (ing_script.size() < 32 && sent < GROUPS) begin
         int kind;
-        int light;
-        kind = rng.below(10);
-        light = 1 + rng.below(7);
+        int pick;
+        kind = rng.below(100);
+        pick = 1 + rng.below(HEAVY_FLOWS - 1);
         for (int p = 0; p < 4; p++) begin
           int f;
-          if (kind < 4) f = 0;
-          else if (kind < 8) f = light;
-          else f = rng.below(2) == 0 ? 0 : 1 + rng.below(7);
-          ing_script.push_back(make_descriptor(hash[f], 40 + sent % 8, 1'b1, 1'b1));
+          if (sent >= GROUPS - ORDER_GROUPS) f = order[(4 * sent + p) % 40];
+          else if (kind < 30) f = 0;
+          else if (kind < 56) f = pick;
+          else if (kind < 86) f = rng.below(HEAVY_FLOWS);
+          else f = HEAVY_FLOWS + LIGHT_FLOWS + rng.below(OTHER_FLOWS);
+          ing_script.push_back(make_descriptor(hash[f], owner[f], 1'b1, 1'b1));
         end
         sent++;
       end
     end
     wait_ingress(200);
-    if (ready_drops != drops0) fail("ing_desc_ready dropped during single-shard traffic");
+    if (ready_drops != drops0) fail("ing_desc_ready dropped during the count traffic");
 
-    // With the buffer wrapped and only these flows since reset, the counts add up to the 2,048 samples held.
+    // A read that lost its slot to a decrement reads zero, so each count is read twice.
     phase("flow_counts");
     egr_auto = 1'b0;
     wait_egress(2000);
     wait_cycles(200);
     sum = 0;
-    for (int f = 0; f < 8; f++) begin
+    for (int q = 0; q < 8; q++) queue_sum[q] = 0;
+    for (int f = 0; f < COUNT_FLOWS; f++) begin
       read_flow(index[f], count);
+      read_flow(index[f], again);
+      if (again != count) fail($sformatf("flow %03h count read %0d then %0d with traffic quiet", index[f], count, again));
       model.check_flow_count(index[f], count);
       sum += count;
+      queue_sum[owner[f] - COUNT_QUEUE] += count;
       $display("MEASURE flow %03h count %0d (%0d..%0d)", index[f], count, model.count_all[index[f]], model.count_any[index[f]]);
     end
     if (sum != SHADOW_DEPTH) fail($sformatf("flow counts add up to %0d, not %0d", sum, SHADOW_DEPTH));
 
     phase("shadow_counts");
     sum = 0;
-    for (int q = 40; q < 48; q++) begin
+    for (int q = COUNT_QUEUE; q < COUNT_QUEUE + 8; q++) begin
       read_queue(q, state, enq, deq, share);
       model.check_queue_state(q, state, enq, deq);
       sum += int'(state[27:16]);
+      if (int'(state[27:16]) != queue_sum[q - COUNT_QUEUE])
+        fail($sformatf("queue %0d shadow count %0d, its flows count %0d", q, state[27:16], queue_sum[q - COUNT_QUEUE]));
     end
     if (sum != SHADOW_DEPTH) fail($sformatf("shadow counts add up to %0d, not %0d", sum, SHADOW_DEPTH));
 
@@ -1291,23 +1346,36 @@ module qm_tb;
 
   // EVICTION RATE AND VICTIM ORDER
   // Tier B holds 140 cells a queue, above the mean, so it is in the eviction set. Tier A holds the rest
-  // of the buffer and has far more excess, and with 16 members it should take every eviction.
-  task automatic test_evict_rate();
+  // of the buffer and has far more excess, and with 16 members it should take every eviction. The first
+  // pass puts both tiers in low queue numbers. The second pass, after a core reset, gives each tier one
+  // queue of every residue mod 16 and two in every block of 16 queues, so that every selection group and
+  // every member position takes part.
+  function automatic int tier_a(input int i, input bit spread);
+    return spread ? 16 * ((21 - i) % 8) + i : i;
+  endfunction
+
+  function automatic int tier_b(input int i, input bit spread);
+    return spread ? 16 * ((i + 2) % 8) + i : 32 + i;
+  endfunction
+
+  task automatic evict_pass(input bit spread);
     int unsigned evicted0;
     int unsigned tier_b0;
     int unsigned dropped0;
-    int unsigned tier_b;
+    int unsigned tier_b_evicted;
+    int unsigned tier_a0[16];
     int evict_rate;
     longint start;
     int span;
     int unsigned empties0;
 
-    phase("fill");
+    phase(spread ? "spread_fill" : "fill");
     reg_write(ADDR_CTRL, 32'h2);
     for (int r = 0; r < 35; r++)
-      for (int b = 32; b < 48; b++)
-        for (int p = 0; p < 4; p++) ing_script.push_back(make_descriptor(rng.next(), b, 1'b1, 1'b1));
-    ingress_range(0, 16);
+      for (int i = 0; i < 16; i++)
+        for (int p = 0; p < 4; p++) ing_script.push_back(make_descriptor(rng.next(), tier_b(i, spread), 1'b1, 1'b1));
+    ing_queues.delete();
+    for (int i = 0; i < 16; i++) ing_queues.push_back(tier_a(i, spread));
     ing_order = ORDER_GROUP;
     one_cell_packets();
     ing_rate = 1000;
@@ -1315,36 +1383,43 @@ module qm_tb;
     model.order_check = 1'b1;
     wait_first_eviction(9000);
 
-    phase("eviction_rate");
+    phase(spread ? "spread_eviction_rate" : "eviction_rate");
     wait_cycles(300);
     evicted0 = model.evicted;
     dropped0 = model.dropped;
     tier_b0 = 0;
-    for (int b = 32; b < 48; b++) tier_b0 += model.evicted_from[b];
+    for (int i = 0; i < 16; i++) tier_b0 += model.evicted_from[tier_b(i, spread)];
+    for (int i = 0; i < 16; i++) tier_a0[i] = model.evicted_from[tier_a(i, spread)];
     start = cycle;
     wait_cycles(RATE_WINDOW);
     span = int'(cycle - start);
-    tier_b = 0;
-    for (int b = 32; b < 48; b++) tier_b += model.evicted_from[b];
-    tier_b -= tier_b0;
+    tier_b_evicted = 0;
+    for (int i = 0; i < 16; i++) tier_b_evicted += model.evicted_from[tier_b(i, spread)];
+    tier_b_evicted -= tier_b0;
     evict_rate = int'((longint'(model.evicted - evicted0) * 1000) / span);
-    $display("MEASURE evictions %0d per kcycle, tier B %0d, drops %0d", evict_rate, tier_b, model.dropped - dropped0);
+    $display("MEASURE evictions %0d per kcycle, tier B %0d, drops %0d", evict_rate, tier_b_evicted, model.dropped - dropped0);
     if (evict_rate < EVICT_PER_KCYCLE_MIN) fail($sformatf("eviction rate %0d per kcycle with the buffer full", evict_rate));
-    if (tier_b * 50 > model.evicted - evicted0) fail($sformatf("%0d evictions from tier B while tier A had 16 members", tier_b));
+    if (tier_b_evicted * 50 > model.evicted - evicted0)
+      fail($sformatf("%0d evictions from tier B while tier A had 16 members", tier_b_evicted));
+    for (int i = 0; i < 16; i++)
+      if (model.evicted_from[tier_a(i, spread)] == tier_a0[i])
+        fail($sformatf("no eviction from tier A queue %0d in the window", tier_a(i, spread)));
 
     // Requests mixed over evicted queues, queues with cells and empty queues.
-    phase("mixed_requests");
-    empties0 = model.empties;
-    for (int i = 0; i < 600; i++) begin
-      int pick;
-      pick = rng.below(3);
-      egr_script.push_back(pick == 0 ? rng.below(16) : (pick == 1 ? 32 + rng.below(16) : 64 + rng.below(16)));
+    if (!spread) begin
+      phase("mixed_requests");
+      empties0 = model.empties;
+      for (int i = 0; i < 600; i++) begin
+        int pick;
+        pick = rng.below(3);
+        egr_script.push_back(pick == 0 ? rng.below(16) : (pick == 1 ? 32 + rng.below(16) : 64 + rng.below(16)));
+      end
+      wait_egress(4000);
+      $display("MEASURE mixed requests: %0d empty", model.empties - empties0);
+      if (model.empties - empties0 < 100) fail("too few empty-queue requests answered");
     end
-    wait_egress(4000);
-    $display("MEASURE mixed requests: %0d empty", model.empties - empties0);
-    if (model.empties - empties0 < 100) fail("too few empty-queue requests answered");
 
-    phase("identity");
+    phase(spread ? "spread_identity" : "identity");
     ing_auto = 1'b0;
     model.order_check = 1'b0;
     wait_ingress(200);
@@ -1352,6 +1427,20 @@ module qm_tb;
     quiesce();
     status_identity();
     counters_check();
+  endtask
+
+  task automatic test_evict_rate();
+    evict_pass(1'b0);
+
+    phase("reset");
+    @(posedge clk);
+    #0.37;
+    rst_n = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    wait_ready_apb();
+    wait_cycles(24);
+    evict_pass(1'b1);
     phase_done();
   endtask
 
@@ -1439,6 +1528,7 @@ module qm_tb;
   localparam int FILLER_FIRST = 20;
   localparam int SORT_TARGET = 256;
   localparam int BOOST_ROUNDS = 63;
+  localparam int RECYCLE_CYCLES = 2000;
 
   task automatic absorb(input int heads[$], input bit to_victims);
     int need;
@@ -1476,6 +1566,7 @@ module qm_tb;
   endfunction
 
   task automatic test_evict_partition();
+    int unsigned unlinks0;
     int heads[$];
     int rounds;
     int sent;
@@ -1585,10 +1676,38 @@ module qm_tb;
     quiesce();
     status_identity();
     counters_check();
+
+    // With the buffer full, a few cells circulate through short queues, so a cell is unlinked again soon
+    // after its earlier unlink has been released in the same partition.
+    phase("recycle");
+    for (int i = 0; i < USABLE_CELLS - model.occ_total + 16; i++)
+      ing_script.push_back(make_descriptor(rng.next(), FILLER_FIRST, 1'b1, 1'b1));
+    wait_ingress(400);
+    for (int i = 0; i < 8; i++) egr_script.push_back(FILLER_FIRST);
+    wait_egress(400);
+    unlinks0 = model.unlinks;
+    ingress_range(VICTIMS, FILLER_FIRST - VICTIMS);
+    ing_order = ORDER_RANDOM;
+    one_cell_packets();
+    ing_rate = 300;
+    ing_auto = 1'b1;
+    egress_range(VICTIMS, FILLER_FIRST - VICTIMS);
+    egr_pick = PICK_AVAILABLE;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    wait_cycles(RECYCLE_CYCLES);
+    quiesce();
+    $display("MEASURE recycle: %0d unlinks", model.unlinks - unlinks0);
+    if (model.unlinks - unlinks0 < RECYCLE_CYCLES / 8) fail("too few unlinks while recycling");
+    status_identity();
+    counters_check();
     phase_done();
   endtask
 
   // REGISTERS
+  localparam int SHARE_LOW = 50;
+  localparam int SHARE_HIGH = 80;
+
   task automatic share_word(input int q, output logic [31:0] share);
     reg_write(ADDR_QUEUE_SELECT, q);
     reg_read(ADDR_QUEUE_SHARE, share);
@@ -1600,10 +1719,11 @@ module qm_tb;
     int count;
     bit stuck;
 
-    // Queue 50 stays below SHARE_TARGET and queue 51 above it. Both fill in the first epoch.
+    // One queue stays below SHARE_TARGET and one in the upper half of the queues above it. Both fill in the
+    // first epoch.
     phase("reset_values");
-    for (int i = 0; i < 12; i++) ing_script.push_back(make_descriptor(rng.next(), 50, 1'b1, 1'b1));
-    for (int i = 0; i < 300; i++) ing_script.push_back(make_descriptor(rng.next(), 51, 1'b1, 1'b1));
+    for (int i = 0; i < 12; i++) ing_script.push_back(make_descriptor(rng.next(), SHARE_LOW, 1'b1, 1'b1));
+    for (int i = 0; i < 300; i++) ing_script.push_back(make_descriptor(rng.next(), SHARE_HIGH, 1'b1, 1'b1));
     wait_ingress(400);
     if (cycle > release_seen + 900) fail("share setup ran late into the first epoch");
     reg_check(ADDR_ID, 32'h514D_0001, 32'hFFFF_FFFF);
@@ -1628,29 +1748,29 @@ module qm_tb;
     // One arrival in each later epoch updates the share once, from the occupancy it meets.
     phase("share_epoch_1");
     while (cycle < release_seen + 1024 + 200) @(negedge clk);
-    ing_script.push_back(make_descriptor(rng.next(), 50, 1'b1, 1'b1));
-    ing_script.push_back(make_descriptor(rng.next(), 51, 1'b1, 1'b1));
+    ing_script.push_back(make_descriptor(rng.next(), SHARE_LOW, 1'b1, 1'b1));
+    ing_script.push_back(make_descriptor(rng.next(), SHARE_HIGH, 1'b1, 1'b1));
     wait_ingress(100);
-    share_word(50, share);
+    share_word(SHARE_LOW, share);
     expected_share = SHARE_INIT + ((256 - 12) >>> 3);
     if (share != {12'h0, 4'd1, 16'(expected_share)})
-      fail($sformatf("queue 50 share word %h, expected share %0d in epoch 1", share, expected_share));
-    share_word(51, share);
+      fail($sformatf("queue %0d share word %h, expected share %0d in epoch 1", SHARE_LOW, share, expected_share));
+    share_word(SHARE_HIGH, share);
     expected_share = SHARE_INIT + ((256 - 300) >>> 3);
     if (share != {12'h0, 4'd1, 16'(expected_share)})
-      fail($sformatf("queue 51 share word %h, expected share %0d in epoch 1", share, expected_share));
+      fail($sformatf("queue %0d share word %h, expected share %0d in epoch 1", SHARE_HIGH, share, expected_share));
     if (cycle > release_seen + 2048 - 100) fail("epoch 1 share reads ran into epoch 2");
 
     phase("share_epoch_2");
     while (cycle < release_seen + 2048 + 200) @(negedge clk);
-    ing_script.push_back(make_descriptor(rng.next(), 50, 1'b1, 1'b1));
+    ing_script.push_back(make_descriptor(rng.next(), SHARE_LOW, 1'b1, 1'b1));
     wait_ingress(100);
-    share_word(50, share);
+    share_word(SHARE_LOW, share);
     expected_share = SHARE_INIT + ((256 - 12) >>> 3) + ((256 - 13) >>> 3);
     if (share != {12'h0, 4'd2, 16'(expected_share)})
-      fail($sformatf("queue 50 share word %h, expected share %0d in epoch 2", share, expected_share));
-    check_queue(50);
-    check_queue(51);
+      fail($sformatf("queue %0d share word %h, expected share %0d in epoch 2", SHARE_LOW, share, expected_share));
+    check_queue(SHARE_LOW);
+    check_queue(SHARE_HIGH);
 
     phase("read_write");
     reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
@@ -1680,13 +1800,13 @@ module qm_tb;
     // for one queue leave the buffer one unlink loop apart, so two cycles after a credit comes back and is
     // spent the buffer is full.
     phase("overflow");
-    for (int i = 0; i < 24; i++) egr_script.push_back(51);
+    for (int i = 0; i < 24; i++) egr_script.push_back(SHARE_HIGH);
     while (egr_script.size() > 4) @(negedge clk);
     stuck = 1'b1;
     for (int n = 0; n < 100 && stuck; n++) begin
       @(negedge clk);
       if (credits == 0 && cycle == credit_last + 2) begin
-        egr_force.push_back(51);
+        egr_force.push_back(SHARE_HIGH);
         stuck = 1'b0;
       end
     end

@@ -43,6 +43,8 @@ export POST_PDN_TCL = $(QM_FLOW)/bumps.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(QM_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(QM_FLOW)/connect_supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(QM_FLOW)/connect_supplies.tcl
 # The victim's 128-entry arrays are read and written back in one cycle across the
 # whole array, so they are packed tighter than the default 0.60 to shorten those nets.
 export PLACE_DENSITY = 0.70

@@ -27,10 +27,11 @@ STRIP_UNITS = ("qm_apb", "qm_shadow")
 DROP_LIMIT_PCT = 2.0
 REFERENCE = {"density_w_mm2": 1.6, "pitch_um": 50.0, "drop_pct": 1.3}
 BUMP_PAD = 16.0
-# Top: 71 mW at placement with 10% input activity. A partition is taken at the top's
-# 6.4 mW per 1,000 um2 of cells over 54% of its outline, plus 1.2 mW per 128x64 macro.
-TOP_POWER_MW = 71.0
-PARTITION_CELL_MW_PER_UM2 = 0.0064
+# Top: 47 mW at placement with 10% input activity, of which 13 mW in its SRAMs. A
+# partition is taken at the top's 4.4 mW per 1,000 um2 of cells over 54% of its
+# outline, plus 1.2 mW per 128x64 macro.
+TOP_POWER_MW = 47.0
+PARTITION_CELL_MW_PER_UM2 = 0.0044
 PARTITION_MACRO_MW = 6 * 1.2
 
 

@@ -10,7 +10,7 @@ This repository is not signed off. It holds the RTL, the testbench and reference
 
 ## Targets and results
 
-Figures are from commit `f51e65f` of this repository unless a row says otherwise. Timing at placement is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only register files, 32 ps of uncertainty and ideal clocks, so it is an estimate.
+Bench figures are from commit `f51e65f` of this repository, the partition's from run 2026-12-24-qmb-place at `f51e65f` and the top's from run 2026-12-24-qm-place at `a3b606d` (runs/runs.csv). Timing at placement is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only register files, 32 ps of uncertainty and ideal clocks, so it is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -19,12 +19,13 @@ Figures are from commit `f51e65f` of this repository unless a row says otherwise
 | Admission, descriptor to admit/drop | at most 14 cycles | 12 | same run |
 | Head unlink, back-to-back pointers of one queue | at most 14 cycles | 10 | same run |
 | Testbench runs on the RTL | all pass | 10 of 10 | same signoff run |
-| Partition size | about 22,000 cells | 10,966 | run 2026-12-24-qmb-place (open: half the plan, not padded) |
-| Top size | about 19,000 cells | about 36,000 to 47,000 in trial synthesis | not yet a recorded run (open: victim selection alone is about 26,000) |
-| Partition utilization | 54% | 54.2% | run 2026-12-24-qmb-place |
-| Partition setup slack at placement | no worse than -53 ps | +116.3 ps | run 2026-12-24-qmb-place |
-| SLVT share of partition cells | at most 28% | 10.3% | run 2026-12-24-qmb-place |
-| Top setup slack at placement | no worse than -53 ps | not yet measured | |
+| Partition size | about 22,000 cells | 11,573 with `ENTRIES` at 32 | run 2026-12-24-qmb-place (open: about half the plan, not padded) |
+| Top size | about 19,000 cells | 53,196 placed | run 2026-12-24-qm-place (open: victim selection alone is about 26,000 cells in synthesis) |
+| Partition utilization | 54% | 55.7% | run 2026-12-24-qmb-place (outline kept from the run at `ENTRIES` 24, which gave 54.2%) |
+| Partition setup slack at placement | no worse than -53 ps | +152.5 ps | run 2026-12-24-qmb-place |
+| SLVT share of partition cells | at most 28% | 9.1% | run 2026-12-24-qmb-place |
+| Top setup slack at placement | no worse than -53 ps | -6.4 ps (TNS -38.1 ps) | run 2026-12-24-qm-place |
+| Mutants caught, 30 over all modules | at least 26 | qm 25, qmb 24 | `signoff run --only mutants` at each level (open) |
 | Clock insertion and skew across levels | 595 ps, 100 ps | not built yet | |
 | Static IR drop | 3% per rail (1% partition, 2% top) | not analysed yet | |
 | Sign-off at both levels | SIGNOFF PASS | not run yet | |
@@ -65,4 +66,6 @@ Every miss of the sign-off command stands in `signoff/pending` with its reason. 
 - The levels are off their planned sizes: the partition at about half, the top at about twice. Nothing was padded or cut.
 - Clock trees, routing, GDS, IR drop, DRC and LVS are not done at either level.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
+- The victim search is not exact for a cycle after its group winner becomes busy. A bench pass that spread the eviction set over all queues while dequeue requests were mixed in saw queue 100 evicted while queues 13 and 111 had higher excess and no unlink in flight. That combination is not in the runs yet, and the RTL or the interface note must be corrected.
+- The mutant bar (26 of 30) is missed at both levels: qm 25, qmb 24.
 - The eviction credit stall of design review row R3 cannot be seen at the pins with `ENTRIES` at 32, because the eviction loop needs 13 entries.
