@@ -616,6 +616,8 @@ At 1.98 W/mm2 the 1.5% share allows a pitch of 48.3 um, and the whole 2% would a
 
 We take 45 um a rail with 16 um pads. The mesh then reads 1.30% at the estimate and leaves 0.70% of the top's share for the stacks, rails and edge. The logic power can grow to 2.3 times the estimate before the mesh alone takes the whole 2%, which covers the doubt in the estimate and a top larger than planned. Both rails get the same whole array, VSS offset by half a pitch in both directions. The scaling assumes an array without edges. At 45 um the west edge lies 41 um from the nearest VDD column and 63 um from the nearest VSS column, and the shadow buffer stands there, so the IR runs of both levels must confirm the figure.
 
+The top's floorplan script in run 2026-12-24-qm-place still derives its pitch from the whole 2% share and a later power estimate (106.9 mW, 1.81 W/mm2), and it places the bumps 58 um apart. That does not match the 45 um taken here, and the flow must be brought to 45 um before the first IR analysis.
+
 Budgets
 -------
 

@@ -55,10 +55,10 @@ The stock flow repairs setup only after the clock tree. A ``repair_timing`` step
 
 The landing checks of ``flow/common/ci_checks.tcl`` then found two faults. Placement and repair buffers were off the supply nets (9,180 open supply pins), so ``flow/qm/connect_supplies.tcl`` now runs ``global_connect`` after detailed placement and after the last repair. The stations' capture registers of ``fp_cell[15:13]`` and ``ur_cell[15:13]`` were unconstrained, 24 endpoints, because each partition ties those bits low and its view has no arc for them. Both SDCs hold those pins by case analysis.
 
-Run 5: the flow as committed
-----------------------------
+Run 5: the final flow
+----------------------
 
-Run 5 repeats run 4 with the repair step, the supply connection and the SDC change in the flow, from a fresh synthesis of the tree as it then stood (pool depth 8, ``ENTRIES`` 32). The repair took 2,406 failing endpoints from -139.6 ps to +0.1 ps in 63 s (57 threshold swaps, 30 upsizes, 3 buffers); read back after detailed placement the worst slack is -6.4 ps. Each mode's SDC was read on the placed database: ``ci_checks.tcl`` found no failure in func and no open supply pin. In shift, OpenSTA leaves 7,711 endpoints unclocked behind clock gates that scan enable holds open, and met every constrained path. The five worst paths are still the victim's ports and the ``QUEUE_STATE`` capture::
+Run 5 repeats run 4 with the repair step, the supply connection and the SDC change in the flow, from a fresh synthesis of the tree as it then stood (pool depth 8, ``ENTRIES`` 32). The repair took 2,406 failing endpoints from -139.6 ps to +0.1 ps in 63 s (57 threshold swaps, 30 upsizes, 3 buffers); read back after detailed placement the worst slack is -6.4 ps. Each mode's SDC was read on the placed database: ``ci_checks.tcl`` found no failure in func and no open supply pin. In shift, OpenSTA leaves 7,711 endpoints unclocked behind clock gates that scan enable holds open, and every path that it times meets. The worst paths are still the victim's ports and the ``QUEUE_STATE`` capture::
 
     -6.4  25 u_admit u_apb      u_admit/admit_queue[1]$_DFF_P_/QN -> u_apb/read_shadow[11]$_SDFF_PP0_/D
     -2.7  25 u_victim u_victim  u_victim/cand_queue[2]$_DFF_P_/QN -> u_victim/cand_score[1]$_DFF_P_/D
@@ -149,16 +149,26 @@ The outline script reports for run 5::
   band height            126.900 um
   die                    171.774 x 343.440 um
   band rows              17760.9 um2, utilization 40.6%
-  power estimate         145.0 mW, 2.46 W/mm2
-  bump pitch per rail    50 um, 16 um pads
+  power estimate         106.9 mW, 1.81 W/mm2
+  bump pitch per rail    58 um, 16 um pads
 
-The bump pitch scales the reference drop of 1.3% at 1.6 W/mm2 and 50 um to the top's 2% share at 2.46 W/mm2. ``flow/qm/bumps.tcl`` puts 18 bumps of each rail on a 50 um lattice, the VSS lattice offset by half a pitch, and writes three feed points on every M9 strap of the bump's net under its 16 um pad to ``build/qm/floorplan/bumps.toml``.
+The power estimate takes the top's 47 mW from run 5 and each partition at the top's 4.4 mW per 1,000 um2 of cells plus its six macros. The bump pitch scales the reference drop of 1.3% at 1.6 W/mm2 and 50 um to the top's 2% share at 1.81 W/mm2. ``flow/qm/bumps.tcl`` puts 10 bumps of each rail on a 58 um lattice, the VSS lattice offset by half a pitch, and writes three feed points on every M9 strap of the bump's net under its 16 um pad to ``build/qm/floorplan/bumps.toml``. The estimate had first used run 1's 71 mW, which gave 50 um. The floorplan and placement were run again with the new figure, and placement came out the same to the last figure.
+
+``signoff run signoff/qm.toml --early`` passed lock, placement (taps), sdc, constrained and exceptions on both the synthesized netlist and the placed database::
+
+  PASS  placement    2 of 2 items passed, 9 s
+          note: only taps were judged, by the rows and by the 53196 of 53196 cells that lie on one
+  PASS  constrained  19 of 19 items passed, 84 s
+          note: timed by set_max_delay alone, with no port budget: presetn, rst_n
+  PASS  sdc          23 of 23 items passed, 84 s
+  PASS  exceptions   3 of 3 items passed, 84 s
+
+Its first reading also named ``scan_out[0]`` there, because chain 0 ends on its pclk segment while the shift SDC gave the port a delay against core. The shift SDC now times ``scan_out[0]`` against pclk.
 
 Not checked
 -----------
 
 - Hold, clock latency and skew wait for the clock tree; the SRAM clock pins are still to be moved onto the register tree there.
-- ``signoff run signoff/qm.toml --early`` stops before reading the SDC, because ``signoff/qm.toml`` has no ``[[macro]]`` entry for ``qmb``. The SDCs were read instead by ``flow/common/ci_checks.tcl`` on the placed database.
 - In shift mode ``ci_checks.tcl`` stops with a Tcl error when an unconstrained endpoint is a port (``apb_prdata[0]``, launched behind a clock gate held open by scan enable).
 - The grid's vias from M5 to M8 and from M8 to M9 are not checked against the design rules, and no drop analysis was run.
 - The power figure behind the bump pitch is an estimate at 10% input activity, with the partitions scaled from the top.

@@ -10,3 +10,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-24-qm-place,3a29b90,qm,place,-135.1,-59339.2,11.0,0,,7372.4,51098,placed partition views; density 0.70; worst path QUEUE_STATE capture
 2026-12-24-qm-place,a3b606d,qm,place,-6.4,-38.1,11.1,0,,7666.2,53196,setup repair after detailed placement; supplies connected; partition constants held
 2026-12-24-qmb-place,f51e65f,qmb,place,152.5,0,-10.8,0,,3361.7,11573,ENTRIES 32; utilization 55.7% on the frozen-size outline
+2026-12-24-qm-place,a3b606d,qm,place,-6.4,-38.1,11.1,0,,7666.2,53196,bump pitch from run 5 power (58 um); placement unchanged; early sign-off passes
