@@ -25,7 +25,8 @@ QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl \
   flow/qm/pdn.tcl flow/qm/bumps.tcl flow/qm/scan_swap.tcl flow/common/scan.tcl
 QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/connect_supplies.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl \
   flow/common/picture.tcl flow/common/picture.py
-QM_CTS_IN = flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl
+QM_CTS_IN = flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
+  flow/qm/clock_balance.tcl
 QM_ROUTE_IN = flow/common/scan_ports.tcl
 QM_FINAL_IN = flow/qm/mesh_rc.tcl
 
@@ -43,7 +44,7 @@ define qm_stage
 	fi
 endef
 
-.PHONY: qm-partition qm-yosys qm-synth qm-floorplan qm-place qm-cts qm-route qm-final ci-early-qm
+.PHONY: qm-bumps qm-bumps-check qm-partition qm-yosys qm-synth qm-floorplan qm-place qm-cts qm-route qm-final ci-early-qm
 
 # The partition's views come from its own placed run unless another set is named.
 # QM_KEEP_VIEWS=1 takes the views as they stand, without running the partition.
@@ -79,8 +80,15 @@ qm-place: qm-floorplan
 	    openroad -no_init -threads 3 -exit flow/common/picture.tcl && \
 	  $(PYTHON_EXE) flow/common/picture.py $(QM_REPORTS)/3_place.shapes $(QM_REPORTS)/3_place.png 400)
 
+# After the tree is built, the top's sinks are held to a window of 80 ps
+# around the partitions' flops at the slow corner (flow/qm/clock_balance.tcl).
+# A BUFx4 ahead of a partition clock pin adds about 30 ps there.
+QM_CLOCK_BALANCE = CLOCK_BALANCE_TCL=$(ROOT)/flow/qm/clock_balance.tcl CLOCK_BALANCE_MASTER=qmb \
+  CLOCK_BALANCE_LIB=$(QM_PARTITION)/qmb_slow.lib CLOCK_BALANCE_HALF_PS=40 \
+  CLOCK_BALANCE_BUFFER=BUFx4_ASAP7_75t_L CLOCK_BALANCE_STEP_PS=30
+
 qm-cts: qm-place
-	$(call qm_stage,cts,place,$(QM_CTS_IN),4_cts.odb,$(QM_ORFS) do-cts)
+	$(call qm_stage,cts,place,$(QM_CTS_IN),4_cts.odb,$(QM_ORFS) $(QM_CLOCK_BALANCE) do-cts)
 
 # Scan enable and port buffers are mended between global and detailed routing,
 # so that detailed routing runs once.
@@ -96,3 +104,18 @@ qm-final: qm-route
 # CI does not place the top, so its constraints are read on the synthesized netlist.
 ci-early-qm: qm-synth
 	signoff run signoff/qm.toml --early $(QM_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff_early_qm
+
+# BUMPS
+# The grid step writes the bumps' feed points from the die and the M9 straps.
+# Sign-off reads them from a copy kept under signoff/, since its function
+# checks run on a checkout without a floorplan. The copy is compared with a
+# fresh floorplan by qm-bumps-check.
+QM_BUMPS_HEADER := \# Feed points of the bumps at the top level, written by make qm-bumps from flow/qm/bumps.tcl.
+qm-bumps: qm-floorplan
+	{ echo '$(QM_BUMPS_HEADER)'; cat $(QM_WORK)/floorplan/bumps.toml; } > signoff/qm_bumps.toml
+
+QM_BUMPS_COPY ?= signoff/qm_bumps.toml
+qm-bumps-check: qm-floorplan
+	@{ echo '$(QM_BUMPS_HEADER)'; cat $(QM_WORK)/floorplan/bumps.toml; } | cmp - $(QM_BUMPS_COPY) \
+	  && echo "qm-bumps-check: $(QM_BUMPS_COPY) matches the floorplan" \
+	  || { echo "qm-bumps-check: $(QM_BUMPS_COPY) differs from the floorplan; run make qm-bumps"; exit 1; }

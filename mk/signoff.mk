@@ -17,7 +17,7 @@ FLAT := $(PYTHON) scripts/signoff/flat.py --top qm --part qmb --top-out $(QM_SIG
   --jobs $(CHECK_THREADS)
 
 SIGNOFF_STEPS := signoff-qmb signoff-qm signoff-flat-timing signoff-clock-tree signoff-ir signoff-slvt \
-  signoff-utilization signoff-bus-plan scan-shift reset-xsim handoff
+  signoff-utilization signoff-bus-plan scan-shift reset-xsim qm-bumps-check handoff
 
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 

@@ -1,4 +1,4 @@
-include = "signoff/qm.limits.toml"
+include = ["signoff/qm.limits.toml", "signoff/qm_bumps.toml"]
 design = "designs/qm.json"
 patience = 3
 

@@ -81,6 +81,12 @@ dict for {sram iterms} $sram_pins {
 }
 detailed_placement
 
+# BALANCE ACROSS LEVELS
+if { [env_var_exists_and_non_empty CLOCK_BALANCE_TCL] } {
+  source /opt/signoff/sdc.tcl
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 # CONSTRAINTS
 # Port delays now count from the mean arrival of the built tree.
 set ::clock_tree_built 1

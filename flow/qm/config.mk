@@ -48,7 +48,9 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(QM_FLOW)/connect_supplies.tcl
 # The victim's 128-entry arrays are read and written back in one cycle across the
 # whole array, so they are packed tighter than the default 0.60 to shorten those nets.
 export PLACE_DENSITY = 0.70
-export SKIP_REPORT_METRICS = 0
+# The stock metrics report took 28 minutes at global route with two corners;
+# each stage's figures come from the project's own reports instead.
+export SKIP_REPORT_METRICS = 1
 
 # CORNERS
 # Repair sees the slow and fast corners from placement on, each with the
