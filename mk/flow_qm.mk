@@ -91,12 +91,15 @@ qm-cts: qm-place
 	$(call qm_stage,cts,place,$(QM_CTS_IN),4_cts.odb,$(QM_ORFS) $(QM_CLOCK_BALANCE) do-cts)
 
 # Scan enable and port buffers are mended between global and detailed routing,
-# so that detailed routing runs once.
+# so that detailed routing runs once. The kit has no antenna rules, and the
+# antenna check after global routing took over 20 minutes at the top to find
+# nothing, so antenna repair is skipped at both steps.
+QM_NO_ANTENNA = SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 qm-route: qm-cts
 	$(call qm_stage,route,cts,$(QM_ROUTE_IN),5_route.odb,\
-	  $(QM_ORFS) do-5_1_grt && \
+	  $(QM_ORFS) $(QM_NO_ANTENNA) do-5_1_grt && \
 	  $(QM_ORFS) RUN_SCRIPT=$(ROOT)/flow/common/scan_ports.tcl RUN_LOG_NAME_STEM=5_1_scan_ports run && \
-	  $(QM_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(QM_ORFS) $(QM_NO_ANTENNA) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 qm-final: qm-route
 	$(call qm_stage,final,route,$(QM_FINAL_IN),6_final.gds,$(QM_ORFS) do-finish && $(QM_ORFS) finish)

@@ -81,17 +81,18 @@ dict for {sram iterms} $sram_pins {
 }
 detailed_placement
 
-# BALANCE ACROSS LEVELS
-if { [env_var_exists_and_non_empty CLOCK_BALANCE_TCL] } {
-  source /opt/signoff/sdc.tcl
-  source $::env(CLOCK_BALANCE_TCL)
-}
-
 # CONSTRAINTS
 # Port delays now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_flow_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+# BALANCE ACROSS LEVELS
+# It runs under the functional SDC, so that its arrivals carry the derates.
+if { [env_var_exists_and_non_empty CLOCK_BALANCE_TCL] } {
+  source $::env(CLOCK_BALANCE_TCL)
+}
+
 source $::env(FLOW_COMMON)/clock_report.tcl
 clock_report
 
