@@ -588,7 +588,41 @@ The flow builds both trees with the tree builder and no own trunk yet. Each SRAM
      - 459 to 571 ps, mean 505 ps
      - same stage
 
-The partition's tree stays inside its 250 ps, but the tree builder took the partition pins 25 to 45 ps past the 200 ps trunk budget and the top's own sinks about 100 ps past the planned 400 ps. The flops of both levels then spread over about 400 to 571 ps, inside the 595 ps cap and outside the 100 ps of skew. The latest top sinks are the synchronizers in the west strip. The planned trunk, built by script, is the fix.
+The partition's tree stays inside its 250 ps, but the tree builder took the partition pins 25 to 45 ps past the 200 ps trunk budget and the top's own sinks about 100 ps past the planned 400 ps. The flops of both levels then spread over about 400 to 571 ps, inside the 595 ps cap and outside the 100 ps of skew. The latest top sinks are the synchronizers in the west strip.
+
+Balance across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder reads the partition's insertion from its view (the clock tree path of its clock pin, 187 to 240 ps at SS) and balances the top's registers against it with chains of delay buffers, six to eight BUFx8 of about 27 ps each on every main branch. At the slow corner and with the late derate it overshoots: in run 2026-12-25-qm-clock the top's sinks arrived at 489 to 604 ps (median 539 ps) while the partitions' flops sat at 426 to 498 ps.
+
+``flow/qm/clock_balance.tcl`` therefore runs after the tree is built and the functional SDC is read again, before timing repair, on placement parasitics:
+
+- Every root-to-sink path of the top loses the same number of delay stages, the whole stages by which the top's median exceeds the middle of the partitions' flops. Taking the same count from every path keeps the tree builder's balance among the top's own sinks, so it adds no hold repair. A first version that shortened each chain by its own excess moved groups of registers apart by up to 75 ps.
+- A leaf driver whose sinks all arrive more than 80 ps before the top's latest sink gets BUFx4 ahead of it.
+- Each partition clock pin gets BUFx4 (about 30 ps each) until the middle of its flops meets the median of the top's sinks.
+
+Moving late leaves one level up the tree was tried and dropped. The upper buffer then drives a longer wire, and the moved sinks arrived up to 80 ps later, not earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks (SS, late, placement parasitics)
+     - Before the balance
+     - After it
+   * - the top's registers and SRAMs
+     - 488.5 to 603.5 ps, median 538.8 ps
+     - 442.5 to 559.0 ps, median 490.7 ps
+   * - partition clock pins
+     - 238.6 to 257.8 ps
+     - 271.2 to 289.3 ps
+   * - partition flops (pin plus 187 to 240 ps)
+     - 426.0 to 498.1 ps
+     - 458.6 to 529.7 ps
+   * - both levels
+     - 426.0 to 603.5 ps, spread 177.4 ps
+     - 442.5 to 559.0 ps, spread 116.5 ps
+
+Two delay stages were taken from every path (24 buffers), 58 early leaves were padded and four buffers went ahead of the partition pins. These figures leave out the 5% late derate, because the script ran before the stage read the functional SDC. With the derate, on the same database after repair, the top's sinks arrive at 470 to 590 ps and the partitions' flops at 507 to 582 ps: the cap holds by 5 ps and the spread is 120 ps. The script now runs after the SDC is read. The spread is the top tree's own. Seven synchronizer flops next to the APB pins in the south-west corner hang on a leaf buffer 137.6 um from its feed and arrive about 30 ps after the rest, and the bulk of the top's sinks spans about 80 ps. No clock buffer stands within 93 um of them, and the nearest ones are gated, so they need a branch of their own from the clock's entry in the south channel. The run was not routed to the end, so there are no figures after routing yet.
 
 Power
 -----

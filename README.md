@@ -6,11 +6,11 @@ Nemertean-QM is the queue manager of one 1.6 Tb/s switch pipeline. It admits or 
 
 The partition `qmb` after detailed routing (run 2026-12-25-qmb-route): link and flow-count macros in two stacks against the side edges, pins on the bottom edge, which faces the band of the top.
 
-This repository is not signed off. The partition is routed to GDS and passes a whole `signoff run` in both modes (SIGNOFF PASS). The top is placed, has its clock tree and is globally routed, but its detailed routing, GDS and sign-off run are not done. The RTL is frozen (see below).
+This repository is not signed off. The partition is routed to GDS and passes a whole `signoff run` in both modes (SIGNOFF PASS). The top was rebuilt against the signed-off partition's views, with its clock tree balanced to the partitions' flops, and is globally routed with no overflow. Its detailed routing was started and stopped in the first repair pass, so it has no GDS and no sign-off run yet. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run at `ea8fb2e`. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-clock at `69c9bbc`. The RTL change after freeze (see below) is in no layout run yet. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -22,22 +22,27 @@ Figures come from the commits that runs/runs.csv names for each run: the RTL and
 | Line and branch coverage | 90% | qm 100% and 99.2%, qmb 100% and 100% | `--only coverage` |
 | Mutants caught, 30 over all modules (20 in control logic) | at least 26 (14) | qm 26 (20), qmb 26 (17) | `--only mutants` |
 | Partition size | about 22,000 cells | 10,933 logic cells with `ENTRIES` at 32 | sign-off of run 2026-12-25-qmb-route, run 5 (not padded) |
-| Top size | about 19,000 cells | 54,258 placed | run 2026-12-25-qm-route (victim selection is most of it) |
+| Top size | about 19,000 cells | 54,270 placed, 62,880 at global route (6,563 hold buffers) | run 2026-12-25-qm-clock (victim selection is most of it) |
 | Partition utilization | 54% at the start | 55.7% placed, 59.9% routed | run 2026-12-25-qmb-route, run 5 |
 | Partition setup and hold slack, routed | 0 or more | +105.2 ps (SS), +6.9 ps (FF) | sign-off of run 2026-12-25-qmb-route, run 5 |
 | Partition clock latency and skew | inside 250 ps | 228 ps mean, 31 ps skew, 19.5 ps clock-pin slew | same |
 | Partition static IR drop | 1% | 0.20% | same |
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
-| Top setup and hold slack | 0 or more | -0.8 ps and +11.7 ps at global route | run 2026-12-25-qm-route |
-| Clock insertion and skew across levels | 595 ps, 100 ps | about 400 to 571 ps at the tree stage, about 170 ps of spread (open) | run 2026-12-25-qm-route, placement parasitics |
-| SLVT share | at most 28% | qmb 9.1%, qm 20.1% placed | runs 2026-12-25-qmb-route and qm-route |
+| Top utilization | | 64.8% placed, 66.3% at global route | run 2026-12-25-qm-clock |
+| Top setup and hold slack | 0 or more | +0.5 ps and +13.4 ps at global route | run 2026-12-25-qm-clock |
+| Clock insertion and skew across levels | 595 ps, 100 ps | 470 to 590 ps at the tree stage, 120 ps of spread (open) | run 2026-12-25-qm-clock, SS, late, derated, placement parasitics |
+| SLVT share | at most 28% | qmb 7.9% routed, qm 17.7% at global route, 13.1% over the design | `make signoff-slvt` on run 5 and run 2026-12-25-qm-clock |
 | Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs | `make scan-shift` on the top at global route (run 2026-12-25-qm-route) with the routed partition (run 5) |
 | Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same netlists |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: not run | runs/2026-12-25-qmb-route.rst, runs/signoff.csv |
+| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: no whole run (size, structure, crossings, equiv and gatesim pass at global route; rtl failed on names, fixed in the RTL since) | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-clock.rst, runs/signoff.csv |
 
 ## RTL freeze
 
 The RTL is frozen at commit `ea8fb2e`. The partition outline is 59.616 x 107.190 um (die, core 57.456 x 105.030 um), fixed since run 2026-12-24-qmb-place, and the top's die is 171.774 x 343.440 um with a 126.9 um band, as `flow/qm/floorplan.py` derived it in run 2026-12-25-qm-route. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+| Change after freeze | Reason |
+|---|---|
+| `qm_victim`: the pair order `b_before` is a packed 16 x 16 vector, not an unpacked array | the sign-off `rtl` check of the top paired 15 registers with the wrong RTL registers and left 7 without a partner, because synthesis named the unpacked array's 120 bits as one word (run 2026-12-25-qm-clock); on a fresh synthesis the check passes |
 
 ## Layout of the repository
 
@@ -86,6 +91,7 @@ Each level's sign-off run judges that level alone. `make signoff` builds both le
 | `make signoff-bus-plan` | the plan's bus table against the routed top | plan's width, cycles, layers |
 | `make scan-shift` | a pattern through every chain of both levels, with lengths and inversions | every bit |
 | `make reset-xsim` | no control output unknown after both resets at their minimum length | no X or Z |
+| `make qm-bumps-check` | the bumps' feed points in `signoff/qm_bumps.toml`, which the top's sign-off reads, against a fresh floorplan | equal |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level in `build/handoff` | |
 
 Neither SDC limits clock-path slew, so that has no check of its own. None of the checks has yet run on a routed top, so they fail in `make signoff` until it exists.
@@ -94,9 +100,11 @@ Neither SDC limits clock-path slew, so that has no check of its own. None of the
 
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
-- The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout.
-- The clock trees of the two levels are not balanced to each other: the flops spread over about 170 ps against 100 ps. The plan's trunk, built by script, is the fix (plan, Clocking).
-- The partition was rebuilt (run 5) after the top took its views, so the top must be rebuilt against the new views before its sign-off run.
+- The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was still at 30% after 35 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
+- 3,848 of the top's 6,665 hold buffers sit on scan links between flops of different clock leaves, because the chains are ordered at placement. Ordering them by clock leaf after the tree is built is the next change to the flow, and should also ease M2 for detailed routing.
+- The clock trees of the two levels spread over 120 ps against 100 ps at the tree stage, with insertion inside 595 ps by 5 ps (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
+- The top must be rebuilt for the RTL change after freeze and for the balance script, which now runs after the functional SDC is read, so that its figures carry the derates.
+- `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5. The hook's change affects only the top.
 - The levels are off their planned sizes: the partition at about half, the top at nearly three times. Nothing was padded or cut.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
 - The eviction choice reads the ready state three cycles before the issue (interface note, Eviction), so a queue of higher excess can be passed over for a few cycles.
