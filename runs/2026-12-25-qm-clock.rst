@@ -84,7 +84,7 @@ Detailed routing ran on 10 threads. Its first pass took 55 minutes and left 39,5
   Short                0   3558    126   1147     27    704     19    108
   eolKeepOut           0  14199      0   2055      0   1554      0    102
 
-The partition's first pass left 4,345 at 12,000 cells, about 0.36 a cell; the top left 0.63 a cell, at 66.3% utilization with the hold buffers. The first repair pass reached 30% in 35 minutes (31,041 violations), so routing could not end, and leave time for the GDS and a sign-off run, inside this session. It was stopped there. The top has no GDS and no sign-off run yet.
+The partition's first pass left 4,345 at 12,000 cells, about 0.36 a cell; the top left 0.63 a cell, at 66.3% utilization with the hold buffers. The first repair pass reached 40% in 34 minutes, still at 31,041 violations, so routing could not end, and leave time for the GDS and a sign-off run, inside this session. It was stopped there. The top has no GDS and no sign-off run yet.
 
 Checks on the top at global route
 ---------------------------------
@@ -136,7 +136,7 @@ Figures
    * - detailed routing
      -
      -
-     - stopped in its first repair pass, 31,041 violations
+     - stopped at 40% of its first repair pass, 31,041 violations
 
 Not done
 --------

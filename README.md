@@ -100,7 +100,7 @@ Neither SDC limits clock-path slew, so that has no check of its own. None of the
 
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
-- The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was still at 30% after 35 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
+- The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was at 40% after 34 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
 - 3,848 of the top's 6,665 hold buffers sit on scan links between flops of different clock leaves, because the chains are ordered at placement. Ordering them by clock leaf after the tree is built is the next change to the flow, and should also ease M2 for detailed routing.
 - The clock trees of the two levels spread over 120 ps against 100 ps at the tree stage, with insertion inside 595 ps by 5 ps (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
 - The top must be rebuilt for the RTL change after freeze and for the balance script, which now runs after the functional SDC is read, so that its figures carry the derates.
