@@ -10,7 +10,7 @@ This repository is not signed off. The partition is routed to GDS and passes a w
 
 ## Targets and results
 
-Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-clock at `69c9bbc`. The RTL change after freeze (see below) is in no layout run yet. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-clock at `69c9bbc`. The RTL has not changed since freeze. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -34,15 +34,12 @@ Figures come from the commits that runs/runs.csv names for each run: the RTL and
 | SLVT share | at most 28% | qmb 7.9% routed, qm 17.7% at global route, 13.1% over the design | `make signoff-slvt` on run 5 and run 2026-12-25-qm-clock |
 | Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs | `make scan-shift` on the top at global route (run 2026-12-25-qm-route) with the routed partition (run 5) |
 | Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same netlists |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: no whole run (size, structure, crossings, equiv and gatesim pass at global route; rtl failed on names, fixed in the RTL since) | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-clock.rst, runs/signoff.csv |
+| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: no whole run (size, structure, crossings, equiv and gatesim pass at global route; rtl fails on register names, see open items) | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-clock.rst, runs/signoff.csv |
 
 ## RTL freeze
 
 The RTL is frozen at commit `ea8fb2e`. The partition outline is 59.616 x 107.190 um (die, core 57.456 x 105.030 um), fixed since run 2026-12-24-qmb-place, and the top's die is 171.774 x 343.440 um with a 126.9 um band, as `flow/qm/floorplan.py` derived it in run 2026-12-25-qm-route. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-| Change after freeze | Reason |
-|---|---|
-| `qm_victim`: the pair order `b_before` is a packed 16 x 16 vector, not an unpacked array | the sign-off `rtl` check of the top paired 15 registers with the wrong RTL registers and left 7 without a partner, because synthesis named the unpacked array's 120 bits as one word (run 2026-12-25-qm-clock); on a fresh synthesis the check passes |
 
 ## Layout of the repository
 
@@ -103,7 +100,8 @@ Every miss of the sign-off command and of the checks above stands in `signoff/pe
 - The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was at 40% after 34 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
 - 3,848 of the top's 6,665 hold buffers sit on scan links between flops of different clock leaves, because the chains are ordered at placement. Ordering them by clock leaf after the tree is built is the next change to the flow, and should also ease M2 for detailed routing.
 - The clock trees of the two levels spread over 120 ps against 100 ps at the tree stage, with insertion inside 595 ps by 5 ps (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
-- The top must be rebuilt for the RTL change after freeze and for the balance script, which now runs after the functional SDC is read, so that its figures carry the derates.
+- The top must be rebuilt for the balance script, which now runs after the functional SDC is read, so that its figures carry the derates.
+- The sign-off `rtl` check of the top fails on 15 registers of `qm_victim`'s pair order `b_before`, whose synthesized names differ from the check's (run 2026-12-25-qm-clock). Declaring it as a packed 16 x 16 vector makes the check pass on a fresh synthesis, but it changes the mutant sample of the top, which then catches 25 of 30 (85% needed), so the change waits for better tests of the new survivors.
 - `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5. The hook's change affects only the top.
 - The levels are off their planned sizes: the partition at about half, the top at nearly three times. Nothing was padded or cut.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
