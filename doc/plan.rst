@@ -595,7 +595,7 @@ Balance across the levels
 
 The tree builder reads the partition's insertion from its view (the clock tree path of its clock pin, 187 to 240 ps at SS) and balances the top's registers against it with chains of delay buffers, six to eight BUFx8 of about 27 ps each on every main branch. At the slow corner and with the late derate it overshoots: in run 2026-12-25-qm-clock the top's sinks arrived at 489 to 604 ps (median 539 ps) while the partitions' flops sat at 426 to 498 ps.
 
-``flow/qm/clock_balance.tcl`` therefore runs after the tree is built and the functional SDC is read again, before timing repair, on placement parasitics:
+``flow/qm/clock_balance.tcl`` therefore runs after the tree is built and the functional SDC is read again, before timing repair, on placement parasitics with the clock wires at M5:
 
 - Every root-to-sink path of the top loses the same number of delay stages, the whole stages by which the top's median exceeds the middle of the partitions' flops. Taking the same count from every path keeps the tree builder's balance among the top's own sinks, so it adds no hold repair. A first version that shortened each chain by its own excess moved groups of registers apart by up to 75 ps.
 - A leaf driver whose sinks all arrive more than 80 ps before the top's latest sink gets BUFx4 ahead of it.
@@ -622,7 +622,7 @@ Moving late leaves one level up the tree was tried and dropped. The upper buffer
      - 426.0 to 603.5 ps, spread 177.4 ps
      - 442.5 to 559.0 ps, spread 116.5 ps
 
-Two delay stages were taken from every path (24 buffers), 58 early leaves were padded and four buffers went ahead of the partition pins. These figures leave out the 5% late derate, because the script ran before the stage read the functional SDC. With the derate, on the same database after repair, the top's sinks arrive at 470 to 590 ps and the partitions' flops at 507 to 582 ps: the cap holds by 5 ps and the spread is 120 ps. The script now runs after the SDC is read. The spread is the top tree's own. Seven synchronizer flops next to the APB pins in the south-west corner hang on a leaf buffer 137.6 um from its feed and arrive about 30 ps after the rest, and the bulk of the top's sinks spans about 80 ps. No clock buffer stands within 93 um of them, and the nearest ones are gated, so they need a branch of their own from the clock's entry in the south channel. The run was not routed to the end, so there are no figures after routing yet.
+Two delay stages were taken from every path (24 buffers), 58 early leaves were padded and four buffers went ahead of the partition pins. The clock wires are estimated at M5's resistance, as the flow sets them for the tree. With the platform's own estimate for clock wires (51 ohm a um), on the same database after repair, the top's sinks arrive at 470 to 590 ps and the partitions' flops at 507 to 582 ps, so the cap would hold by only 5 ps. Which estimate the routed tree follows is not known until it is extracted. The spread is the top tree's own. Seven synchronizer flops next to the APB pins in the south-west corner hang on a leaf buffer 137.6 um from its feed and arrive about 30 ps after the rest, and the bulk of the top's sinks spans about 80 ps. No clock buffer stands within 93 um of them, and the nearest ones are gated, so they need a branch of their own from the clock's entry in the south channel. The run was not routed to the end, so there are no figures after routing yet.
 
 Power
 -----

@@ -43,7 +43,7 @@ The first version of the balance script shortened each chain by that chain's own
   clock balance end: u_qmb3/clk 271.2 ps, its flops 458.6 to 511.6 ps
   clock balance end: both levels 442.5 to 559.0 ps, spread 116.5 ps
 
-These figures leave out the 5% late derate, because the script runs before the stage reads the functional SDC again. Read with the derate on the same database after repair, the top's sinks arrive at 470 to 590 ps and the partitions' flops at 507 to 582 ps, so insertion is inside the 595 ps cap by 5 ps and the spread is 120 ps. The next run moves the script after the SDC is read.
+These figures take the clock wires at M5's resistance, as ``flow/common/cts_pre.tcl`` sets them for the tree. A session of its own on the database after repair read the same 558.98 ps for the latest sink with that setting, and 470 to 590 ps for the top's sinks (partitions' flops 507 to 582 ps, spread 120 ps) with the platform's own clock wire estimate, which would leave 5 ps under the cap. The routed tree's extraction decides between them. The script now runs after the functional SDC is read again, which gave the same figures in a trial of the tree stage.
 
 The spread that is left is the top tree's own. Seven synchronizer flops of the APB handshake and the resets, placed in the south-west corner next to the APB pins, hang on a leaf buffer 137.6 um from the buffer that feeds it, and arrive about 30 ps after every other sink. Two fixes were tried on copies of the tree stage's database, outside the flow:
 
@@ -128,7 +128,7 @@ Figures
    * - clock tree
      - +12.2 ps
      - +14.3 ps
-     - 6,472 hold buffers; both levels 470 to 590 ps, spread 120 ps (SS, late, derated)
+     - 6,472 hold buffers; both levels 442.5 to 559.0 ps, spread 116.5 ps (SS, late, clock wires at M5)
    * - global routing
      - +0.5 ps
      - +13.4 ps
@@ -142,4 +142,4 @@ Not done
 --------
 
 - Detailed routing, fill, GDS, the top's sign-off run, and flat timing, the clock check, the IR sum and the bus plan on the routed top.
-- The 7 synchronizer flops that set the clock spread; the chain order by clock leaf; the balance script's move after the SDC is read (in the flow for the next run).
+- The 7 synchronizer flops that set the clock spread, and the chain order by clock leaf.

@@ -18,6 +18,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-qm-route,ea8fb2e,qm,global route,-0.8,,11.7,0,,,,no overflow; 151 hold buffers; scan enable buffered (307) after global routing; detailed routing not finished in the session
 2026-12-25-qmb-route,d9e2fef,qmb,final,105.2,0,6.9,0,0,1899.6,14034,run 5; scan enable and port buffers before detailed routing; SIGNOFF PASS
 2026-12-25-qm-clock,69c9bbc,qm,place,20.1,0,0.0,0,,7997.5,54270,same netlist against the views of partition run 5
-2026-12-25-qm-clock,69c9bbc,qm,cts,12.2,0,14.3,,,,,balance across levels; both levels 470-590 ps at SS late derated (spread 120 ps); 6472 hold buffers (3848 on scan inputs)
+2026-12-25-qm-clock,69c9bbc,qm,cts,12.2,0,14.3,,,,,balance across levels; both levels 442.5-559.0 ps at SS late (spread 116.5 ps); 6472 hold buffers (3848 on scan inputs)
 2026-12-25-qm-clock,69c9bbc,qm,global route,0.5,,13.4,0,,,62880,no overflow; 91 hold buffers; 303 scan enable buffers; antenna check 20.5 min for no violation
 2026-12-25-qm-clock,69c9bbc,qm,route,,,,,,,,stopped in the first repair pass of detailed routing (39567 violations after the first pass; 31041 at 40% of the next)

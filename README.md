@@ -30,7 +30,7 @@ Figures come from the commits that runs/runs.csv names for each run: the RTL and
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
 | Top utilization | | 64.8% placed, 66.3% at global route | run 2026-12-25-qm-clock |
 | Top setup and hold slack | 0 or more | +0.5 ps and +13.4 ps at global route | run 2026-12-25-qm-clock |
-| Clock insertion and skew across levels | 595 ps, 100 ps | 470 to 590 ps at the tree stage, 120 ps of spread (open) | run 2026-12-25-qm-clock, SS, late, derated, placement parasitics |
+| Clock insertion and skew across levels | 595 ps, 100 ps | 442.5 to 559.0 ps at the tree stage, 116.5 ps of spread (open) | run 2026-12-25-qm-clock, SS, late, placement parasitics with clock wires at M5 |
 | SLVT share | at most 28% | qmb 7.9% routed, qm 17.7% at global route, 13.1% over the design | `make signoff-slvt` on run 5 and run 2026-12-25-qm-clock |
 | Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs | `make scan-shift` on the top at global route (run 2026-12-25-qm-route) with the routed partition (run 5) |
 | Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same netlists |
@@ -99,8 +99,7 @@ Every miss of the sign-off command and of the checks above stands in `signoff/pe
 
 - The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was at 40% after 34 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
 - 3,848 of the top's 6,665 hold buffers sit on scan links between flops of different clock leaves, because the chains are ordered at placement. Ordering them by clock leaf after the tree is built is the next change to the flow, and should also ease M2 for detailed routing.
-- The clock trees of the two levels spread over 120 ps against 100 ps at the tree stage, with insertion inside 595 ps by 5 ps (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
-- The top must be rebuilt for the balance script, which now runs after the functional SDC is read, so that its figures carry the derates.
+- The clock trees of the two levels spread over 116.5 ps against 100 ps at the tree stage, with insertion inside 595 ps by 36 ps, or by 5 ps with the platform's clock wire estimate (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
 - The sign-off `rtl` check of the top fails on 15 registers of `qm_victim`'s pair order `b_before`, whose synthesized names differ from the check's (run 2026-12-25-qm-clock). Declaring it as a packed 16 x 16 vector makes the check pass on a fresh synthesis, but it changes the mutant sample of the top, which then catches 25 of 30 (85% needed), so the change waits for better tests of the new survivors.
 - `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5. The hook's change affects only the top.
 - The levels are off their planned sizes: the partition at about half, the top at nearly three times. Nothing was padded or cut.
