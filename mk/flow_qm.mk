@@ -26,7 +26,7 @@ QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl \
 QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/connect_supplies.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl \
   flow/common/picture.tcl flow/common/picture.py
 QM_CTS_IN = flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
-  flow/qm/clock_balance.tcl
+  flow/qm/clock_balance.tcl flow/qm/scan_reorder.tcl flow/common/scan.tcl
 QM_ROUTE_IN = flow/common/scan_ports.tcl
 QM_FINAL_IN = flow/qm/mesh_rc.tcl
 
@@ -80,12 +80,14 @@ qm-place: qm-floorplan
 	    openroad -no_init -threads 3 -exit flow/common/picture.tcl && \
 	  $(PYTHON_EXE) flow/common/picture.py $(QM_REPORTS)/3_place.shapes $(QM_REPORTS)/3_place.png 400)
 
-# After the tree is built, the top's sinks are held to a window of 80 ps
-# around the partitions' flops at the slow corner (flow/qm/clock_balance.tcl).
-# A BUFx4 ahead of a partition clock pin adds about 30 ps there.
+# After the tree is built, the top's sinks are held to the partitions' flops
+# at the slow corner (flow/qm/clock_balance.tcl), and chain 0 is ordered by
+# clock leaf (flow/qm/scan_reorder.tcl). A BUFx4 ahead of a partition clock
+# pin adds about 30 ps there.
 QM_CLOCK_BALANCE = CLOCK_BALANCE_TCL=$(ROOT)/flow/qm/clock_balance.tcl CLOCK_BALANCE_MASTER=qmb \
   CLOCK_BALANCE_LIB=$(QM_PARTITION)/qmb_slow.lib CLOCK_BALANCE_HALF_PS=40 \
-  CLOCK_BALANCE_BUFFER=BUFx4_ASAP7_75t_L CLOCK_BALANCE_STEP_PS=30
+  CLOCK_BALANCE_BUFFER=BUFx4_ASAP7_75t_L CLOCK_BALANCE_STEP_PS=30 \
+  SCAN_REORDER_TCL=$(ROOT)/flow/qm/scan_reorder.tcl
 
 qm-cts: qm-place
 	$(call qm_stage,cts,place,$(QM_CTS_IN),4_cts.odb,$(QM_ORFS) $(QM_CLOCK_BALANCE) do-cts)

@@ -88,9 +88,15 @@ read_flow_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # BALANCE ACROSS LEVELS
-# It runs under the functional SDC, so that its arrivals carry the derates.
+# It reads arrivals under the functional SDC, as the repair that follows does.
 if { [env_var_exists_and_non_empty CLOCK_BALANCE_TCL] } {
   source $::env(CLOCK_BALANCE_TCL)
+}
+
+# SCAN ORDER
+if { [env_var_exists_and_non_empty SCAN_REORDER_TCL] } {
+  source $::env(SCAN_REORDER_TCL)
+  estimate_parasitics -placement
 }
 
 source $::env(FLOW_COMMON)/clock_report.tcl
