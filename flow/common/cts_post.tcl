@@ -93,6 +93,12 @@ if { [env_var_exists_and_non_empty CLOCK_BALANCE_TCL] } {
   source $::env(CLOCK_BALANCE_TCL)
 }
 
+# SCAN ORDER
+if { [env_var_exists_and_non_empty SCAN_REORDER_TCL] } {
+  source $::env(SCAN_REORDER_TCL)
+  estimate_parasitics -placement
+}
+
 source $::env(FLOW_COMMON)/clock_report.tcl
 clock_report
 
