@@ -98,7 +98,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
      - Flops
    * - 0
      - the top's own ``pclk`` flops, then its ``clk`` flops behind a lockup latch on ``pclk``
-     - 7,675, inverting end to end (scan shift simulation on the clock tree stage of run 2026-12-25-qm-route)
+     - 7,675, inverting end to end (scan shift simulation at global route of run 2026-12-25-qm-clock)
    * - 1 to 4
      - ``u_qmb0`` to ``u_qmb3``, one partition each
      - 1,951 each, inverting end to end (same simulation, clock tree stage of run 2026-12-25-qmb-route)
@@ -107,6 +107,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
 - ``scan_out[0]`` follows a ``clk`` flop, so no ``pclk`` register reaches a port that is timed on ``clk``.
 - Shift runs with both clocks at 10 ns, within the budgets above.
 - No chain ends on the first stage of a synchronizer.
+- Chain 0 is ordered by location at placement and again by clock leaf once the tree is built, so its order in the final netlist differs from the placed one.
 
 Hand-off views
 --------------
@@ -121,19 +122,19 @@ The block is handed over as the views below. Each Liberty view is written in a s
      - State
    * - GDS
      - ``qm`` with its four partitions
-     - not built
+     - ``qmb`` from its routed run 5 (run 2026-12-25-qmb-route), ``qm`` not built
    * - LEF
      - ``qm`` for the chip, ``qmb`` for the top
-     - ``qmb`` from its placement (run 2026-12-24-qmb-place), ``qm`` not built
+     - ``qmb`` from its routed run 5, ``qm`` not built
    * - Liberty
      - ``qm`` and ``qmb``, slow and fast corners
-     - ``qmb`` from its placement with ideal clocks, ``qm`` not built
+     - ``qmb`` from its routed run 5 with extracted parasitics and its built tree, ``qm`` not built
    * - netlist
      - flat ``qm`` with its partitions, and ``qmb``
-     - synthesis only
+     - ``qmb`` routed, ``qm`` at global route (run 2026-12-25-qm-clock)
    * - SPEF
      - ``qm`` and each ``qmb`` copy, slow and fast corners
-     - not built
+     - ``qmb`` from its sign-off run, ``qm`` not built
    * - SDC
      - ``func`` and ``shift`` for ``qm`` and ``qmb``
      - written
@@ -144,11 +145,8 @@ The block is handed over as the views below. Each Liberty view is written in a s
 Open items
 ----------
 
-- The block is not signed off. The partition has been placed but not routed, and the top has not been placed.
-- The top's outline, its pin places, the bus lengths and the bump array are derived from the partition's die and will follow the top's first placement.
-- Neither level has a clock tree. The insertion and skew figures are budgets, and the trunk delay is derived from a model of the trunk alone.
-- Hold is not closed. The partition shows -10.6 ps with ideal clocks at placement (run 2026-12-24-qmb-place), and its shift paths get no hold repair yet. Hold across the partition boundary is seen only in flat timing.
-- Power is an estimate from cell counts, and static drop has not been run at either level. The bump pitch is scaled from a reference grid without edges, and the west edge is the weakest point.
+- The block is not signed off. The partition passes its sign-off run (run 5 of 2026-12-25-qmb-route). The top is globally routed (run 2026-12-25-qm-clock), but its detailed routing did not finish, so it has no GDS and no sign-off run.
+- Hold across the partition boundary is seen only in flat timing, which needs the routed top. The partition's own hold margin is +6.9 ps at FF.
+- Clock insertion across both levels is 442.5 to 559.0 ps at the top's tree stage with placement parasitics, a spread of 116.5 ps against the 100 ps that the neighbours balance to (the plan, Clocking).
+- The top's static drop has not been run, since it needs the routed top. The partition's own drop is 0.20%.
 - The partition's outputs are timed into 10 fF, while the top's band wire adds up to 21 fF. The difference, about 10 ps, falls on the top's side of each bus.
-- The partition's worst path ends at the output ``fp_cell[1]`` (+116.3 ps at placement, run 2026-12-24-qmb-place), whose register also feeds ten loads inside the partition. A register of its own for the port would take back about 100 ps.
-- The length of scan chain 0 is known once the top is placed.

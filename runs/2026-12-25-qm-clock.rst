@@ -138,8 +138,42 @@ Figures
      -
      - stopped at 40% of its first repair pass, 31,041 violations
 
+Trial of the next tree stage
+----------------------------
+
+``flow/qm/scan_reorder.tcl`` now runs in the tree stage, after the balance and before timing repair. It walks chain 0 from the lockup latch, groups the core segment's flops by their leaf, orders the leaves by the strip walk of placement and the flops of each leaf after them, and stitches the segment again. The pclk segment, the latch and the ports stay. The stage was run once more on this run's placed database, outside the stamps, with the new script::
+
+  clock balance end: both levels 442.5 to 559.0 ps, spread 116.5 ps
+  scan reorder: 7590 flops of chain 0 on 764 leaves, links across leaves 5336 before and 763 after
+  [INFO RSZ-0046] Found 1034 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 1771 hold buffers.
+  worst slack max 12.85
+  worst slack min 12.52
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Hold endpoints
+     - Hold buffers
+     - On scan inputs
+     - Setup / hold after repair
+   * - this run
+     - 4,392
+     - 6,472
+     - 3,848
+     - +12.2 / +14.3 ps
+   * - trial with the chain ordered by leaf
+     - 1,034
+     - 1,771
+     - 518
+     - +12.9 / +12.5 ps
+
+The clock figures are the same, since the balance runs first. The trial was not routed.
+
 Not done
 --------
 
 - Detailed routing, fill, GDS, the top's sign-off run, and flat timing, the clock check, the IR sum and the bus plan on the routed top.
-- The 7 synchronizer flops that set the clock spread, and the chain order by clock leaf.
+- The 7 synchronizer flops that set the clock spread.
+- Routing with the chain ordered by leaf, which should ease M2 for detailed routing.

@@ -98,7 +98,7 @@ Neither SDC limits clock-path slew, so that has no check of its own. None of the
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
 - The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was at 40% after 34 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
-- 3,848 of the top's 6,665 hold buffers sit on scan links between flops of different clock leaves, because the chains are ordered at placement. Ordering them by clock leaf after the tree is built is the next change to the flow, and should also ease M2 for detailed routing.
+- 3,848 of the top's 6,472 hold buffers of the tree stage sat on scan links between flops of different clock leaves, because chain 0 was ordered at placement. The tree stage now orders it by clock leaf, which in a trial cut the hold buffers to 1,771 (518 on scan links). It is not routed yet.
 - The clock trees of the two levels spread over 116.5 ps against 100 ps at the tree stage, with insertion inside 595 ps by 36 ps, or by 5 ps with the platform's clock wire estimate (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
 - The sign-off `rtl` check of the top fails on 15 registers of `qm_victim`'s pair order `b_before`, whose synthesized names differ from the check's (run 2026-12-25-qm-clock). Declaring it as a packed 16 x 16 vector makes the check pass on a fresh synthesis, but it changes the mutant sample of the top, which then catches 25 of 30 (85% needed), so the change waits for better tests of the new survivors.
 - `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5. The hook's change affects only the top.
