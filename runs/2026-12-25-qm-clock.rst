@@ -169,7 +169,10 @@ Trial of the next tree stage
      - 518
      - +12.9 / +12.5 ps
 
-The clock figures are the same, since the balance runs first. The trial was not routed.
+The clock figures are the same, since the balance runs first. ``make scan-shift`` on the trial's database, with the routed partition, still passed every chain::
+
+  chain 0: length 7675 (expected 7675), inverting (expected inverting); at that length 0 of 7740 bits wrong, 0 unknown
+  PASS: scan shift through 5 chains in 5 runs
 
 Not done
 --------
