@@ -68,6 +68,7 @@ The project needs the tools installed on its build machine: the `signoff` comman
 | `make model` | the Murphi protocol models and their mutants (outside CI) |
 | `make qmb-final`, `make qm-final` | each level to GDS (`qmb-place`, `qm-place` and the other stages alone) |
 | `make qmb-abstract` | the partition's LEF and Liberty views, one corner a session, from its routed database |
+| `make qm-bumps` | the bumps' feed points from the top's floorplan into `signoff/qm_bumps.toml`, which the top's sign-off reads as its supply sources |
 | `make signoff` | every level to GDS, `signoff run` on `qmb` and then `qm`, the checks across the levels below, and the hand-off views in `build/handoff` |
 | `make scan-shift`, `make reset-xsim` | the scan shift simulation through every chain, and the four-state reset simulation in Icarus |
 | `signoff run signoff/qmb.toml`, `signoff run signoff/qm.toml` | sign-off of each level; `--only` and `--out` for part of it |
