@@ -52,7 +52,7 @@ The spread that is left is the top tree's own. Seven synchronizer flops of the A
 
 Neither is in the flow. The flops need a branch of their own from the clock's entry in the south channel, about 57 um away, or a placement next to the band.
 
-Timing repair after the tree inserted 6,472 hold buffers (the previous top run, without the balance, inserted 6,665) and left +12.2 ps of setup and +14.3 ps of hold slack.
+Timing repair after the tree inserted 6,472 hold buffers and left +12.2 ps of setup and +14.3 ps of hold slack. The previous top run's database held 7,104 hold buffers after its tree stage.
 
 Global routing
 --------------
@@ -71,7 +71,7 @@ The antenna repair after global routing ran for 20.5 minutes and found nothing (
 Hold buffers on the scan chains
 -------------------------------
 
-Of the 6,665 hold buffers in the database after the tree stage, 3,848 drive a scan input (``SI``) and 1,828 sit in ``u_victim``. The chains are stitched by location at placement, before the tree exists, so neighbouring flops of a chain often hang on different leaves, and the flow times shift paths with the scan enable left free. The 120 ps of spread across the top's leaves then has to be made up in each such link. Ordering each chain by clock leaf once the tree is built would leave most links inside one leaf, with no skew to make up. That is the next change to the flow, since the buffers crowd M2 where detailed routing struggles (below).
+Of the 6,665 hold buffers in the database after the tree stage (6,472 from this stage and 193 from before it), 3,848 drive a scan input (``SI``) and 1,828 sit in ``u_victim``. The chains are stitched by location at placement, before the tree exists, so neighbouring flops of a chain often hang on different leaves, and the flow times shift paths with the scan enable left free. The 120 ps of spread across the top's leaves then has to be made up in each such link. Ordering each chain by clock leaf once the tree is built would leave most links inside one leaf, with no skew to make up. That is the next change to the flow, since the buffers crowd M2 where detailed routing struggles (below).
 
 Detailed routing
 ----------------
@@ -155,8 +155,8 @@ Trial of the next tree stage
 
    * - Tree stage
      - Hold endpoints
-     - Hold buffers
-     - On scan inputs
+     - Hold buffers inserted
+     - Hold buffers on scan inputs (database)
      - Setup / hold after repair
    * - this run
      - 4,392
