@@ -21,3 +21,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-qm-clock,69c9bbc,qm,cts,12.2,0,14.3,,,,,balance across levels; both levels 442.5-559.0 ps at SS late (spread 116.5 ps); 6472 hold buffers (3848 on scan inputs)
 2026-12-25-qm-clock,69c9bbc,qm,global route,0.5,,13.4,0,,,62880,no overflow; 91 hold buffers; 303 scan enable buffers; antenna check 20.5 min for no violation
 2026-12-25-qm-clock,69c9bbc,qm,route,,,,,,,,stopped in the first repair pass of detailed routing (39567 violations after the first pass; 31041 at 40% of the next)
+2026-12-25-qm-clock,d5e659c,qm,cts,12.9,0,12.5,,,,,trial on the same placement with chain 0 ordered by clock leaf; 1771 hold buffers (518 on scan inputs)
+2026-12-25-qm-clock,d5e659c,qm,global route,15.0,,9.0,0,,,,trial continued; no overflow; 41 hold buffers; global route 11 minutes with antenna repair skipped
