@@ -379,7 +379,7 @@ module qm_victim
   logic [GROUPS-1:0]             b_valid;
   logic [GROUPS-1:0][2:0]        b_member;
   logic [GROUPS-1:0]             b_above;   // score above the mean
-  logic                          b_before [GROUPS][GROUPS];  // i < j only, name i beats name j
+  logic [GROUPS-1:0][GROUPS-1:0] b_before;  // i < j only, name i beats name j
 
   logic [GROUPS-1:0]             name_valid;
   logic [GROUPS-1:0][13:0]       name_score;
