@@ -41,7 +41,7 @@ sim: $(SIM_DIR)/qm_tb
 # BAD RTL CASES
 # Each patch breaks a copy of the RTL in a way that the run named before it must catch, so a case passes
 # only when that run fails. A patch that no longer applies, or a copy that does not build, fails the case.
-SIM_CASES := registers:registers_clamp_and_clear registers:registers_flow_column victim_order:victim_order_name_pair
+SIM_CASES := registers:registers_clamp_and_clear registers:registers_flow_column registers:registers_deep_occupancy victim_order:victim_order_name_pair
 SIM_CASE_DIR := $(BUILD)/sim_cases
 
 sim-cases:

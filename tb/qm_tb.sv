@@ -1946,6 +1946,9 @@ module qm_tb;
   endtask
 
   localparam logic [11:0] ROW_FLOW = 12'hED0;   // shard 3, row 90, column 0
+  localparam int DEEP_FIRST = 121;              // the last seven queues
+  localparam int DEEP_QUEUES = 7;
+  localparam int DEEP_CELLS = 1100;
   localparam int ROW_COUNTS[8] = '{1, 2, 5, 9, 4, 17, 8, 33};
 
   task automatic test_registers();
@@ -2114,6 +2117,24 @@ module qm_tb;
     wait_cycles(600);
     quiesce();
     for (int q = 0; q < 4; q++) check_queue(q);
+
+    // Each deep queue passes 1,024 cells, so that QUEUE_STATE reads its occupancy with bit 10 set. The
+    // core reset empties the buffer first, and AFD and eviction are off, so every cell is admitted.
+    phase("deep_queues");
+    core_reset_pulse();
+    reg_write(ADDR_CTRL, 32'h0);
+    ingress_range(DEEP_FIRST, DEEP_QUEUES);
+    ing_order = ORDER_CELL;
+    one_cell_packets();
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    while (model.takes < DEEP_QUEUES * DEEP_CELLS) @(negedge clk);
+    ing_auto = 1'b0;
+    wait_ingress(200);
+    for (int q = DEEP_FIRST; q < DEEP_FIRST + DEEP_QUEUES; q++) begin
+      if (model.occ[q] < 1024) fail($sformatf("deep queue %0d holds only %0d cells", q, model.occ[q]));
+      check_queue(q);
+    end
 
     phase("identity");
     status_identity();
