@@ -100,7 +100,7 @@ Part of the top's sign-off was run with the database at global route standing in
           fail registers: 15 of 7720 registers' next states differ from the RTL: u_victim.b_before[1][0], ...
           note: 8 registers of the final netlist have no partner: scan_lockup_1_qm, u_victim.b_before[0][15], ...
 
-``b_before`` was an unpacked 16 x 16 array with only the 120 pairs i < j written. Synthesis turned it into one 120-bit word named ``b_before[0][0]`` to ``b_before[0][119]``, while the check elaborates the RTL as ``b_before[i][j]``, so names from 15 on were paired with the wrong registers or with none. The equivalence of the final netlist with the synthesized one and the bench on both netlists passed, so the netlist is right and only the names differ. Declared as a packed 16 x 16 vector, ``b_before`` is named ``b_before[k]`` by synthesis as by the check, and on a fresh synthesis of that RTL the check passed (``PASS rtl 7 of 7 items``, 12 of 23,923 compare points on random cycles). The same change grew ``qm_victim`` by 1,728 cells (189 um2) in synthesis and moved the top's mutant sample, which then caught 25 of 30 (``fail all: 83.333 % (at least 85)``; survivors in the tracker match, the dequeue read flag, a shadow word bit, a count column select and a shadow count's bit 10). The change therefore waits for tests that catch those survivors, and the RTL stays as frozen.
+``b_before`` was an unpacked 16 x 16 array with only the 120 pairs i < j written. Synthesis turned it into one 120-bit word named ``b_before[0][0]`` to ``b_before[0][119]``, while the check elaborates the RTL as ``b_before[i][j]``, so names from 15 on were paired with the wrong registers or with none. The equivalence of the final netlist with the synthesized one and the bench on both netlists passed, so the netlist is right and only the names differ. Declared as a packed 16 x 16 vector, ``b_before`` is named ``b_before[k]`` by synthesis as by the check, and on a fresh synthesis of that RTL the check passed (``PASS rtl 7 of 7 items``, 12 of 23,923 compare points on random cycles). The same change grew ``qm_victim`` by 1,728 cells (189 um2) in synthesis and moved the top's mutant sample, which then caught 25 of 30 (``fail all: 83.333 % (at least 85)``; survivors in the tracker match, the dequeue read flag, a shadow word bit, a count column select and a shadow count's bit 10). The registers run then got a phase that fills queues 121 to 127 past 1,024 cells and reads their state registers, which catches the shadow-count survivor, and the change was made with it (26 of 30 caught, 20 of 20 in control logic). The other four survivors cannot change the ports or registers.
 
 The project's own checks on the same database::
 

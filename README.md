@@ -10,7 +10,7 @@ This repository is not signed off. The partition is routed to GDS and passes a w
 
 ## Targets and results
 
-Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-clock at `69c9bbc`. The RTL has not changed since freeze. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-clock at `69c9bbc`. One RTL change since freeze (see below) is in no layout run yet. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`, and at both levels again on the RTL and bench of `ca13b29` (the same figures). Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -34,11 +34,15 @@ Figures come from the commits that runs/runs.csv names for each run: the RTL and
 | SLVT share | at most 28% | qmb 7.9% routed, qm 17.7% at global route, 13.1% over the design | `make signoff-slvt` on run 5 and run 2026-12-25-qm-clock |
 | Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs | `make scan-shift` on the top at global route (run 2026-12-25-qm-route) with the routed partition (run 5) |
 | Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same netlists |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: no whole run (size, structure, crossings, equiv and gatesim pass at global route; rtl fails on register names, see open items) | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-clock.rst, runs/signoff.csv |
+| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: no whole run (size, structure, crossings, equiv and gatesim pass at global route; rtl failed on register names, fixed in the RTL since) | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-clock.rst, runs/signoff.csv |
 
 ## RTL freeze
 
 The RTL is frozen at commit `ea8fb2e`. The partition outline is 59.616 x 107.190 um (die, core 57.456 x 105.030 um), fixed since run 2026-12-24-qmb-place, and the top's die is 171.774 x 343.440 um with a 126.9 um band, as `flow/qm/floorplan.py` derived it in run 2026-12-25-qm-route. From here on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+| Change after freeze | Reason |
+|---|---|
+| `qm_victim`: the pair order `b_before` is a packed 16 x 16 vector, not an unpacked array | the sign-off `rtl` check of the top paired 15 registers with the wrong RTL registers and left 7 without a partner, because synthesis named the unpacked array's 120 bits as one word (run 2026-12-25-qm-clock); on a fresh synthesis of the new RTL the check passes. Synthesis gives `qm_victim` 1,728 more cells (189 um2). No layout run has this RTL yet. |
 
 
 ## Layout of the repository
@@ -101,7 +105,7 @@ Every miss of the sign-off command and of the checks above stands in `signoff/pe
 - The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was at 40% after 34 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
 - 3,848 of the top's 6,472 hold buffers of the tree stage sat on scan links between flops of different clock leaves, because chain 0 was ordered at placement. The tree stage now orders it by clock leaf, which in a trial cut the hold buffers to 1,771 (518 on scan links). It is not routed yet.
 - The clock trees of the two levels spread over 116.5 ps against 100 ps at the tree stage, with insertion inside 595 ps by 36 ps, or by 5 ps with the platform's clock wire estimate (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
-- The sign-off `rtl` check of the top fails on 15 registers of `qm_victim`'s pair order `b_before`, whose synthesized names differ from the check's (run 2026-12-25-qm-clock). Declaring it as a packed 16 x 16 vector makes the check pass on a fresh synthesis, but it changes the mutant sample of the top, which then catches 25 of 30 (85% needed), so the change waits for better tests of the new survivors.
+- The RTL change after freeze moved the top's mutant sample. A new phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its five survivors, which gives 26 of 30. The other four cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, one term of `qm_dequeue` is never true, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The top's mutant figure therefore has no margin, and the unread hash bits and the dead term are RTL that serves no function.
 - `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5. The hook's change affects only the top.
 - The levels are off their planned sizes: the partition at about half, the top at nearly three times. Nothing was padded or cut.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
