@@ -71,7 +71,7 @@ The antenna repair after global routing ran for 20.5 minutes and found nothing (
 Hold buffers on the scan chains
 -------------------------------
 
-Of the 6,665 hold buffers in the database after the tree stage (6,472 from this stage and 193 from before it), 3,848 drive a scan input (``SI``) and 1,828 sit in ``u_victim``. The chains are stitched by location at placement, before the tree exists, so neighbouring flops of a chain often hang on different leaves, and the flow times shift paths with the scan enable left free. The 120 ps of spread across the top's leaves then has to be made up in each such link. Ordering each chain by clock leaf once the tree is built would leave most links inside one leaf, with no skew to make up. That is the next change to the flow, since the buffers crowd M2 where detailed routing struggles (below).
+Of the 6,665 hold buffers in the database after the tree stage (6,472 from this stage and 193 from before it), 3,848 drive a scan input (``SI``) and 1,828 sit in ``u_victim``. The chains are stitched by location at placement, before the tree exists, so neighbouring flops of a chain often hang on different leaves, and the flow times shift paths with the scan enable left free. The 120 ps of spread across the top's leaves then has to be made up in each such link. Ordering each chain by clock leaf once the tree is built would leave most links inside one leaf, with no skew to make up. That is the next change to the flow.
 
 Detailed routing
 ----------------
@@ -174,9 +174,16 @@ The clock figures are the same, since the balance runs first. ``make scan-shift`
   chain 0: length 7675 (expected 7675), inverting (expected inverting); at that length 0 of 7740 bits wrong, 0 unknown
   PASS: scan shift through 5 chains in 5 runs
 
+The trial then went through global routing (11 minutes with antenna repair skipped, no overflow, 41 hold buffers, +15.0 ps setup and +9.0 ps hold after the scan enable was buffered) and the first pass of detailed routing, which left as many violations as this run's::
+
+  [INFO DRT-0199]   Number of violations = 39852.
+  eolKeepOut           0  13989      0   2189      0   1565      0    120      0     22      0      6
+
+So the hold buffers are not what crowds M2. The violations come from the cells' pin access at 66% utilization, and that is what the next run must address. The trial was stopped there.
+
 Not done
 --------
 
 - Detailed routing, fill, GDS, the top's sign-off run, and flat timing, the clock check, the IR sum and the bus plan on the routed top.
 - The 7 synchronizer flops that set the clock spread.
-- Routing with the chain ordered by leaf, which should ease M2 for detailed routing.
+- Detailed routing of the top: its first pass leaves about 40,000 violations, most of them end-of-line keep-outs on M2, with or without the scan hold buffers.

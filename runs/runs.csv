@@ -23,3 +23,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-qm-clock,69c9bbc,qm,route,,,,,,,,stopped in the first repair pass of detailed routing (39567 violations after the first pass; 31041 at 40% of the next)
 2026-12-25-qm-clock,d5e659c,qm,cts,12.9,0,12.5,,,,,trial on the same placement with chain 0 ordered by clock leaf; 1771 hold buffers (518 on scan inputs)
 2026-12-25-qm-clock,d5e659c,qm,global route,15.0,,9.0,0,,,,trial continued; no overflow; 41 hold buffers; global route 11 minutes with antenna repair skipped
+2026-12-25-qm-clock,d5e659c,qm,route,,,,,,,,trial continued; first pass of detailed routing 39852 violations (as many as without the reorder); stopped

@@ -103,7 +103,7 @@ Neither SDC limits clock-path slew, so that has no check of its own. None of the
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
 - The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was at 40% after 34 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
-- 3,848 of the top's 6,472 hold buffers of the tree stage sat on scan links between flops of different clock leaves, because chain 0 was ordered at placement. The tree stage now orders it by clock leaf, which in a trial cut the hold buffers to 1,771 (518 on scan links). It is not routed yet.
+- 3,848 of the top's 6,472 hold buffers of the tree stage sat on scan links between flops of different clock leaves, because chain 0 was ordered at placement. The tree stage now orders it by clock leaf, which in a trial cut the hold buffers to 1,771 (518 on scan links). The trial's first pass of detailed routing still left 39,852 violations, so the M2 crowding comes from the cells' pin access, not from the hold buffers.
 - The clock trees of the two levels spread over 116.5 ps against 100 ps at the tree stage, with insertion inside 595 ps by 36 ps, or by 5 ps with the platform's clock wire estimate (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
 - The RTL change after freeze moved the top's mutant sample. A new phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its five survivors, which gives 26 of 30. The other four cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, one term of `qm_dequeue` is never true, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The top's mutant figure therefore has no margin, and the unread hash bits and the dead term are RTL that serves no function.
 - `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5. The hook's change affects only the top.
