@@ -6,7 +6,7 @@ QM_RESULTS := $(QM_WORK)/results/asap7/qm/base
 QM_STAMPS := $(QM_WORK)/stamps
 QM_REPORTS := $(QM_WORK)/reports/asap7/qm/base
 QM_PARTITION ?= $(BUILD)/qmb/abstract
-QM_THREADS := 10
+QM_THREADS := 12
 
 # The platform sets its own list, so the addition must come from the command line.
 # DFFHQx4 has no scan twin, and every flop must become an SDFH.
@@ -27,7 +27,7 @@ QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/connect_supplies.tcl flow/qm/repor
   flow/common/picture.tcl flow/common/picture.py
 QM_CTS_IN = flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
   flow/qm/clock_balance.tcl flow/qm/scan_reorder.tcl flow/common/scan.tcl
-QM_ROUTE_IN = flow/common/scan_ports.tcl
+QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl
 QM_FINAL_IN = flow/qm/mesh_rc.tcl
 
 # A stage runs again only when the content of its inputs, the previous stage or its

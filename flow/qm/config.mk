@@ -45,9 +45,13 @@ export POST_PDN_TCL = $(QM_FLOW)/bumps.tcl
 export POST_GLOBAL_PLACE_TCL = $(QM_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(QM_FLOW)/connect_supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(QM_FLOW)/connect_supplies.tcl
-# The victim's 128-entry arrays are read and written back in one cycle across the
-# whole array, so they are packed tighter than the default 0.60 to shorten those nets.
-export PLACE_DENSITY = 0.70
+# Packed at 0.70, the band's logic sat at about 70% locally and left a third of the
+# band empty, and detailed routing could not reach the pins on M2. A site of padding
+# on each side of every cell, and a density that takes it into account, spread the
+# logic over about four fifths of the band.
+export PLACE_DENSITY = 0.66
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # The stock metrics report took 28 minutes at global route with two corners;
 # each stage's figures come from the project's own reports instead.
 export SKIP_REPORT_METRICS = 1
@@ -80,6 +84,7 @@ export POST_CTS_TCL = $(FLOW_COMMON)/cts_post.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(QM_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(QM_FLOW)/connect_supplies.tcl
 
 # FINISH

@@ -34,8 +34,34 @@ foreach flop [scan_flops] {
   }
 }
 
-# ORDER AND STITCH
+# CORE FLOPS INTO THE BAND
+# Every leaf of the register tree is in the band. A core flop that global
+# placement pulls towards the APB or reset pins, far below the band, would hang
+# on a leaf that reaches out to it and arrive about 30 ps after every other sink.
+# Such flops are moved to the nearest point of the band before legalization.
+source $::env(WORK_HOME)/floorplan/outline.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $::outline(band) band_x0 band_y0 band_x1 band_y1
+set band_low [expr {round(($band_y0 + 1.0) * $dbu)}]
+set band_high [expr {round(($band_y1 - 1.0) * $dbu)}]
+set far [expr {round(5.0 * $dbu)}]
+set moved 0
+foreach flop $core_flops {
+  lassign [$flop getLocation] x y
+  if {$y < $band_low - $far} {
+    $flop setLocation $x $band_low
+  } elseif {$y > $band_high + $far} {
+    $flop setLocation $x $band_high
+  } else {
+    continue
+  }
+  puts "scan_stitch: [$flop getName] moved into the band from [expr {$y / double($dbu)}] um"
+  incr moved
+}
+puts "scan_stitch: $moved core flops moved into the band"
+
+# ORDER AND STITCH
 set start [[[$block findBTerm {scan_in[0]}] getBBox] xMin]
 set strip [expr {5 * [$block getDbUnitsPerMicron]}]
 set apb_order [scan_order $apb_flops $start $strip]
