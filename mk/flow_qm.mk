@@ -96,12 +96,18 @@ qm-cts: qm-place
 # so that detailed routing runs once. The kit has no antenna rules, and the
 # antenna check after global routing took over 20 minutes at the top to find
 # nothing, so antenna repair is skipped at both steps.
+# Routing takes every core of the build machine. Detailed routing stops after
+# QM_ROUTE_PASSES passes of the router, and whatever violations are left stand
+# in its report and in sign-off's drc.
 QM_NO_ANTENNA = SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
+QM_ROUTE_THREADS := 15
+QM_ROUTE_PASSES := 3
 qm-route: qm-cts
 	$(call qm_stage,route,cts,$(QM_ROUTE_IN),5_route.odb,\
-	  $(QM_ORFS) $(QM_NO_ANTENNA) do-5_1_grt && \
-	  $(QM_ORFS) RUN_SCRIPT=$(ROOT)/flow/common/scan_ports.tcl RUN_LOG_NAME_STEM=5_1_scan_ports run && \
-	  $(QM_ORFS) $(QM_NO_ANTENNA) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) $(QM_NO_ANTENNA) do-5_1_grt && \
+	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) RUN_SCRIPT=$(ROOT)/flow/common/scan_ports.tcl RUN_LOG_NAME_STEM=5_1_scan_ports run && \
+	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_PASSES) $(QM_NO_ANTENNA) \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 qm-final: qm-route
 	$(call qm_stage,final,route,$(QM_FINAL_IN),6_final.gds,$(QM_ORFS) do-finish && $(QM_ORFS) finish)

@@ -7,7 +7,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 source $::env(FASTROUTE_TCL)
+# The level's own layer adjustments of the global route stage hold here too,
+# since the guides that detailed routing reads come from this step.
+if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 estimate_parasitics -placement
 
 # SCAN ENABLE TREE
@@ -53,16 +61,37 @@ foreach bterm [$block getBTerms] {
 puts "scan_ports: $added output port buffers"
 
 # LEGALIZE AND ROUTE
+set padding 0
+if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
+  set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+set_placement_padding -global -left $padding -right $padding
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_ports.rpt -verbose
 estimate_parasitics -global_routing
 
-# TIMING AFTER THE STEP
+# REPAIR ON THE NEW ROUTES
+# Legalizing the new buffers moves cells and reroutes their nets, which left
+# setup misses and slew misses on long nets at the top. Both are repaired
+# once more on the global routes in the functional mode. With the test ports
+# free, repair at the top started from 4,865 endpoints up to 508 ps short,
+# where the functional mode read 17.7 ps.
 foreach port $::env(FLOW_SDC_FREE) {
   set_case_analysis 0 [get_ports $port]
 }
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -repair_tns 100 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_scan_ports_repair.rpt
+estimate_parasitics -global_routing
+
+# TIMING AFTER THE STEP
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
