@@ -109,8 +109,12 @@ qm-route: qm-cts
 	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_PASSES) $(QM_NO_ANTENNA) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The partitions' layout comes from the partition's own GDS.
+QM_PARTITION_GDS ?= $(BUILD)/qmb/results/6_final.gds
 qm-final: qm-route
-	$(call qm_stage,final,route,$(QM_FINAL_IN),6_final.gds,$(QM_ORFS) do-finish && $(QM_ORFS) finish)
+	$(call qm_stage,final,route,$(QM_FINAL_IN) $(QM_PARTITION_GDS),6_final.gds,\
+	  $(QM_ORFS) ADDITIONAL_GDS=$(QM_PARTITION_GDS) do-finish && \
+	  $(QM_ORFS) ADDITIONAL_GDS=$(QM_PARTITION_GDS) finish)
 
 # CI does not place the top, so its constraints are read on the synthesized netlist.
 ci-early-qm: qm-synth
