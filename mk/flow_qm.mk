@@ -97,16 +97,16 @@ qm-cts: qm-place
 # antenna check after global routing took over 20 minutes at the top to find
 # nothing, so antenna repair is skipped at both steps.
 # Routing takes every core of the build machine. Detailed routing stops after
-# QM_ROUTE_PASSES passes of the router, and whatever violations are left stand
-# in its report and in sign-off's drc.
+# the router's pass numbered QM_ROUTE_LAST_PASS (the first is pass 0), and
+# whatever violations are left stand in its report and in sign-off.
 QM_NO_ANTENNA = SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 QM_ROUTE_THREADS := 15
-QM_ROUTE_PASSES := 3
+QM_ROUTE_LAST_PASS := 3
 qm-route: qm-cts
 	$(call qm_stage,route,cts,$(QM_ROUTE_IN),5_route.odb,\
 	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) $(QM_NO_ANTENNA) do-5_1_grt && \
 	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) RUN_SCRIPT=$(ROOT)/flow/common/scan_ports.tcl RUN_LOG_NAME_STEM=5_1_scan_ports run && \
-	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_PASSES) $(QM_NO_ANTENNA) \
+	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_LAST_PASS) $(QM_NO_ANTENNA) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The partitions' layout comes from the partition's own GDS.

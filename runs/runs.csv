@@ -24,3 +24,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-qm-clock,d5e659c,qm,cts,12.9,0,12.5,,,,,trial on the same placement with chain 0 ordered by clock leaf; 1771 hold buffers (518 on scan inputs)
 2026-12-25-qm-clock,d5e659c,qm,global route,15.0,,9.0,0,,,,trial continued; no overflow; 41 hold buffers; global route 11 minutes with antenna repair skipped
 2026-12-25-qm-clock,d5e659c,qm,route,,,,,,,,trial continued; first pass of detailed routing 39852 violations (as many as without the reorder); stopped
+2026-12-25-qm-gds,d66161d,qm,place,4.1,0,-0.3,0,,8231.0,56480,RTL with packed pair order; density 0.66 with a site of padding; 663 core flops moved into the band
+2026-12-25-qm-gds,d66161d,qm,cts,10.1,0,14.0,,,,,both levels 429.8-514.0 ps at SS late (spread 84.2 ps); 1757 hold buffers
+2026-12-25-qm-gds,d66161d,qm,global route,10.3,,15.0,0,,,,layer adjustments 0.5/0.4/0.3/0.15; M2 demand 197259 against 217060 in the previous run
+2026-12-25-qm-gds,d66161d,qm,route,,,,,,,,first attempt: scan port step routed again at the platform's 0.25; -17.7 ps setup and 13 slew misses; first pass 38887 violations in 42 min on 12 threads; stopped
+2026-12-25-qm-gds,995e263,qm,global route,11.2,,15.0,0,,,,scan port step with the top's adjustments and a repair on its routes; one slew miss of 0.6 ps
+2026-12-25-qm-gds,995e263,qm,route,,,,0,241,,,detailed routing to its pass 3 (passes 0 to 3) on 15 threads in 2 h 20 min; 30564 violations after the first pass
+2026-12-25-qm-gds,568cc25,qm,final,-44.6,,10.9,0,241,,60483,GDS with the partition's layout merged; sign-off slack at SS (func) and FF; 19 shorts in lvs; IR 7.46% on VDD

@@ -6,11 +6,11 @@ Nemertean-QM is the queue manager of one 1.6 Tb/s switch pipeline. It admits or 
 
 The partition `qmb` after detailed routing (run 2026-12-25-qmb-route): link and flow-count macros in two stacks against the side edges, pins on the bottom edge, which faces the band of the top.
 
-This repository is not signed off. The partition is routed to GDS and passes a whole `signoff run` in both modes (SIGNOFF PASS). The top was rebuilt against the signed-off partition's views, with its clock tree balanced to the partitions' flops, and is globally routed with no overflow. Its detailed routing was started and stopped in the first repair pass, so it has no GDS and no sign-off run yet. The RTL is frozen (see below).
+This repository is not signed off. The partition is routed to GDS and passes a whole `signoff run` in both modes (SIGNOFF PASS). The top is routed to GDS against the partition's views (run 2026-12-25-qm-gds), with 241 routing violations left after the router's capped passes, and has had its first whole `signoff run` in both modes. It misses on setup in both modes, slew, the scan input buffers, and 19 shorts that the routing left; every miss stands in `signoff/pending` with its figure. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-clock at `69c9bbc`. One RTL change since freeze (see below) is in no layout run yet. Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`, and at both levels again on the RTL and bench of `ca13b29` (the same figures). Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-gds at `568cc25` (its placement and clock tree at `d66161d`). Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`, at both levels again on the RTL and bench of `ca13b29` (the same figures), and from the top's whole run on run 2026-12-25-qm-gds. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -22,19 +22,19 @@ Figures come from the commits that runs/runs.csv names for each run: the RTL and
 | Line and branch coverage | 90% | qm 100% and 99.2%, qmb 100% and 100% | `--only coverage` |
 | Mutants caught, 30 over all modules (20 in control logic) | at least 26 (14) | qm 26 (20), qmb 26 (17) | `--only mutants` |
 | Partition size | about 22,000 cells | 10,933 logic cells with `ENTRIES` at 32 | sign-off of run 2026-12-25-qmb-route, run 5 (not padded) |
-| Top size | about 19,000 cells | 54,270 placed, 62,880 at global route (6,563 hold buffers) | run 2026-12-25-qm-clock (victim selection is most of it) |
+| Top size | about 19,000 cells | 56,480 placed, 60,483 routed | run 2026-12-25-qm-gds (victim selection is most of it) |
 | Partition utilization | 54% at the start | 55.7% placed, 59.9% routed | run 2026-12-25-qmb-route, run 5 |
 | Partition setup and hold slack, routed | 0 or more | +105.2 ps (SS), +6.9 ps (FF) | sign-off of run 2026-12-25-qmb-route, run 5 |
 | Partition clock latency and skew | inside 250 ps | 228 ps mean, 31 ps skew, 19.5 ps clock-pin slew | same |
 | Partition static IR drop | 1% | 0.20% | same |
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
-| Top utilization | | 64.8% placed, 66.3% at global route | run 2026-12-25-qm-clock |
-| Top setup and hold slack | 0 or more | +0.5 ps and +13.4 ps at global route | run 2026-12-25-qm-clock |
-| Clock insertion and skew across levels | 595 ps, 100 ps | 442.5 to 559.0 ps at the tree stage, 116.5 ps of spread (open) | run 2026-12-25-qm-clock, SS, late, placement parasitics with clock wires at M5 |
-| SLVT share | at most 28% | qmb 7.9% routed, qm 17.7% at global route, 13.1% over the design | `make signoff-slvt` on run 5 and run 2026-12-25-qm-clock |
-| Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs | `make scan-shift` on the top at global route (run 2026-12-25-qm-route) with the routed partition (run 5) |
+| Top utilization | | 65.2% placed, 66.1% routed (macros included); band 43.9% placed | run 2026-12-25-qm-gds |
+| Top setup and hold slack | 0 or more | -44.6 ps setup (func, SS, 29 endpoints) and +10.9 ps hold (FF); shift setup misses on the bounds of chain 0's ports and of the reset (see open items) | sign-off of run 2026-12-25-qm-gds |
+| Clock insertion and skew across levels | 595 ps, 100 ps | 429.8 to 514.0 ps at the tree stage, 84.2 ps of spread; not measured flat on the routed top (open) | run 2026-12-25-qm-gds, SS, late, placement parasitics with clock wires at M5 |
+| SLVT share | at most 28% | qmb 7.9% routed, qm 19.8% routed, 14.1% over the design | `make signoff-slvt` on run 5 and run 2026-12-25-qm-gds |
+| Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs | `make scan-shift` on the routed top (run 2026-12-25-qm-gds) with the routed partition (run 5) |
 | Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same netlists |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: no whole run (size, structure, crossings, equiv and gatesim pass at global route; rtl failed on register names, fixed in the RTL since) | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-clock.rst, runs/signoff.csv |
+| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: @@VERDICT | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-gds.rst, runs/signoff.csv |
 
 ## RTL freeze
 
@@ -42,7 +42,7 @@ The RTL is frozen at commit `ea8fb2e`. The partition outline is 59.616 x 107.190
 
 | Change after freeze | Reason |
 |---|---|
-| `qm_victim`: the pair order `b_before` is a packed 16 x 16 vector, not an unpacked array | the sign-off `rtl` check of the top paired 15 registers with the wrong RTL registers and left 7 without a partner, because synthesis named the unpacked array's 120 bits as one word (run 2026-12-25-qm-clock); on a fresh synthesis of the new RTL the check passes. Synthesis gives `qm_victim` 1,728 more cells (189 um2). No layout run has this RTL yet. |
+| `qm_victim`: the pair order `b_before` is a packed 16 x 16 vector, not an unpacked array | the sign-off `rtl` check of the top paired 15 registers with the wrong RTL registers and left 7 without a partner, because synthesis named the unpacked array's 120 bits as one word (run 2026-12-25-qm-clock); on a fresh synthesis of the new RTL the check passes. Synthesis gives `qm_victim` 1,728 more cells (189 um2). Run 2026-12-25-qm-gds has this RTL, and the top's `rtl` check passes on it. |
 
 
 ## Layout of the repository
@@ -96,17 +96,20 @@ Each level's sign-off run judges that level alone. `make signoff` builds both le
 | `make qm-bumps-check` | the bumps' feed points in `signoff/qm_bumps.toml`, which the top's sign-off reads, against a fresh floorplan | equal |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level in `build/handoff` | |
 
-Neither SDC limits clock-path slew, so that has no check of its own. None of the checks has yet run on a routed top, so they fail in `make signoff` until it exists.
+Neither SDC limits clock-path slew, so that has no check of its own. On the routed top of run 2026-12-25-qm-gds, `make signoff-slvt`, `make signoff-utilization`, `make scan-shift` and `make reset-xsim` pass, and `make signoff-bus-plan`, `make signoff-flat-timing` and `make signoff-clock-tree` fail (see the open items).
 
 ## Open items
 
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
-- The top's detailed routing, GDS and sign-off run, and with them flat timing, the IR sum and the bus plan against the layout. The first repair pass of detailed routing was at 40% after 34 minutes, with 31,041 violations, mostly on M2 (run 2026-12-25-qm-clock).
-- 3,848 of the top's 6,472 hold buffers of the tree stage sat on scan links between flops of different clock leaves, because chain 0 was ordered at placement. The tree stage now orders it by clock leaf, which in a trial cut the hold buffers to 1,771 (518 on scan links). The trial's first pass of detailed routing still left 39,852 violations, so the M2 crowding comes from the cells' pin access, not from the hold buffers.
-- The clock trees of the two levels spread over 116.5 ps against 100 ps at the tree stage, with insertion inside 595 ps by 36 ps, or by 5 ps with the platform's clock wire estimate (plan, Clocking). Seven synchronizer flops next to the APB pins, on a leaf 137.6 um from its feed, are the latest sinks.
+- The top's routing stops after four passes of the router with 241 violations, mostly end-of-line keep-outs on M2, and sign-off's `lvs` finds 19 shorts among them. End-of-line keep-outs on M2 are the largest group at every pass, so pin access on M2 is still the router's main work (run 2026-12-25-qm-gds).
+- Functional setup at SS misses by 44.6 ps on 29 endpoints (`u_admit/admit_queue[0]` to `u_victim/admit_score[12]`), where global routing read +11.2 ps.
+- The shift SDC times `scan_in[0]` against `core` and `scan_out[0]` against `pclk`, while chain 0 now starts on its `pclk` segment and ends on its `core` segment, so both ports meet the 1 ns bound between the clocks with their 3 ns port delays counted in (-2.48 ns and -2.21 ns). In shift, `rst_n` reaches 4,753 flops through the reset tree in up to 1.38 ns at SS, against the 1 ns bound that the shift SDC gives the resets.
+- 55 pins are over the 320 ps slew limit (worst 453 ps on `u_apb`), on the long nets between the APB logic next to its pins and the synchronizer flops that placement now pulls into the band. The scan input ports have no buffer (`port_buffers`).
+- The bus plan check finds top wires on M2 to M5 up to 0.6 um inside the partitions' outlines, along their edges next to the pins, where the plan allows only M6 and M7.
+- The flat timing and flat clock checks cannot read the top's extracted parasitics: 76,947 loaded drivers of the top have none after `read_spef`, so neither has a figure on the routed top yet, and the clock figures above are those of the tree stage.
 - The RTL change after freeze moved the top's mutant sample. A new phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its five survivors, which gives 26 of 30. The other four cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, one term of `qm_dequeue` is never true, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The top's mutant figure therefore has no margin, and the unread hash bits and the dead term are RTL that serves no function.
-- `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5. The hook's change affects only the top.
+- `make signoff` would rebuild the partition from its clock tree stage, because the shared tree hook changed after run 5, and the shared scan port step now also repairs on its routes, which the partition's run 5 did not. The partition's next run can therefore differ from run 5, and the top would then be rebuilt against its new views.
 - The levels are off their planned sizes: the partition at about half, the top at nearly three times. Nothing was padded or cut.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
 - The eviction choice reads the ready state three cycles before the issue (interface note, Eviction), so a queue of higher excess can be passed over for a few cycles.
