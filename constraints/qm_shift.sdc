@@ -25,16 +25,16 @@ set core_outside [at_mean_arrival core]
 set pclk_outside [at_mean_arrival pclk]
 
 # CORE PORTS AND CHAINS
-set core_in [get_ports {ing_* egr_* scan_in*} -filter "direction == input"]
-set core_out [get_ports {ing_* egr_* scan_out[1] scan_out[2] scan_out[3] scan_out[4]} -filter "direction == output"]
+set core_in [get_ports {ing_* egr_* scan_in[1] scan_in[2] scan_in[3] scan_in[4]} -filter "direction == input"]
+set core_out [get_ports {ing_* egr_* scan_out*} -filter "direction == output"]
 set_input_delay {*}$core_outside -max 3000 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max 3000 $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
-# Chain 0 ends on its pclk segment, so its output is launched by pclk.
-set_output_delay {*}$pclk_outside -max 3000 [get_ports {scan_out[0]}]
-set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[0]}]
+# Chain 0 starts on its pclk segment, so its input is captured by pclk.
+set_input_delay {*}$pclk_outside -max 3000 [get_ports {scan_in[0]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[0]}]
 
 # APB PORT
 set apb_in [get_ports apb_* -filter "direction == input"]

@@ -98,13 +98,13 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
      - Flops
    * - 0
      - the top's own ``pclk`` flops, then its ``clk`` flops behind a lockup latch on ``pclk``
-     - 7,675, inverting end to end (scan shift simulation at global route of run 2026-12-25-qm-clock)
+     - 7,675, inverting end to end (scan shift simulation on the routed top of run 2026-12-25-qm-gds)
    * - 1 to 4
      - ``u_qmb0`` to ``u_qmb3``, one partition each
      - 1,951 each, inverting end to end (same simulation, clock tree stage of run 2026-12-25-qmb-route)
 
 - The scan flop of ASAP7 (SDFH) has only a QN output, so every flop inverts. A chain inverts end to end when its length is odd, and the pattern generator must model that.
-- ``scan_out[0]`` follows a ``clk`` flop, so no ``pclk`` register reaches a port that is timed on ``clk``.
+- ``scan_in[0]`` feeds a ``pclk`` flop and ``scan_out[0]`` follows a ``clk`` flop, and the shift SDC times each of them on that clock.
 - Shift runs with both clocks at 10 ns, within the budgets above.
 - No chain ends on the first stage of a synchronizer.
 - Chain 0 is ordered by location at placement and again by clock leaf once the tree is built, so its order in the final netlist differs from the placed one.

@@ -125,9 +125,14 @@ Sign-off
 
 The misses and their causes:
 
-- ``slack``: functional setup at SS misses by 44.6 ps on 29 endpoints (``u_admit/admit_queue[0]`` to ``u_victim/admit_score[12]``), where global routing read +11.2 ps. In shift, ``scan_in[0]`` to ``u_apb/access_wdata[20]/SI`` reads -2.48 ns and ``u_dequeue/egr_cell[3]`` to ``scan_out[0]`` -2.21 ns. The shift SDC still gives ``scan_in[0]`` the clock ``core`` and ``scan_out[0]`` the clock ``pclk``, from when chain 0 ran from its core segment to its pclk segment. ``flow/qm/scan_stitch.tcl`` now stitches the pclk segment first and the core segment last, so both ports cross between the clocks, where the 1 ns bound counts their 3 ns port delays in. The SDC must follow the chain. The other 4,753 shift misses at SS are ``rst_n`` to the flops that it resets directly in test mode, through the reset tree (1.38 ns against the 1 ns bound that the shift SDC gives the resets). The same paths are what the scan port step met when it repaired with the test ports free (4,865 endpoints, up to 508 ps short of 1,067 ps).
+- ``slack``: functional setup at SS misses by 44.6 ps on 29 endpoints (``u_admit/admit_queue[0]`` to ``u_victim/admit_score[12]``), where global routing read +11.2 ps. In shift, ``scan_in[0]`` to ``u_apb/access_wdata[20]/SI`` reads -2.48 ns and ``u_dequeue/egr_cell[3]`` to ``scan_out[0]`` -2.21 ns. The shift SDC still gives ``scan_in[0]`` the clock ``core`` and ``scan_out[0]`` the clock ``pclk``, from when chain 0 ran from its core segment to its pclk segment. ``flow/qm/scan_stitch.tcl`` now stitches the pclk segment first and the core segment last, so both ports cross between the clocks, where the 1 ns bound counts their 3 ns port delays in. The shift SDC now times ``scan_in[0]`` on ``pclk`` and ``scan_out[0]`` on ``core``. The timing checks alone were run again with it on the same layout (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``, own folder), and both port misses are gone. That run found one new miss, hold in shift at ``scan_in[0]`` (-25.2 ps at SS, -18.4 ps at FF), because the port drives ``u_apb/access_wdata[20]/SI`` directly, with no buffer, and that flop's clock arrives late through the tree::
+
+  fail setup/func/SS: -0.044628 ns (at least 0), u_admit/admit_queue[0]$_DFF_P_/QN to u_victim/admit_score[12]$_DFF_P_/D; 29 of 16193 endpoints miss
+  fail setup/shift/SS: -0.40898 ns (at least 0), rst_n to u_admit/admitted_last[40]$_SDFFE_PP0P_/D; 4752 of 16310 endpoints miss
+  fail hold/shift/SS: -0.025169 ns (at least 0), scan_in[0] to u_apb/access_wdata[20]$_DFF_P_/SI; 1 of 16184 endpoints miss
+ The other 4,753 shift misses at SS are ``rst_n`` to the flops that it resets directly in test mode, through the reset tree (1.38 ns against the 1 ns bound that the shift SDC gives the resets). The same paths are what the scan port step met when it repaired with the test ports free (4,865 endpoints, up to 508 ps short of 1,067 ps).
 - ``electrical``: 55 pins are over the 320 ps slew limit (worst ``u_apb/_1363_/A``, 453 ps). They sit on the long nets from the APB logic next to its pins to the synchronizer and read-data flops that placement now pulls into the band, which repair at global route had brought to one miss of 0.6 ps. ``scan_in[0]`` to ``scan_in[4]`` have no port buffer, since the scan port step buffers outputs only.
-- ``lvs``: 19 shorts, from the 241 violations that detailed routing left.
+- ``routing`` and ``lvs``: the 241 violations that detailed routing left (114 end-of-line keep-outs on M2 among them), and 19 shorts among those.
 - ``ir``: 7.46% on VDD (52.2 mV at ``u_qmb1``) and 6.07% on VSS (42.5 mV at ``u_qmb3``), against the top's 2%, with the 105 bump points of ``signoff/qm_bumps.toml`` as sources. The worst points are over the partitions, so the path from the M8 and M9 mesh down to the partitions' M5 pins is the first place to look.
 
 Checks across the levels
@@ -181,7 +186,7 @@ Not done
 --------
 
 - Routing to zero violations, and an ECO stage for the last setup and slew misses.
-- The shift SDC's clocks for chain 0's ports, and a derived bound for the resets' flight in shift.
+- A derived bound for the resets' flight in shift, or timing of ``rst_n`` as a tester input in test mode.
 - Input buffers on the scan ports.
 - The supply path into the partitions, which sets the top's IR drop.
 - Routing blockages on M2 to M5 over the partitions, or a fuller abstract, for the bus plan's layer rule.

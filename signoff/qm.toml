@@ -40,7 +40,7 @@ reason = "chain 0 is swapped and stitched by the flow after synthesis; the parti
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latch where chain 0 passes from the core segment to the pclk segment"
+reason = "lockup latch where chain 0 passes from the pclk segment to the core segment"
 
 # UNREAD INPUTS
 [[allow]]

@@ -104,7 +104,7 @@ Every miss of the sign-off command and of the checks above stands in `signoff/pe
 
 - The top's routing stops after four passes of the router with 241 violations, mostly end-of-line keep-outs on M2, and sign-off's `lvs` finds 19 shorts among them. End-of-line keep-outs on M2 are the largest group at every pass, so pin access on M2 is still the router's main work (run 2026-12-25-qm-gds).
 - Functional setup at SS misses by 44.6 ps on 29 endpoints (`u_admit/admit_queue[0]` to `u_victim/admit_score[12]`), where global routing read +11.2 ps.
-- The shift SDC times `scan_in[0]` against `core` and `scan_out[0]` against `pclk`, while chain 0 now starts on its `pclk` segment and ends on its `core` segment, so both ports meet the 1 ns bound between the clocks with their 3 ns port delays counted in (-2.48 ns and -2.21 ns). In shift, `rst_n` reaches 4,753 flops through the reset tree in up to 1.38 ns at SS, against the 1 ns bound that the shift SDC gives the resets.
+- In shift, `rst_n` reaches 4,752 flops through the reset tree in up to 1.38 ns at SS, against the 1 ns bound that the shift SDC gives the resets, and `scan_in[0]` misses hold by 25.2 ps because it drives its first flop with no buffer. The shift SDC timed chain 0's ports on the clocks of an earlier segment order in the whole run, and has been corrected since (run 2026-12-25-qm-gds, timing checks run again).
 - 55 pins are over the 320 ps slew limit (worst 453 ps on `u_apb`), on the long nets between the APB logic next to its pins and the synchronizer flops that placement now pulls into the band. The scan input ports have no buffer (`port_buffers`).
 - The bus plan check finds top wires on M2 to M5 up to 0.6 um inside the partitions' outlines, along their edges next to the pins, where the plan allows only M6 and M7.
 - The flat timing and flat clock checks cannot read the top's extracted parasitics: 76,947 loaded drivers of the top have none after `read_spef`, so neither has a figure on the routed top yet, and the clock figures above are those of the tree stage.
