@@ -119,9 +119,35 @@ The first GDS merge stopped with ``[ERROR] LEF Cell 'qmb' has no matching GDS/OA
 Sign-off
 --------
 
-``signoff run signoff/qm.toml --record`` ran on the routed top in both modes. What it reported, in the order the checks ended::
+``signoff run signoff/qm.toml --record`` ran on the routed top in both modes. What it printed, in the order the checks ended, is below. The printed lines of lock, size, structure, placement, grid and antenna were lost from the log, since a second start of the run in the same folder (which stopped at once with ``another run is using``) wrote to the same file. Its ``report.json`` gives them as passed (lock, size 65 s, structure 115 s, placement 54 s, grid 85 s) and not applicable (antenna, since the kit has no antenna rules)::
 
-@@SIGNOFF_LINES@@
+  PASS  design       14 of 14 items passed, 118 s
+  PASS  bench        16 of 16 items passed, 146 s
+  PASS  crossings    7 of 7 items passed, 158 s
+  PASS  macros       15 of 15 items passed, 178 s
+  PASS  coverage     5 of 5 items passed, 187 s
+  PASS  equiv        6 of 6 items passed, 227 s
+  PASS  parasitics   3 of 3 items passed, 247 s
+  FAIL  electrical   10 of 13 items passed, 247 s
+  FAIL  slack        29 of 36 items passed, 253 s
+  PASS  corners      11 of 11 items passed, 258 s
+  PASS  gatesim      24 of 24 items passed, 472 s
+  PASS  power        4 of 4 items passed, 562 s
+  PASS  constrained  19 of 19 items passed, 582 s
+  PASS  clocks       16 of 16 items passed, 582 s
+  PASS  exceptions   3 of 3 items passed, 582 s
+  PASS  sdc          23 of 23 items passed, 583 s
+  PASS  mutants      2 of 2 items passed, 602 s
+  PASS  rtl          7 of 7 items passed, 766 s
+  FAIL  lvs          6 of 7 items passed, 792 s
+  FAIL  ir           0 of 2 items passed, 814 s
+  FAIL  routing      4 of 23 items passed, 1395 s
+  FAIL  drc          3 of 9 items passed, 1792 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL qm (not signed off): 22 passed; failed: routing, ir, drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The misses and their causes:
 
@@ -133,6 +159,8 @@ The misses and their causes:
  The other 4,753 shift misses at SS are ``rst_n`` to the flops that it resets directly in test mode, through the reset tree (1.38 ns against the 1 ns bound that the shift SDC gives the resets). The same paths are what the scan port step met when it repaired with the test ports free (4,865 endpoints, up to 508 ps short of 1,067 ps).
 - ``electrical``: 55 pins are over the 320 ps slew limit (worst ``u_apb/_1363_/A``, 453 ps). They sit on the long nets from the APB logic next to its pins to the synchronizer and read-data flops that placement now pulls into the band, which repair at global route had brought to one miss of 0.6 ps. ``scan_in[0]`` to ``scan_in[4]`` have no port buffer, since the scan port step buffers outputs only.
 - ``routing`` and ``lvs``: the 241 violations that detailed routing left (114 end-of-line keep-outs on M2 among them), and 19 shorts among those.
+- ``drc``: 28,841 of ``V6.S.1-2-3`` (V6 spacing, 45 nm) and 443 of ``M6.W.2`` (M6 at most 640 nm wide) in the top's supply grid, where the via arrays between M6 and M7 need a wider ``-cut_pitch`` in ``flow/qm/pdn.tcl``; and 31 on M4 and V3 (``M4.AUX.3``, ``M4.S.1``, ``M4.S.2``, ``V3.W.1``) at the routing's leftover violations.
+- ``levels``: the partition's report predates the RTL change of ``qm_victim`` (``build/signoff/qmb/report.json says PASS, but changed since: rtl/qm_victim.sv``). The partition's whole run was repeated on the same layout after this run.
 - ``ir``: 7.46% on VDD (52.2 mV at ``u_qmb1``) and 6.07% on VSS (42.5 mV at ``u_qmb3``), against the top's 2%, with the 105 bump points of ``signoff/qm_bumps.toml`` as sources. The worst points are over the partitions, so the path from the M8 and M9 mesh down to the partitions' M5 pins is the first place to look.
 
 Checks across the levels

@@ -6,7 +6,7 @@ Nemertean-QM is the queue manager of one 1.6 Tb/s switch pipeline. It admits or 
 
 The partition `qmb` after detailed routing (run 2026-12-25-qmb-route): link and flow-count macros in two stacks against the side edges, pins on the bottom edge, which faces the band of the top.
 
-This repository is not signed off. The partition is routed to GDS and passes a whole `signoff run` in both modes (SIGNOFF PASS). The top is routed to GDS against the partition's views (run 2026-12-25-qm-gds), with 241 routing violations left after the router's capped passes, and has had its first whole `signoff run` in both modes. It misses on setup in both modes, slew, the scan input buffers, and 19 shorts that the routing left; every miss stands in `signoff/pending` with its figure. The RTL is frozen (see below).
+This repository is not signed off. The partition is routed to GDS and passes a whole `signoff run` in both modes (SIGNOFF PASS). The top is routed to GDS against the partition's views (run 2026-12-25-qm-gds), with 241 routing violations left after the router's capped passes, and has had its first whole `signoff run` in both modes. That run ends in SIGNOFF FAIL with 22 checks passed: it misses on setup in both modes, slew and the scan input buffers, the supply grid's V6 spacing in DRC, the 19 shorts and other violations that the routing left, the IR drop, and the partition's verdict, which predates the last RTL change. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -29,12 +29,12 @@ Figures come from the commits that runs/runs.csv names for each run: the RTL and
 | Partition static IR drop | 1% | 0.20% | same |
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
 | Top utilization | | 65.2% placed, 66.1% routed (macros included); band 43.9% placed | run 2026-12-25-qm-gds |
-| Top setup and hold slack | 0 or more | -44.6 ps setup (func, SS, 29 endpoints) and +10.9 ps hold (FF); shift setup misses on the bounds of chain 0's ports and of the reset (see open items) | sign-off of run 2026-12-25-qm-gds |
+| Top setup and hold slack | 0 or more | func: -44.6 ps setup (SS, 29 endpoints), +10.9 ps hold (FF); shift: -409 ps setup on the reset's bound, -25.2 ps hold at `scan_in[0]` (see open items) | sign-off of run 2026-12-25-qm-gds |
 | Clock insertion and skew across levels | 595 ps, 100 ps | 429.8 to 514.0 ps at the tree stage, 84.2 ps of spread; not measured flat on the routed top (open) | run 2026-12-25-qm-gds, SS, late, placement parasitics with clock wires at M5 |
 | SLVT share | at most 28% | qmb 7.9% routed, qm 19.8% routed, 14.1% over the design | `make signoff-slvt` on run 5 and run 2026-12-25-qm-gds |
 | Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs | `make scan-shift` on the routed top (run 2026-12-25-qm-gds) with the routed partition (run 5) |
 | Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same netlists |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: @@VERDICT | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-gds.rst, runs/signoff.csv |
+| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 27 checks (run 5); qm: SIGNOFF FAIL, 22 of 29 checks pass (routing, ir, drc, lvs, slack, electrical and levels fail) | runs/2026-12-25-qmb-route.rst, runs/2026-12-25-qm-gds.rst, runs/signoff.csv |
 
 ## RTL freeze
 
