@@ -160,7 +160,7 @@ The misses and their causes:
 - ``electrical``: 55 pins are over the 320 ps slew limit (worst ``u_apb/_1363_/A``, 453 ps). They sit on the long nets from the APB logic next to its pins to the synchronizer and read-data flops that placement now pulls into the band, which repair at global route had brought to one miss of 0.6 ps. ``scan_in[0]`` to ``scan_in[4]`` have no port buffer, since the scan port step buffers outputs only.
 - ``routing`` and ``lvs``: the 241 violations that detailed routing left (114 end-of-line keep-outs on M2 among them), and 19 shorts among those.
 - ``drc``: 28,841 of ``V6.S.1-2-3`` (V6 spacing, 45 nm) and 443 of ``M6.W.2`` (M6 at most 640 nm wide) in the top's supply grid, where the via arrays between M6 and M7 need a wider ``-cut_pitch`` in ``flow/qm/pdn.tcl``; and 31 on M4 and V3 (``M4.AUX.3``, ``M4.S.1``, ``M4.S.2``, ``V3.W.1``) at the routing's leftover violations.
-- ``levels``: the partition's report predates the RTL change of ``qm_victim`` (``build/signoff/qmb/report.json says PASS, but changed since: rtl/qm_victim.sv``). The partition's whole run was repeated on the same layout after this run.
+- ``levels``: the partition's report predates the RTL change of ``qm_victim`` (``build/signoff/qmb/report.json says PASS, but changed since: rtl/qm_victim.sv``). The partition's whole run was repeated on the same layout after this run and gave ``SIGNOFF PASS qmb: 27 passed`` with the same figures.
 - ``ir``: 7.46% on VDD (52.2 mV at ``u_qmb1``) and 6.07% on VSS (42.5 mV at ``u_qmb3``), against the top's 2%, with the 105 bump points of ``signoff/qm_bumps.toml`` as sources. The worst points are over the partitions, so the path from the M8 and M9 mesh down to the partitions' M5 pins is the first place to look.
 
 Checks across the levels
@@ -177,7 +177,11 @@ Checks across the levels
   FAIL: unlink response: wires over a partition on M4, M5 at u_qmb0
   SS: ERROR 76947 loaded drivers have no parasitics, such as clkbuf_0_g_station\[0\].u_station\/dc_clk/Y
 
-The bus plan check finds top wires on M2 to M5 inside the partitions' outlines on 5 of the 11 buses. A script that lists them found every such shape at 0.53 to 0.59 um inside an outline, along the partition's edge next to its pins (for example an M5 wire of ``part_st_free[5]`` 15 um long, 0.58 um inside the east edge of ``u_qmb0``), so the partition's abstract leaves a strip at its edge open to the top's router. The flat timing and clock checks read the top's extraction with ``read_spef`` and find 76,947 loaded drivers without parasitics, such as clock buffers whose names hold a ``/``; they have no figure on the routed top yet. The IR sum needs the top's report, and the top's own drop is already over its share.
+The bus plan check finds top wires on M2 to M5 inside the partitions' outlines on 5 of the 11 buses. A script that lists them found every such shape at 0.53 to 0.59 um inside an outline, along the partition's edge next to its pins (for example an M5 wire of ``part_st_free[5]`` 15 um long, 0.58 um inside the east edge of ``u_qmb0``), so the partition's abstract leaves a strip at its edge open to the top's router. The flat timing and clock checks read the top's extraction with ``read_spef`` and find 76,947 loaded drivers without parasitics, such as clock buffers whose names hold a ``/``; they have no figure on the routed top yet. The IR sum, on the top's report and the partition's repeated one::
+
+  rail         qmb        qm       sum  (% of the supply)
+  VDD        0.187     7.459     7.646  over 3%
+  VSS        0.200     6.073     6.273  over 3%
 
 Figures
 -------
@@ -218,4 +222,4 @@ Not done
 - Input buffers on the scan ports.
 - The supply path into the partitions, which sets the top's IR drop.
 - Routing blockages on M2 to M5 over the partitions, or a fuller abstract, for the bus plan's layer rule.
-- The flat checks' reading of the top's extraction, and with it flat timing, the clock figures across the levels on the routed top and the IR sum.
+- The flat checks' reading of the top's extraction, and with it flat timing and the clock figures across the levels on the routed top.

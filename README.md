@@ -27,6 +27,7 @@ Figures come from the commits that runs/runs.csv names for each run: the RTL and
 | Partition setup and hold slack, routed | 0 or more | +105.2 ps (SS), +6.9 ps (FF) | sign-off of run 2026-12-25-qmb-route, run 5 |
 | Partition clock latency and skew | inside 250 ps | 228 ps mean, 31 ps skew, 19.5 ps clock-pin slew | same |
 | Partition static IR drop | 1% | 0.20% | same |
+| Static IR drop, both levels added | 3% per rail | 7.646% on VDD, 6.273% on VSS (top 7.459% and 6.073%, open) | `make signoff-ir` on the sign-off of run 2026-12-25-qm-gds and run 5 |
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
 | Top utilization | | 65.2% placed, 66.1% routed (macros included); band 43.9% placed | run 2026-12-25-qm-gds |
 | Top setup and hold slack | 0 or more | func: -44.6 ps setup (SS, 29 endpoints), +10.9 ps hold (FF); shift: -409 ps setup on the reset's bound, -25.2 ps hold at `scan_in[0]` (see open items) | sign-off of run 2026-12-25-qm-gds |
@@ -96,7 +97,7 @@ Each level's sign-off run judges that level alone. `make signoff` builds both le
 | `make qm-bumps-check` | the bumps' feed points in `signoff/qm_bumps.toml`, which the top's sign-off reads, against a fresh floorplan | equal |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of each level in `build/handoff` | |
 
-Neither SDC limits clock-path slew, so that has no check of its own. On the routed top of run 2026-12-25-qm-gds, `make signoff-slvt`, `make signoff-utilization`, `make scan-shift` and `make reset-xsim` pass, and `make signoff-bus-plan`, `make signoff-flat-timing` and `make signoff-clock-tree` fail (see the open items).
+Neither SDC limits clock-path slew, so that has no check of its own. On the routed top of run 2026-12-25-qm-gds, `make signoff-slvt`, `make signoff-utilization`, `make scan-shift` and `make reset-xsim` pass, and `make signoff-bus-plan`, `make signoff-flat-timing`, `make signoff-clock-tree` and `make signoff-ir` (7.646% on VDD) fail (see the open items).
 
 ## Open items
 
