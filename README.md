@@ -10,7 +10,7 @@ This repository is not signed off. The partition is routed to GDS and passes a w
 
 ## Targets and results
 
-Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-gds at `568cc25` (its placement and clock tree at `d66161d`). Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`, at both levels again on the RTL and bench of `ca13b29` (the same figures), and from the top's whole run on run 2026-12-25-qm-gds. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+Figures come from the commits that runs/runs.csv names for each run: the RTL and bench of `ea8fb2e` and later testbench commits, the partition's run 5 at `d9e2fef`, and the top's run 2026-12-25-qm-gds at `568cc25` (its placement and clock tree at `d66161d`, its timing checks run again with the corrected shift SDC at `6d99109`). Function figures are from `signoff run --only lock,design,bench,coverage,mutants` at each level on the RTL of `ea8fb2e`, at both levels again on the RTL and bench of `ca13b29` (the same figures), and from the top's whole run on run 2026-12-25-qm-gds. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
