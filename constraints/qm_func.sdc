@@ -56,8 +56,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # RESETS
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+# The resets are asynchronous, so their bound counts from the pin itself,
+# not from the mean clock arrival that the port budgets use.
+set_input_delay -clock core 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 # Both resets are asserted asynchronously and released through two-stage synchronizers in each clock domain, so only the flight to the first stage is bounded.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold on an asynchronous reset is covered by the synchronizers.

@@ -45,8 +45,10 @@ set_output_delay {*}$pclk_outside -max 3000 $apb_out
 set_output_delay {*}$pclk_outside -min 0 $apb_out
 
 # RESETS
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0 [get_ports presetn]
+# The resets are asynchronous, so their bound counts from the pin itself,
+# not from the mean clock arrival that the port budgets use.
+set_input_delay -clock core 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 # Both resets stay asynchronous in shift. Test mode only moves their release from the synchronizers to the pins, so the flight to every reset flop is bounded.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold on an asynchronous reset is covered by its release being held for the whole shift.
