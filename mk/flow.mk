@@ -106,12 +106,17 @@ qmb-picture:
 # routed partition with its extracted parasitics. CI takes them from placement
 # (QMB_ABSTRACT_STAGE=3_place), which is enough to synthesize the top.
 QMB_ABSTRACT_STAGE ?= 6_final
+# The supply straps are written as segments of one top mesh pitch, since the
+# top's grid analysis draws a block's current at the centre of each pin shape,
+# and the partition's rails draw it along the whole strap.
+QMB_SUPPLY_SEGMENT_UM := 5.4
 QMB_ABSTRACT_DEPENDS := $(if $(filter 3_place,$(QMB_ABSTRACT_STAGE)),qmb-place,qmb-final)
 QMB_ABSTRACT_RUN = $(QMB_ORFS) CORNERS= run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl \
   ABSTRACT_STAGE=$(QMB_ABSTRACT_STAGE) ABSTRACT_SDC=$(QMB_INPUTS)/constraints/qmb_func.sdc ABSTRACT_DIR=$(QMB_ABSTRACT)
 qmb-abstract: $(QMB_ABSTRACT_DEPENDS)
 	mkdir -p $(QMB_ABSTRACT)
 	$(QMB_ABSTRACT_RUN) CORNER=WC RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1
+	$(PYTHON) flow/common/supply_pin_segments.py $(QMB_ABSTRACT)/qmb.lef --segment $(QMB_SUPPLY_SEGMENT_UM)
 	$(QMB_ABSTRACT_RUN) CORNER=BC RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_LEF=0
 	$(QMB_ABSTRACT_RUN) CORNER=TC RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_LEF=0
 	ls -l $(QMB_ABSTRACT)

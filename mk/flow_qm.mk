@@ -22,12 +22,14 @@ QM_RTL = $(shell sed -n 's/.*"\(rtl\/[^"]*\.sv\)".*/\1/p' designs/qm.json)
 QM_SYNTH_IN = $(QM_RTL) constraints/qm_func.sdc flow/qm/config.mk $(wildcard flow/common/*synth*)
 QM_VIEWS_IN = $(QM_PARTITION)/qmb.lef $(QM_PARTITION)/qmb_slow.lib $(QM_PARTITION)/qmb_fast.lib
 QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl \
-  flow/qm/pdn.tcl flow/qm/bumps.tcl flow/qm/scan_swap.tcl flow/common/scan.tcl
+  flow/qm/pdn.tcl flow/qm/bumps.tcl flow/qm/post_pdn.tcl flow/qm/partition_keepout.tcl \
+  flow/qm/scan_swap.tcl flow/common/scan.tcl
 QM_PLACE_IN = flow/qm/scan_stitch.tcl flow/qm/connect_supplies.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl \
   flow/common/picture.tcl flow/common/picture.py
 QM_CTS_IN = flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
   flow/qm/clock_balance.tcl flow/qm/scan_reorder.tcl flow/common/scan.tcl
-QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl
+QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl flow/qm/test_delays.sdc
+QM_ECO_IN = flow/qm/eco.tcl
 QM_FINAL_IN = flow/qm/mesh_rc.tcl
 
 # A stage runs again only when the content of its inputs, the previous stage or its
@@ -44,7 +46,7 @@ define qm_stage
 	fi
 endef
 
-.PHONY: qm-bumps qm-bumps-check qm-partition qm-yosys qm-synth qm-floorplan qm-place qm-cts qm-route qm-final ci-early-qm
+.PHONY: qm-bumps qm-bumps-check qm-partition qm-yosys qm-synth qm-floorplan qm-place qm-cts qm-route qm-eco qm-final ci-early-qm
 
 # The partition's views come from its own placed run unless another set is named.
 # QM_KEEP_VIEWS=1 takes the views as they stand, without running the partition.
@@ -101,7 +103,7 @@ qm-cts: qm-place
 # whatever violations are left stand in its report and in sign-off.
 QM_NO_ANTENNA = SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
 QM_ROUTE_THREADS := 15
-QM_ROUTE_LAST_PASS := 3
+QM_ROUTE_LAST_PASS := 7
 qm-route: qm-cts
 	$(call qm_stage,route,cts,$(QM_ROUTE_IN),5_route.odb,\
 	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) $(QM_NO_ANTENNA) do-5_1_grt && \
@@ -109,10 +111,28 @@ qm-route: qm-cts
 	  $(QM_ORFS) NUM_CORES=$(QM_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_LAST_PASS) $(QM_NO_ANTENNA) \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Setup and slew misses that only the extracted routes show, and the chain
+# inputs' port buffers and shift hold, are mended on the routed database
+# (flow/qm/eco.tcl). The round always starts from the router's own database,
+# which is kept as 5_2_route_drt.odb whenever 5_2_route.odb is not the round's
+# last result. Its result then takes the name 5_2_route.odb, and fill and the
+# final stage follow from it.
+QM_ECO_THREADS := 15
+QM_ECO_RESULT := $(QM_RESULTS)/5_2_eco.odb
+qm-eco: qm-route
+	$(call qm_stage,eco,route,$(QM_ECO_IN),5_route.odb,\
+	  { cmp -s $(QM_RESULTS)/5_2_route.odb $(QM_ECO_RESULT) || \
+	    cp $(QM_RESULTS)/5_2_route.odb $(QM_RESULTS)/5_2_route_drt.odb; } && \
+	  rm -f $(QM_ECO_RESULT) && \
+	  $(QM_ORFS) NUM_CORES=$(QM_ECO_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_LAST_PASS) $(QM_NO_ANTENNA) \
+	    RUN_SCRIPT=$(ROOT)/flow/qm/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run && \
+	  test -f $(QM_ECO_RESULT) && cp $(QM_ECO_RESULT) $(QM_RESULTS)/5_2_route.odb && \
+	  $(QM_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
 # The partitions' layout comes from the partition's own GDS.
 QM_PARTITION_GDS ?= $(BUILD)/qmb/results/6_final.gds
-qm-final: qm-route
-	$(call qm_stage,final,route,$(QM_FINAL_IN) $(QM_PARTITION_GDS),6_final.gds,\
+qm-final: qm-eco
+	$(call qm_stage,final,eco,$(QM_FINAL_IN) $(QM_PARTITION_GDS),6_final.gds,\
 	  $(QM_ORFS) ADDITIONAL_GDS=$(QM_PARTITION_GDS) do-finish && \
 	  $(QM_ORFS) ADDITIONAL_GDS=$(QM_PARTITION_GDS) finish)
 

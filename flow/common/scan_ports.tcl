@@ -60,6 +60,35 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan_ports: $added output port buffers"
 
+# INPUT PORT BUFFERS
+# Chain inputs reach their first flops with no port buffer, and the shift
+# mode missed hold at one of them. Each gets a buffer next to its pin.
+set inputs 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" || ![string match {scan_in*} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [string match {BUF*} [[[lindex $loads 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  incr inputs
+  set buffer [odb::dbInst_create $block $buffer_master "input_port_buffer_$inputs"]
+  set load_net [odb::dbNet_create $block "input_port_net_$inputs"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "scan_ports: [$bterm getName] buffered by [$buffer getName]"
+}
+puts "scan_ports: $inputs input port buffers"
+
 # LEGALIZE AND ROUTE
 set padding 0
 if { [env_var_exists_and_non_empty CELL_PAD_IN_SITES_DETAIL_PLACEMENT] } {
@@ -82,9 +111,28 @@ foreach port $::env(FLOW_SDC_FREE) {
   set_case_analysis 0 [get_ports $port]
 }
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+# Extracted routes read slew up to 40% over the global routes' estimate at
+# the top (453 ps against the 320 ps limit), so slew is repaired with margin.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if { [env_var_exists_and_non_empty ROUTE_SETUP_MARGIN] } {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+repair_timing -setup_margin $setup_margin -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -repair_tns 100 -verbose
+
+# TEST PATHS
+# Then the test ports are freed again, so that the reset bypass of test mode,
+# bounded like the reset itself, and the chain inputs are repaired too. The
+# functional SDC gives the chain inputs no delay, so a level may add the
+# shift delays that hold repair needs in FLOW_TEST_SDC.
+foreach port $::env(FLOW_SDC_FREE) {
+  unset_case_analysis [get_ports $port]
+}
+if { [env_var_exists_and_non_empty FLOW_TEST_SDC] } {
+  source $::env(FLOW_TEST_SDC)
+}
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,7 +1,8 @@
 source $::env(WORK_HOME)/floorplan/outline.tcl
 
 # Feed points of each bump: every strap of the bump's net on M9 that passes
-# under its pad, at three heights across the pad.
+# under its pad, one point for each strap width along the pad's height. M9 is
+# thin, so the whole pad must feed its straps, not its centre alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::outline(die) die_x0 die_y0 die_x1 die_y1
@@ -35,12 +36,13 @@ foreach {net shift} {VDD 0.0 VSS 0.5} {
       set y [expr {$margin_y + ($row + $shift) * $pitch}]
       if {$x > $die_x1 - $half_pad || $y > $die_y1 - $half_pad} continue
       set fed 0
-      foreach strap [straps $net] {
+      foreach strap [lsort -unique [straps $net]] {
         lassign $strap low high
         set centre [expr {($low + $high) / 2.0 / $dbu}]
         if {abs($centre - $x) > $half_pad} continue
-        foreach offset {-0.5 0.0 0.5} {
-          lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset * $half_pad}]]
+        set step [expr {($high - $low) / double($dbu)}]
+        for {set along [expr {$step / 2.0 - $half_pad}]} {$along < $half_pad} {set along [expr {$along + $step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $along}]]
         }
         set fed 1
       }

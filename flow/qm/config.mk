@@ -39,7 +39,7 @@ export POST_FLOORPLAN_TCL = $(QM_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(QM_FLOW)/macros.tcl
 export IO_CONSTRAINTS = $(QM_FLOW)/pins.tcl
 export PDN_TCL = $(QM_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(QM_FLOW)/bumps.tcl
+export POST_PDN_TCL = $(QM_FLOW)/post_pdn.tcl
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(QM_FLOW)/scan_stitch.tcl
@@ -72,6 +72,9 @@ export HOLD_SLACK_MARGIN = 15
 export FLOW_COMMON = $(QM_ROOT)/flow/common
 export FLOW_SDC = $(QM_ROOT)/constraints/qm_func.sdc
 export FLOW_SDC_FREE = scan_en test_mode scan_in*
+export FLOW_TEST_SDC = $(QM_FLOW)/test_delays.sdc
+# Global routing read setup 55 ps better than the extracted routes did.
+export ROUTE_SETUP_MARGIN = 50
 export CLOCK_PORT = clk
 export CLOCK_WIRE_LAYER = M5
 export DETACHED_CLOCK_MASTERS = fake*

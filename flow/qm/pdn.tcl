@@ -9,12 +9,16 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-# At 10.8 um every bump pad covers at least one strap of its own net.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# M9 is thin, so the mesh is dense. At 5.4 um every 16 um bump pad covers
+# three straps of its own net. Straps of over 1 um need 1 um of spacing.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# The default arrays from M5 to M8 put V6 cuts 34 nm apart, against 45 nm,
+# and a full-height stack makes M6 pads 1.57 um tall, against 0.64 um.
+# Seven rows at an 80 nm pitch keep both.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 # Default via arrays between M8 and M9 break the cut spacing of the kit.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -27,4 +31,4 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # PARTITIONS
 # A via stack joins each partition's M5 supply pins to the mesh on M8 above it.
 define_pdn_grid -name partition -macro -cells qmb -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M5 M8}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
