@@ -90,3 +90,34 @@ handoff:
 	    openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/signoff/top_views.tcl || exit 1; \
 	done
 	ls -l $(HANDOFF)/qmb $(HANDOFF)/qm
+
+# BAD INPUTS
+# Each case runs a flat check on a deliberate bad input at SS and passes only
+# when the check fails with the message that the case names.
+FLAT_CASES := $(CHECKS_OUT)/flat_cases
+FLAT_CASE := $(PYTHON) scripts/signoff/flat.py --top qm --part qmb --part-out $(QMB_SIGNOFF) --corner SS --jobs 1
+
+.PHONY: flat-cases
+flat-cases:
+	rm -rf $(FLAT_CASES)
+	mkdir -p $(FLAT_CASES)
+	$(PYTHON) tests/cases/flat_renamed_net.py --top-out $(QM_SIGNOFF) --corner SS --out $(FLAT_CASES)/renamed_net/top
+	@failed=0; \
+	must_fail() { \
+	  name=$$1; pattern=$$2; shift 2; \
+	  if "$$@" > $(FLAT_CASES)/$$name.log 2>&1; then \
+	    echo "$$name: the check passed"; failed=1; \
+	  elif grep -Eq "$$pattern" $(FLAT_CASES)/$$name.log; then \
+	    echo "$$name: failed as expected"; grep -E "$$pattern" $(FLAT_CASES)/$$name.log; \
+	  else \
+	    echo "$$name: failed for another reason, see $(FLAT_CASES)/$$name.log"; failed=1; \
+	  fi; \
+	}; \
+	must_fail short_period '^func +SS +-[0-9.]+ .*negative slack' $(FLAT_CASE) --top-out $(QM_SIGNOFF) \
+	  --mode func=tests/cases/flat_timing_short_period.sdc timing --out $(FLAT_CASES)/short_period; \
+	must_fail late_source 'insertion [0-9.]+ over 0.595' $(FLAT_CASE) --top-out $(QM_SIGNOFF) \
+	  --mode func=tests/cases/clock_tree_late_source.sdc clocks --out $(FLAT_CASES)/late_source; \
+	must_fail renamed_net 'ERROR 1 loaded drivers have no parasitics' $(FLAT_CASE) \
+	  --top-out $(FLAT_CASES)/renamed_net/top --mode func=constraints/qm_func.sdc timing \
+	  --out $(FLAT_CASES)/renamed_net; \
+	exit $$failed

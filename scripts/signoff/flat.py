@@ -101,13 +101,20 @@ def timing(args):
             continue
         try:
             values = [float(figures[key][0]) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")]
+            paths = {side: figures[f"{side}_path"] for side in ("setup", "hold")}
         except (KeyError, IndexError, ValueError):
             print(f"{mode:<6} {corner:<6} ERROR no slack figures in {name}.log")
+            failed = True
+            continue
+        if any(len(points) != 2 for points in paths.values()):
+            print(f"{mode:<6} {corner:<6} ERROR no worst path in {name}.log")
             failed = True
             continue
         verdict = "ok" if values[0] >= 0 and values[2] >= 0 else "negative slack"
         failed |= verdict != "ok"
         print(f"{mode:<6} {corner:<6} {values[0]:>10.3f} {values[1]:>10.3f} {values[2]:>10.3f} {values[3]:>10.3f}  {verdict}")
+        for side, (start, end) in paths.items():
+            print(f"{'':<14}{side:<6} {start} to {end}")
     return failed
 
 

@@ -24,20 +24,11 @@ if {[llength $copies] == 0} { fail "the top places no $::env(FLAT_PART)" }
 puts "FLAT copies [llength $copies]"
 
 # PARASITICS
-# Names in a SPEF are split at its own divider, which the reader takes from the
-# netlist, so the divider is switched for the read and back.
-proc read_parasitics {path args} {
-    set handle [open $path]
-    set divider ""
-    while {[gets $handle line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
-    close $handle
-    if {$divider eq ""} { fail "$path has no *DIVIDER line" }
-    sta::set_path_divider $divider
-    read_spef {*}$args $path
-    sta::set_path_divider /
-}
-read_parasitics $::env(FLAT_TOP_SPEF)
-foreach copy $copies { read_parasitics $::env(FLAT_PART_SPEF) -path [get_full_name $copy] }
+# The top's SPEF has '|' as its divider and keeps the '/' of flattened names
+# unescaped. The reader matches those names to the netlist's escaped ones only
+# while the path divider is '/', so the divider is left as it is.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach copy $copies { read_spef -path [get_full_name $copy] $::env(FLAT_PART_SPEF) }
 
 # A driver without parasitics is allowed only where nothing loads its net, as on
 # unused inputs and unread macro outputs.
@@ -55,7 +46,8 @@ foreach line [split $annotation \n] {
     } else {
         fail "unannotated driver $name is not in the netlist"
     }
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    # An unconnected pin gives the net NULL.
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         lappend loaded $name
     }
 }
@@ -78,9 +70,13 @@ set_cmd_units -time ns
 # TIMING
 if {$::env(FLAT_REPORT) eq "timing"} {
     foreach {side name} {max setup min hold} {
-        set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
         if {[llength $ends] == 0} { fail "no $name path is timed" }
+        # The path ends are freed by the next search, so they are read at once.
+        set worst [lindex $ends 0]
+        set points "[get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]"
         puts "FLAT ${name}_wns [ns [worst_slack -$side]]"
+        puts "FLAT ${name}_path $points"
         puts "FLAT ${name}_tns [ns [total_negative_slack -$side]]"
         report_checks -path_delay $side -group_path_count 20 -format end > $::env(FLAT_OUT)_$name.end
         report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} \
@@ -122,6 +118,8 @@ if {$::env(FLAT_REPORT) eq "clocks"} {
             if {[get_property $pin is_clock]} { lappend sinks $pin }
         }
     }
+    # A macro's read clock is a register clock pin as well.
+    set sinks [lsort -unique $sinks]
     set out [open $::env(FLAT_OUT)_sinks.tsv w]
     set reached 0
     set missed {}
