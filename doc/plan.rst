@@ -630,8 +630,10 @@ Power
 The grid is built per level.
 
 - The partition has M1/M2 rails, M5 straps at 2.976 um that are its supply pins, and an M4/M5 ring in the die margin that joins the straps over the macro stacks. The macros' M4 rails are joined by the M5 straps.
-- The top has M1/M2 rails in its own rows, M5 straps at 5.4 um, and M8 and M9 straps of 1.6 um at 10.8 um over the whole die. A via stack joins M8 to each partition's M5 pins.
-- The supply comes from bumps on M9, each feeding every strap of its net under its pad.
+- The top has M1/M2 rails in its own rows, M5 straps at 5.4 um, and M8 and M9 straps of 1.6 um with 1.1 um spacing, each net at 5.4 um, over the whole die. A via stack joins M8 to each partition's M5 pins.
+- Each stack from M5 to M8 has seven rows of cuts at an 80 nm pitch. The default arrays put V6 cuts 34 nm apart, against the 45 nm of the rules, and made M6 pads as tall as the M8 strap (1.57 um, against at most 0.64 um).
+- The supply comes from bumps on M9, each feeding every strap of its net under its pad, along the pad's whole height.
+- The partition's abstract gives its supply straps as segments of 5.4 um. Grid analysis draws a block's current at the centre of each of its pin shapes, so a whole strap as one shape puts the partition's current on one line across its middle, where the rails draw it along the whole strap.
 
 Power estimate
 ~~~~~~~~~~~~~~

@@ -85,9 +85,12 @@ qm-place: qm-floorplan
 # After the tree is built, the top's sinks are held to the partitions' flops
 # at the slow corner (flow/qm/clock_balance.tcl), and chain 0 is ordered by
 # clock leaf (flow/qm/scan_reorder.tcl). A BUFx4 ahead of a partition clock
-# pin adds about 30 ps there.
+# pin adds about 30 ps there. On run 2026-12-25-qm-gds the flat check read the
+# top's sinks at 401 to 484 ps and the partitions' at 456 to 510 ps at SS,
+# where this stage had them within 84 ps of each other, so the top is aimed
+# 30 ps later.
 QM_CLOCK_BALANCE = CLOCK_BALANCE_TCL=$(ROOT)/flow/qm/clock_balance.tcl CLOCK_BALANCE_MASTER=qmb \
-  CLOCK_BALANCE_LIB=$(QM_PARTITION)/qmb_slow.lib CLOCK_BALANCE_HALF_PS=40 \
+  CLOCK_BALANCE_LIB=$(QM_PARTITION)/qmb_slow.lib CLOCK_BALANCE_HALF_PS=40 CLOCK_BALANCE_OFFSET_PS=30 \
   CLOCK_BALANCE_BUFFER=BUFx4_ASAP7_75t_L CLOCK_BALANCE_STEP_PS=30 \
   SCAN_REORDER_TCL=$(ROOT)/flow/qm/scan_reorder.tcl
 
@@ -123,10 +126,9 @@ qm-eco: qm-route
 	$(call qm_stage,eco,route,$(QM_ECO_IN),5_route.odb,\
 	  { cmp -s $(QM_RESULTS)/5_2_route.odb $(QM_ECO_RESULT) || \
 	    cp $(QM_RESULTS)/5_2_route.odb $(QM_RESULTS)/5_2_route_drt.odb; } && \
-	  rm -f $(QM_ECO_RESULT) && \
 	  $(QM_ORFS) NUM_CORES=$(QM_ECO_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_LAST_PASS) $(QM_NO_ANTENNA) \
 	    RUN_SCRIPT=$(ROOT)/flow/qm/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run && \
-	  test -f $(QM_ECO_RESULT) && cp $(QM_ECO_RESULT) $(QM_RESULTS)/5_2_route.odb && \
+	  cp $(QM_ECO_RESULT) $(QM_RESULTS)/5_2_route.odb && \
 	  $(QM_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The partitions' layout comes from the partition's own GDS.

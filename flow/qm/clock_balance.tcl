@@ -9,7 +9,11 @@
 # partition clock pin gets delay buffers until the middle of its flops meets
 # the median of the top's sinks. All figures are late arrivals at the slow
 # corner.
+# The top's sinks are aimed CLOCK_BALANCE_OFFSET_PS after the partitions'
+# flops, since the extracted top tree comes that much earlier against the
+# partitions than the estimate of this stage says.
 set ::balance_corner slow
+set balance_offset_ps $::env(CLOCK_BALANCE_OFFSET_PS)
 set ::balance_clock core
 set balance_half_ps $::env(CLOCK_BALANCE_HALF_PS)
 set ::partition_master $::env(CLOCK_BALANCE_MASTER)
@@ -212,9 +216,9 @@ foreach item $chains {
   set stage_sum [expr { $stage_sum + [lindex $item 1] }]
 }
 set stage [expr { $stage_sum / max(1, [llength $chains]) }]
-set wanted [expr { int(floor(($median - $middle) / $stage)) }]
-puts [format "clock balance: top median %.1f ps against %.1f ps, %d stages of %.1f ps to remove" \
-  $median $middle $wanted $stage]
+set wanted [expr { int(floor(($median - $middle - $balance_offset_ps) / $stage)) }]
+puts [format "clock balance: top median %.1f ps against %.1f ps and %.1f ps of offset, %d stages of %.1f ps to remove" \
+  $median $middle $balance_offset_ps $wanted $stage]
 set taken {}
 set removed 0
 foreach item [lsort -real -index 0 $chains] {
@@ -317,7 +321,7 @@ balance_summary leaves $top $partitions
 
 # PARTITION PINS
 set values [lsort -real [dict values $top]]
-set target [expr { [lindex $values [expr { [llength $values] / 2 }]] - $partition_middle }]
+set target [expr { [lindex $values [expr { [llength $values] / 2 }]] - $balance_offset_ps - $partition_middle }]
 puts [format "clock balance: partition pins target %.1f ps" $target]
 set added 0
 for { set round 1 } { $round <= 8 } { incr round } {
