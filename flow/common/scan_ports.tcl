@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set loads [$net getITerms]
-  if { [llength $loads] == 1 && [string match {BUF*} [[[lindex $loads 0] getInst] getMaster] getName]] } {
+  if { [llength $loads] == 1 && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
     continue
   }
   incr inputs
