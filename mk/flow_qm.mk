@@ -119,7 +119,9 @@ qm-route: qm-cts
 # (flow/qm/eco.tcl). The round always starts from the router's own database,
 # which is kept as 5_2_route_drt.odb whenever 5_2_route.odb is not the round's
 # last result. Its result then takes the name 5_2_route.odb, and fill and the
-# final stage follow from it.
+# final stage follow from it. The stage joins the chain only with QM_ECO=1,
+# since its detailed routing has not yet been run to the end.
+QM_ECO ?= 0
 QM_ECO_THREADS := 15
 QM_ECO_RESULT := $(QM_RESULTS)/5_2_eco.odb
 qm-eco: qm-route
@@ -133,8 +135,9 @@ qm-eco: qm-route
 
 # The partitions' layout comes from the partition's own GDS.
 QM_PARTITION_GDS ?= $(BUILD)/qmb/results/6_final.gds
-qm-final: qm-eco
-	$(call qm_stage,final,eco,$(QM_FINAL_IN) $(QM_PARTITION_GDS),6_final.gds,\
+QM_BEFORE_FINAL := $(if $(filter 1,$(QM_ECO)),eco,route)
+qm-final: qm-$(QM_BEFORE_FINAL)
+	$(call qm_stage,final,$(QM_BEFORE_FINAL),$(QM_FINAL_IN) $(QM_PARTITION_GDS),6_final.gds,\
 	  $(QM_ORFS) ADDITIONAL_GDS=$(QM_PARTITION_GDS) do-finish && \
 	  $(QM_ORFS) ADDITIONAL_GDS=$(QM_PARTITION_GDS) finish)
 
