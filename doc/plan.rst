@@ -709,7 +709,21 @@ At 1.98 W/mm2 the 1.5% share allows a pitch of 48.3 um, and the whole 2% would a
 
 We take 45 um a rail with 16 um pads. The mesh then reads 1.30% at the estimate and leaves 0.70% of the top's share for the stacks, rails and edge. The logic power can grow to 2.3 times the estimate before the mesh alone takes the whole 2%, which covers the doubt in the estimate and a top larger than planned. Both rails get the same whole array, VSS offset by half a pitch in both directions. The scaling assumes an array without edges. At 45 um the west edge lies 41 um from the nearest VDD column and 63 um from the nearest VSS column, and the shadow buffer stands there, so the IR runs of both levels must confirm the figure.
 
-The top's floorplan script in run 2026-12-24-qm-place still derives its pitch from the whole 2% share and a later power estimate (106.9 mW, 1.81 W/mm2), and it places the bumps 58 um apart. That does not match the 45 um taken here, and the flow must be brought to 45 um before the first IR analysis.
+The first routed top (run 2026-12-25-qm-gds) had M8 and M9 straps at 10.8 um a net and was fed at three points on each strap under a pad. Sign-off read 7.46% on VDD, all of it at the partitions. A trial on that layout, with the grid rebuilt and with the sign-off run's instance power and layer resistances, gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst VDD drop
+   * - straps at 10.8 um, three feed points a strap
+     - 7.28%
+   * - straps at 5.4 um, feed points along the pad
+     - 3.91%, at the middle of each partition
+   * - the same, with the partition's supply pins in 5.4 um segments
+     - 1.65%, at the head table
+
+With each strap of the partition as one pin shape, the analysis draws the partition's 41.7 mW through the middle of every strap, so the whole current enters the mesh on one line across the partition. The segments spread it along the straps, as the partition's rails draw it. The grid of the later runs is the last one in the table. On it, the sign-off of run 2026-12-25-qm-grid read 1.67% on VDD and 1.58% on VSS, and with the partition's own 0.19% and 0.20% the two levels add up to 1.86% and 1.78%.
 
 Budgets
 -------

@@ -31,3 +31,9 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-25-qm-gds,995e263,qm,global route,11.2,,15.0,0,,,,scan port step with the top's adjustments and a repair on its routes; one slew miss of 0.6 ps
 2026-12-25-qm-gds,995e263,qm,route,,,,0,241,,,detailed routing to its pass 3 (passes 0 to 3) on 15 threads in 2 h 20 min; 30564 violations after the first pass
 2026-12-25-qm-gds,568cc25,qm,final,-44.6,,10.9,0,241,,60483,GDS with the partition's layout merged; sign-off slack at SS (func) and FF; 19 shorts in lvs; IR 7.46% on VDD
+2026-12-25-qm-grid,9840a9a,qm,place,3.0,0.0,0.0,0,,8234.1,56518,M8/M9 mesh at 5.4 um; M1-M5 keep-out over the partitions; band 44.5%
+2026-12-25-qm-grid,498ee24,qm,clock tree,12.4,,14.9,,,,,clock balance aims the top 30 ps after the partitions; 2008 hold buffers; both levels 448.5 to 557.1 ps at this stage
+2026-12-25-qm-grid,9840a9a,qm,global route,,,,0,,,,first start of the scan port step stopped on a bracket of the new input buffer test; route stage run again
+2026-12-25-qm-grid,b90fe32,qm,global route,36.3,,15.0,0,,,,scan port step: five input port buffers; setup margin 50 ps; slew margin 30%; test-port repair found no setup miss
+2026-12-25-qm-grid,b90fe32,qm,route,,,,0,6,,,detailed routing to pass 7 on 15 threads in 2 h 49 min; 29535 after the first pass and 282 after pass 3
+2026-12-25-qm-grid,b90fe32,qm,final,-6.0,-6.0,4.6,0,6,8643.4,61091,sign-off: IR 1.67% VDD and 1.58% VSS; DRC 4 markers at routing leftovers; 2 shorts; 13 clock pins over 60 ps slew at TT
