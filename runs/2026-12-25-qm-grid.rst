@@ -148,7 +148,7 @@ Lock, size, design, structure, crossings, bench, macros, coverage, equiv, parasi
 
 - ``ir`` passes, 1.67% on VDD and 1.58% on VSS against the top's 2%, where it read 7.46% and 6.07%. The trial above had estimated 1.65%.
 - ``drc`` finds no marker in the supply grid. The four that are left sit at two of the router's leftover violations. The deck ran on the windows that sign-off drew, as before, not on the whole die.
-- ``electrical`` passes, with no slew miss and a buffer at every port, and ``levels`` passes on the partition's repeated run. Their pending rows, and the row of ``ir``, are removed, which is why the three read FAIL here.
+- ``electrical`` passes, with no slew miss and a buffer at every port, and ``levels`` passes on the partition's repeated run. Their pending rows, and the row of ``ir``, are removed, which is why the three read FAIL here. With the new rows, ``signoff run --only lock,electrical,levels,clocks`` in a folder of its own gives PASS for electrical and levels and OPEN for clocks (``ir`` was not run again).
 - ``slack`` misses by 6.0 ps on one endpoint, against 44.6 ps on 29. The shift mode has no miss: the resets meet their bound and ``scan_in[0]`` holds.
 - ``clocks`` is a new miss. Thirteen clock pins read 87.5 ps of slew at TT against ASAP7's 60 ps, the worst at ``u_admit/g_stage[2].stage_first``. The tree stage of this run differs from the last one (it removed one delay stage and padded four leaves), and that leaf was not looked at before this record was written.
 - ``routing`` and ``lvs`` keep 6 violations and 2 shorts, against 241 and 19.
