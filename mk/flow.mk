@@ -4,6 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= python3
 QMB_THREADS := 6
+# Nothing else runs beside the partition's routing in make signoff, so it
+# takes every core of the build machine.
+QMB_ROUTE_THREADS := 15
 QMB_WORK := $(BUILD)/qmb
 QMB_INPUTS := $(QMB_WORK)/inputs
 QMB_RESULTS := $(QMB_WORK)/results
@@ -60,7 +63,7 @@ qmb-inputs:
 	  --remove '$(QMB_RESULTS)/3_*' $(QMB_SYNTH_INPUTS) $(QMB_FLOORPLAN_INPUTS) $(QMB_PLACE_INPUTS)
 	$(STAMP) stage --stamp $(QMB_STAMPS)/cts $(QMB_SETTINGS) \
 	  --remove '$(QMB_RESULTS)/4_*' --remove '$(QMB_RESULTS)/5_*' --remove '$(QMB_RESULTS)/6_*' $(QMB_ALL_INPUTS)
-	$(STAMP) stage --stamp $(QMB_STAMPS)/route $(QMB_SETTINGS) \
+	$(STAMP) stage --stamp $(QMB_STAMPS)/route $(QMB_SETTINGS) --setting 'route_threads=$(QMB_ROUTE_THREADS)' \
 	  --remove '$(QMB_RESULTS)/5_*' --remove '$(QMB_RESULTS)/6_*' $(QMB_ALL_INPUTS) $(QMB_ROUTE_INPUTS)
 
 # STAGES
@@ -87,10 +90,10 @@ qmb-cts: qmb-place
 # Scan enable and port buffers are mended between global and detailed routing,
 # so that detailed routing runs once.
 qmb-route: qmb-cts
-	test -f $(QMB_RESULTS)/5_1_grt.scan || { $(QMB_ORFS) do-5_1_grt && \
-	  $(QMB_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/scan_ports.tcl RUN_LOG_NAME_STEM=5_1_scan_ports && \
+	test -f $(QMB_RESULTS)/5_1_grt.scan || { $(QMB_ORFS) NUM_CORES=$(QMB_ROUTE_THREADS) do-5_1_grt && \
+	  $(QMB_ORFS) NUM_CORES=$(QMB_ROUTE_THREADS) run RUN_SCRIPT=$(ROOT)/flow/common/scan_ports.tcl RUN_LOG_NAME_STEM=5_1_scan_ports && \
 	  touch $(QMB_RESULTS)/5_1_grt.scan; }
-	$(QMB_ORFS) route
+	$(QMB_ORFS) NUM_CORES=$(QMB_ROUTE_THREADS) route
 
 # ORFS's GDS merge depends on a phony target, so its finish target merges
 # the GDS again at every call, with a new date in the file, which the top's
@@ -124,12 +127,22 @@ QMB_SUPPLY_SEGMENT_UM := 5.4
 QMB_ABSTRACT_DEPENDS := $(if $(filter 3_place,$(QMB_ABSTRACT_STAGE)),qmb-place,qmb-final)
 QMB_ABSTRACT_RUN = $(QMB_ORFS) CORNERS= run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl \
   ABSTRACT_STAGE=$(QMB_ABSTRACT_STAGE) ABSTRACT_SDC=$(QMB_INPUTS)/constraints/qmb_func.sdc ABSTRACT_DIR=$(QMB_ABSTRACT)
+# The views are written again only when the database, its parasitics or the
+# scripts changed, since make signoff asks for them three times.
+QMB_ABSTRACT_INPUTS = $(QMB_RESULTS)/$(QMB_ABSTRACT_STAGE).odb \
+  $(if $(filter 3_place,$(QMB_ABSTRACT_STAGE)),,$(QMB_RESULTS)/$(QMB_ABSTRACT_STAGE).spef) \
+  flow/common/abstract.tcl flow/common/supply_pin_segments.py constraints/qmb_func.sdc
+QMB_ABSTRACT_FILES := qmb.lef qmb_slow.lib qmb_fast.lib qmb_typical.lib qmb_views.sdc
 qmb-abstract: $(QMB_ABSTRACT_DEPENDS)
 	mkdir -p $(QMB_ABSTRACT)
-	$(QMB_ABSTRACT_RUN) CORNER=WC RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1
-	$(PYTHON) flow/common/supply_pin_segments.py $(QMB_ABSTRACT)/qmb.lef --segment $(QMB_SUPPLY_SEGMENT_UM)
-	$(QMB_ABSTRACT_RUN) CORNER=BC RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_LEF=0
-	$(QMB_ABSTRACT_RUN) CORNER=TC RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_LEF=0
+	$(STAMP) stage --stamp $(QMB_STAMPS)/abstract --setting 'stage=$(QMB_ABSTRACT_STAGE)' \
+	  --setting 'segment=$(QMB_SUPPLY_SEGMENT_UM)' --remove '$(QMB_ABSTRACT)/*' $(QMB_ABSTRACT_INPUTS)
+	missing=0; for file in $(QMB_ABSTRACT_FILES); do [ -f $(QMB_ABSTRACT)/$$file ] || missing=1; done; \
+	[ $$missing = 0 ] || { \
+	  $(QMB_ABSTRACT_RUN) CORNER=WC RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_LEF=1 && \
+	  $(PYTHON) flow/common/supply_pin_segments.py $(QMB_ABSTRACT)/qmb.lef --segment $(QMB_SUPPLY_SEGMENT_UM) && \
+	  $(QMB_ABSTRACT_RUN) CORNER=BC RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_LEF=0 && \
+	  $(QMB_ABSTRACT_RUN) CORNER=TC RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_LEF=0; }
 	ls -l $(QMB_ABSTRACT)
 
 # LANDING CHECKS
