@@ -29,7 +29,7 @@ QM_PLACE_IN = flow/qm/place_padding.tcl flow/qm/scan_stitch.tcl flow/qm/connect_
 QM_CTS_IN = flow/qm/cts_pre.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
   flow/qm/clock_trunk.tcl flow/qm/clock_leaves.tcl flow/qm/scan_reorder.tcl flow/common/scan.tcl
 QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl flow/qm/test_delays.sdc
-QM_ECO_IN = flow/qm/eco.tcl
+QM_ECO_IN = flow/qm/eco.tcl $(QM_PARTITION)/qmb_typical.lib
 QM_FINAL_IN = flow/qm/mesh_rc.tcl
 
 # A stage runs again only when the content of its inputs, the previous stage or its
@@ -120,24 +120,28 @@ qm-route: qm-cts
 # leaves whose far sinks break the clock-pin slew limit and the chain inputs'
 # port buffers are mended on the routed database (flow/qm/eco.tcl), and the
 # nets of the router's leftover violations are routed again, in two rounds of
-# repair and detailed routing. The stage always starts from the router's own
-# database, which is kept as 5_2_route_drt.odb whenever 5_2_route.odb is not
-# the stage's last result. Its result then takes the name 5_2_route.odb, and
-# fill and the final stage follow from it. The stage joins the chain only with
-# QM_ECO=1, since its detailed routing has not yet been run to the end at the
-# top. Each detailed routing of the top takes about 30 GB, as the route
-# stage's does, and runs on 8 threads, since the build machine is shared.
-QM_ECO ?= 0
+# repair and detailed routing. The stage first extracts the routes and reads
+# the figures at the slow, fast and typical corners, and edits only where one
+# of them misses; otherwise the router's database goes on unchanged.
+# QM_ECO_FORCE=1 runs the edits in any case, and QM_ECO=0 leaves the stage out.
+# The stage always starts from the router's own database, which is kept as
+# 5_2_route_drt.odb whenever 5_2_route.odb is not the stage's last result. Its
+# result then takes the name 5_2_route.odb, and fill follows from it. Each
+# detailed routing of the top takes about 30 GB, as the route stage's does.
+QM_ECO ?= 1
+QM_ECO_FORCE ?= 0
 QM_ECO_THREADS := 8
 QM_ECO_RESULT := $(QM_RESULTS)/5_2_eco.odb
 qm-eco: qm-route
 	$(call qm_stage,eco,route,$(QM_ECO_IN),5_route.odb,\
 	  { cmp -s $(QM_RESULTS)/5_2_route.odb $(QM_ECO_RESULT) || \
 	    cp $(QM_RESULTS)/5_2_route.odb $(QM_RESULTS)/5_2_route_drt.odb; } && \
-	  $(QM_ORFS) NUM_CORES=$(QM_ECO_THREADS) DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_LAST_PASS) $(QM_NO_ANTENNA) \
+	  $(QM_ORFS) NUM_CORES=$(QM_ECO_THREADS) CORNERS='slow fast typical' QM_ECO_FORCE=$(QM_ECO_FORCE) \
+	    DETAILED_ROUTE_END_ITERATION=$(QM_ROUTE_LAST_PASS) $(QM_NO_ANTENNA) \
 	    RUN_SCRIPT=$(ROOT)/flow/qm/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run && \
-	  cp $(QM_ECO_RESULT) $(QM_RESULTS)/5_2_route.odb && \
-	  $(QM_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	  { cmp -s $(QM_ECO_RESULT) $(QM_RESULTS)/5_2_route.odb || \
+	    { cp $(QM_ECO_RESULT) $(QM_RESULTS)/5_2_route.odb && \
+	      $(QM_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; }; })
 
 # The partitions' layout comes from the partition's own GDS.
 QM_PARTITION_GDS ?= $(BUILD)/qmb/results/6_final.gds

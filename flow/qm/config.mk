@@ -70,6 +70,8 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QMB_ABSTRACT)/qmb_slow.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QMB_ABSTRACT)/qmb_fast.lib $(SRAM_LIBS)
+# The ECO stage adds the typical corner, at which sign-off reads clock-pin slew.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(QMB_ABSTRACT)/qmb_typical.lib $(SRAM_LIBS)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 

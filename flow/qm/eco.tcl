@@ -66,24 +66,49 @@ if { [env_var_exists_and_non_empty FLOW_TEST_SDC] } {
 
 # FIGURES
 # Sign-off holds clock pins to 60 ps of slew at the typical corner, which the
-# flow does not load. They are held to the same figure at the slow corner,
-# where slew reads higher (94.7 ps at SS on the pin that sign-off read at
-# 87.5 ps on run 2026-12-25-qm-grid).
+# stage loads beside the slow and fast ones. The slow corner reads higher
+# (71.2 ps at SS where sign-off read 51.5 ps at TT on run 2026-12-26-qm-make).
 set clock_slew_limit 60
+set clock_slew_corner typical
 proc file_text { path } {
   set handle [open $path]
   set text [read $handle]
   close $handle
   return $text
 }
+proc clock_pin_slew { pin } {
+  array set keys [list -corner $::clock_slew_corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set slew 0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [expr { max($slew, [$vertex slew_scenes_string $edge $scenes max 0 3]) }]
+    }
+  }
+  return $slew
+}
 proc slow_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if { [get_property $pin slew_max] > $::clock_slew_limit } {
+    if { [clock_pin_slew $pin] > $::clock_slew_limit } {
       lappend pins $pin
     }
   }
   return $pins
+}
+proc open_chain_inputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![string match {scan_in*} [$bterm getName]] } {
+      continue
+    }
+    set loads [[$bterm getNet] getITerms]
+    if { [llength $loads] == 1 && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    lappend ports [$bterm getName]
+  }
+  return $ports
 }
 proc eco_figures { label drc_report } {
   set max_slack [sta::format_time [sta::worst_slack_cmd max] 2]
@@ -96,9 +121,21 @@ proc eco_figures { label drc_report } {
   set free_min_slack [sta::format_time [sta::worst_slack_cmd min] 2]
   hold_test_ports
   set drc_count [regexp -all -line {^\s*violation type:} [file_text $drc_report]]
+  set chain_inputs [llength [open_chain_inputs]]
   puts "eco $label: setup $max_slack ps, hold $min_slack ps (func), hold $free_min_slack ps (test ports free),\
-    $slew_violators slew and cap violators, $clock_pins clock pins over $::clock_slew_limit ps,\
-    $drc_count routing violations"
+    $slew_violators slew and cap violators, $clock_pins clock pins over $::clock_slew_limit ps at $::clock_slew_corner,\
+    $drc_count routing violations, $chain_inputs chain inputs without a port buffer"
+  return [dict create setup $max_slack hold $min_slack free_hold $free_min_slack slew $slew_violators \
+    clock_pins $clock_pins drc $drc_count chain_inputs $chain_inputs]
+}
+proc eco_misses { figures } {
+  set misses {}
+  dict for {name value} $figures {
+    if { $name in {setup hold free_hold} ? $value < 0 : $value > 0 } {
+      lappend misses $name
+    }
+  }
+  return $misses
 }
 
 # STATE BEFORE THE EDITS
@@ -268,23 +305,30 @@ proc route_again { round last_report } {
   return $drc_report
 }
 
+# NEED
+# The edits run only where the extracted routes show a miss: negative setup or
+# hold slack, a slew or capacitance violator, a clock pin over the limit, a
+# routing violation or a chain input without its port buffer. Otherwise the
+# router's database goes on to fill as it is. QM_ECO_FORCE=1 runs the edits
+# in any case.
+read_extraction 5_2_eco_before
+set misses [eco_misses [eco_figures before $::env(REPORTS_DIR)/5_route_drc.rpt]]
+if { $misses eq {} && ![env_var_equals QM_ECO_FORCE 1] } {
+  puts "eco: no miss on the extracted routes, the router's database stands"
+  file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_eco.odb
+  exit
+}
+puts "eco: misses: [expr { $misses eq {} ? {none, edits forced} : [join $misses {, }] }]"
+
 # ROUND 1
 log_cmd global_route -start_incremental
-read_extraction 5_2_eco_before
-eco_figures before $::env(REPORTS_DIR)/5_route_drc.rpt
 record_state
 
 # CHAIN INPUT BUFFERS
 # Case analysis holds the chain inputs, so buffer_ports passes them by.
-foreach bterm [$block getBTerms] {
-  if { ![string match {scan_in*} [$bterm getName]] } {
-    continue
-  }
+foreach port [open_chain_inputs] {
+  set bterm [$block findBTerm $port]
   set net [$bterm getNet]
-  set loads [$net getITerms]
-  if { [llength $loads] == 1 && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
-    continue
-  }
   set box [$bterm getBBox]
   set index [regsub -all {\D} [$bterm getName] ""]
   insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_L \
