@@ -48,10 +48,13 @@ signoff-build:
 
 # LEVELS
 # The partition runs first, since the top's levels check reads its verdict.
-# OPEN and FAIL are kept in the log and end the step with an error.
+# OPEN and FAIL are kept in the log and end the step with an error. A release
+# is built with SIGNOFF_FLAGS='--release --record', so that the levels' runs
+# of the chain are the release runs and write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-qmb signoff-qm: signoff-%:
 	@mkdir -p $(CHECKS_OUT)
-	$(if $(filter 1,$(SIGNOFF_$*_DONE)),,signoff run -j $(SIGNOFF_THREADS) signoff/$*.toml 2>&1 | tee $(CHECKS_OUT)/signoff_$*.log)
+	$(if $(filter 1,$(SIGNOFF_$*_DONE)),,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$*.toml 2>&1 | tee $(CHECKS_OUT)/signoff_$*.log)
 	@tail -1 $(CHECKS_OUT)/signoff_$*.log | grep -q '^SIGNOFF PASS'
 
 # CHECKS ACROSS THE LEVELS
