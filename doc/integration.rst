@@ -3,7 +3,7 @@ Nemertean-QM integration notes
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s pipeline, and a 12.8 Tb/s switch carries eight of them. Each is delivered as one hardened block, ``qm``, which holds four placed copies of the hardened partition ``qmb``. The ingress buffer writer sits on its west edge, the egress scheduler on its east edge and the APB host on its south edge. The ports, registers and resets are specified in the interface note. The floorplan, clocking, power feed and budgets are derived in the plan.
 
-The figures below come from the routed top of run 2026-12-25-qm-grid, built against run 5 of 2026-12-25-qmb-route for the partition, and each names its run. The block is not signed off (see Open items), so a release run will replace them.
+The figures below come from the routed top of run 2026-12-26-qm-make, which ``make signoff`` built against the partition of run 2026-12-26-qmb-chain, and each names its run. On that run the flat timing and clock tree checks ended in error and the scan shift read chain 0 wrong, all because of one misnamed net (see Open items). Where that run gave no figure, the last figure that exists is kept with the run that gave it. The block is not signed off, so a release run will replace them.
 
 Neighbours
 ----------
@@ -30,14 +30,16 @@ The resets follow the interface note (Resets). For the chip this means:
 - ``ing_desc_ready`` rises 136 ``clk`` cycles (``SWEEP_CYCLES``) after the first edge at which ``rst_n`` is seen high, and the 16 dequeue credits follow (the interface note, Resets, Core reset alone). The workload run of the sign-off of run 2026-12-25-qm-grid measured the sweep at 136 cycles.
 - ``test_mode`` is held low in functional operation. When it is high, the synchronizers are bypassed and both resets act straight from their pins, so scan controls every reset.
 
-The flight from each reset pin is bounded at 1.0 ns, to the first synchronizer stage in ``func`` and to every reset flop in ``shift``. In the sign-off of run 2026-12-25-qm-grid at SS the bound holds with +852.0 ps for ``rst_n`` and +857.2 ps for ``presetn`` in ``func``, and with +138.6 ps and +730.6 ps in ``shift``.
+The flight from each reset pin is bounded at 1.0 ns, to the first synchronizer stage in ``func`` and to every reset flop in ``shift``. In the sign-off of run 2026-12-26-qm-make the bound on ``rst_n`` in ``shift`` is the worst ``shift`` path at SS, and it holds with +90.6 ps (into ``u_victim/g_queue[4].high[4]``). That report names no other reset path. The other three were last read in the sign-off of run 2026-12-25-qm-grid at SS, with +852.0 ps for ``rst_n`` and +857.2 ps for ``presetn`` in ``func``, and +730.6 ps for ``presetn`` in ``shift``.
 
-``make reset-xsim`` on the routed netlists of run 2026-12-25-qm-grid and run 5 holds both resets low for four ``pclk`` cycles (39.3 ns) from an unknown start, releases them together, and saw no control output unknown in the 400 ``clk`` and 42 ``pclk`` cycles that follow. ``ID`` then read 0x514D0001.
+``make reset-xsim`` holds both resets low for four ``pclk`` cycles from an unknown start, releases them together, and checks the 400 ``clk`` cycles that follow. On the routed netlists of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain it passed, with no control output unknown after the resets. On run 2026-12-25-qm-grid the same check read ``ID`` as 0x514D0001 after the sweep.
 
 Port timing
 -----------
 
-The sign-off limits of the top set these budgets. Each delay counts from the mean clock arrival at the block's port registers, so the neighbours' share includes the chip's wire to the pins and the skew between the neighbours and that mean. Every minimum delay is zero. Inputs are driven by a BUFx4_ASAP7_75t_L and every output drives 10 fF. The clock uncertainty is 32 ps for setup and 8 ps for hold. The slack columns are the worst path at each group of ports in the sign-off of run 2026-12-25-qm-grid, setup at SS and hold at FF.
+The sign-off limits of the top set these budgets. Each delay counts from the mean clock arrival at the block's port registers, so the neighbours' share includes the chip's wire to the pins and the skew between the neighbours and that mean. Every minimum delay is zero. Inputs are driven by a BUFx4_ASAP7_75t_L and every output drives 10 fF. The clock uncertainty is 32 ps for setup and 8 ps for hold.
+
+The slack columns are the worst path at each group of ports, setup at SS and hold at FF. Figures in plain type are from the sign-off of run 2026-12-26-qm-make. Its report names only the worst path of each kind in each mode and corner, so the figures in italics are the last ones read group by group, in the sign-off of run 2026-12-25-qm-grid. On run 2026-12-26-qm-make every path in ``func``, ports included, keeps at least +37.8 ps of setup at SS and +7.9 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -54,37 +56,37 @@ The sign-off limits of the top set these budgets. Each delay counts from the mea
      - ``func``
      - ``core``
      - 430 ps
-     - +91.2 ps
-     - +177.3 ps
-     - +10.9 ps
-     - +38.5 ps
+     - *+91.2 ps*
+     - +280.2 ps
+     - *+10.9 ps*
+     - *+38.5 ps*
    * - ``egr_*``
      - ``func``
      - ``core``
      - 530 ps
-     - +239.5 ps
-     - +316.4 ps
-     - +24.2 ps
-     - +37.9 ps
+     - *+239.5 ps*
+     - *+316.4 ps*
+     - *+24.2 ps*
+     - *+37.9 ps*
    * - ``apb_*``
      - ``func``
      - ``pclk``
      - 4.5 ns
-     - +5,184.5 ps
-     - +5,319.1 ps
-     - +18.9 ps
-     - +48.2 ps
+     - *+5,184.5 ps*
+     - *+5,319.1 ps*
+     - *+18.9 ps*
+     - +46.5 ps
    * - every port
      - ``shift``
      - ``core`` or ``pclk``
      - 3.0 ns
-     - +6,454.2 ps
-     - +6,540.2 ps
-     - +10.9 ps
-     - +37.9 ps
+     - *+6,454.2 ps*
+     - +6,533.3 ps
+     - +6.3 ps
+     - +46.5 ps
 
-- The worst input path runs from ``ing_desc_valid`` to the enable of the ingress clock gate, and the worst output is ``ing_desc_ready``.
-- The thinnest input hold is from ``ing_desc`` into the sampler's hash register. The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
+- On run 2026-12-26-qm-make the worst output for setup at SS is ``ing_desc_ready``, and the worst output for hold at FF is ``apb_prdata[30]`` in both modes, so every other output keeps at least those figures. The worst ``shift`` output is ``scan_out[1]``. At TT and FF the worst setup path of the whole block starts at ``ing_desc_valid``. On run 2026-12-25-qm-grid the worst input path at SS ran from ``ing_desc_valid`` to the enable of the ingress clock gate.
+- The thinnest input hold on run 2026-12-26-qm-make is in ``shift``, from ``scan_in[0]`` into the scan input of a ``u_apb`` register. In ``func`` it was from ``ing_desc`` into the sampler's hash register on run 2026-12-25-qm-grid. The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
 - ``scan_out`` is sampled only in ``shift``, so it has no budget in ``func``.
 - The budgets between the top and its partitions are internal to the block, and they are handed over with the bus plan (the plan, Budgets and Bus plan).
 
@@ -93,7 +95,7 @@ Clock insertion
 
 Insertion from ``clk`` is capped at 595 ps across both levels, with a spread within 100 ps (the plan, Clocking). ``make signoff-clock-tree`` times the flat design on extracted parasitics, late, in ``func``, and reads every register and macro clock pin. The clock enters at ``clk`` in the south channel, runs up a trunk to the centre of the band and reaches the four partitions through an H of equal branches, and the top's own tree hangs on the same centre buffer.
 
-.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-26-qm-trunk with partition run 5)
+.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-26-qm-trunk, with run 5 of 2026-12-25-qmb-route for the partition)
    :header-rows: 1
 
    * - Sinks
@@ -115,14 +117,16 @@ Insertion from ``clk`` is capped at 595 ps across both levels, with a spread wit
 
 The cap and the spread hold at both corners. The earliest sink is a register of ``u_victim`` near the centre and the latest a gated register of ``u_admit``. On run 2026-12-25-qm-grid, before the trunk, the spread was 117 ps at SS.
 
-The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the sign-off of run 2026-12-25-qm-grid the mean at the 133 ``clk`` port registers is 455.0 ps at SS, 339.0 ps at TT and 272.6 ps at FF, and those registers lie within 42.1 ps of it at SS, against the sign-off's limit of 53.4 ps. The 77 ``pclk`` port registers have a mean of 135.1 ps at SS and lie within 5.6 ps of it. The slew at 13 of the top's 7,676 clock pins reads up to 87.5 ps at TT on that run, and at 14 pins up to 90.2 ps on run 2026-12-26-qm-trunk, against ASAP7's 60 ps (an open item).
+On run 2026-12-26-qm-make ``make signoff-clock-tree`` ended in error at both corners and gave no figure, because 5 loaded drivers of the flat netlist have no parasitics, the first of them the buffer on the net left named ``scan_out[0]`` (see Open items). The tree stage of that run, which splits the widest gated leaves, read both levels at 410.5 to 497.4 ps at SS on placement parasitics (spread 87.0 ps), against 432.6 to 503.6 ps at the same stage of run 2026-12-26-qm-trunk.
+
+The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the sign-off of run 2026-12-26-qm-make the mean at the 133 ``clk`` port registers is 409.7 ps at SS, 314.3 ps at TT and 259.4 ps at FF, and those registers lie within 52.5 ps of it at SS, against the sign-off's limit of 53.35 ps. This is the passing item with the least margin. The 77 ``pclk`` port registers have a mean of 134.0 ps at SS and lie within 5.1 ps of it. The slew at the top's 7,676 clock pins is at most 51.5 ps at TT (``u_victim/g_queue[48].high[9]``), so none is over ASAP7's 60 ps. Run 2026-12-26-qm-trunk had read up to 90.2 ps at 14 pins.
 
 Latency and throughput
 ----------------------
 
 The top-level testbench measures both loops at the pins and the sustained rates. Its workload run offers one descriptor and one dequeue request every cycle over 32 queues, so each queue is asked at most once in 32 cycles and its own unlink loop is hidden. The rates are counted over a steady window of 3,000 cycles. Admission is the time from the cycle in which a descriptor is taken (``ing_desc_valid`` and ``ing_desc_ready`` high) to its ``ing_adm_valid`` pulse, and the reference model fails the run if any descriptor's latency exceeds 14 cycles or differs from the first one's. The head unlink is the spacing of the ``egr_cell_valid`` pulses of two requests for one queue sent in consecutive cycles and both answered with a cell, taken over every such pair. A phase of the run offers 40 one-cell packets to queue 100 and then requests it 30 times back to back to make these pairs.
 
-.. list-table:: Workload run (sign-off of run 2026-12-25-qm-grid)
+.. list-table:: Workload run (sign-off of run 2026-12-26-qm-make)
    :header-rows: 1
 
    * - Figure
@@ -136,12 +140,12 @@ The top-level testbench measures both loops at the pins and the sustained rates.
      - 10 cycles
    * - enqueue rate
      - 1,000 per 1,000 cycles
-     - 1,000 (3,000 admitted and none dropped in 3,000 cycles)
+     - 1,000
    * - unlink rate, dequeues and evictions
      - 1,000 per 1,000 cycles
-     - 1,000 (3,000 unlinked in 3,000 cycles)
+     - 1,000
 
-The same figures came from the RTL and from the synthesized and the routed netlists, each from four start states, in the same sign-off run, and from the partition's sign-off (run 5).
+The report gives the same minimum and maximum for each of the four figures. In the same sign-off every test of the testbench passed on the RTL and on the synthesized and routed netlists, the netlists each from four start states. The partition's sign-off (run 2026-12-26-qmb-chain) measured the same four figures.
 
 Scan
 ----
@@ -164,7 +168,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
      - 5 each
      - one bit a chain
 
-.. list-table:: Chains (make scan-shift on the routed netlists of run 2026-12-25-qm-grid and run 5)
+.. list-table:: Chains (make scan-shift, chains 1 to 4 on the routed netlists of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain, chain 0 as last read correctly)
    :header-rows: 1
 
    * - Chain
@@ -174,7 +178,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
    * - 0
      - the top's own ``pclk`` flops, a lockup latch on ``pclk`` (``scan_lockup_1_qm``), then the top's ``clk`` flops
      - the ``pclk`` segment by location from ``scan_in[0]`` in strips 5 um wide, then the ``clk`` segment by clock leaf, reordered once the tree is built
-     - 7,675, inverting end to end
+     - 7,675, inverting end to end (run 2026-12-25-qm-grid)
    * - 1 + n
      - ``u_qmb<n>``, one partition each
      - by location from the partition's ``scan_in``, in strips 5 um wide
@@ -183,17 +187,17 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
 To shift the chains:
 
 - Hold ``test_mode`` and ``scan_en`` high, and ``rst_n`` and ``presetn`` high, for the whole shift. With ``test_mode`` high a reset pin acts straight on the flops.
-- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. The chains shifted correctly with the clocks together and with either one 2.5 ns late, because the lockup latch holds the bit between the two segments of chain 0.
+- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. Chain 0 shifted correctly with the clocks together and with either one 2.5 ns late on run 2026-12-25-qm-grid, because the lockup latch holds the bit between its two segments.
 - ``scan_in[0]`` is captured by a ``pclk`` flop and ``scan_out[0]`` is launched by a ``clk`` flop. Chains 1 to 4 are on ``clk`` alone.
 - The scan flop of ASAP7 (SDFH) has only a QN output, so every flop inverts and the lockup latch does not. All five chains have an odd length and invert end to end, and the pattern generator must model that.
 - No chain ends on the first stage of a synchronizer. Chain 0's order in the final netlist differs from the placed one, because the ``clk`` segment is reordered after the tree is built.
 
-``make scan-shift`` on the routed netlists shifted twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late) and found every chain at its expected length and inversion, with no wrong bit. The ``shift`` mode of the sign-off of run 2026-12-25-qm-grid has no miss, with +138.6 ps of setup at SS and +4.6 ps of hold at FF. Capture with ``scan_en`` low is not simulated.
+``make scan-shift`` shifts twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late). On the routed netlists of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain it found chains 1 to 4 at 1,951 flops and inverting, with no wrong bit. It read chain 0 at 7,668 flops and not inverting, with half its bits wrong, against 7,675 and inverting, because the simulation reads ``scan_out[0]`` through the net that the tree stage's scan reordering left with that name (see Open items). Chain 0 last shifted correctly on run 2026-12-26-qm-trunk, and its length above is from run 2026-12-25-qm-grid. The ``shift`` mode of the sign-off of run 2026-12-26-qm-make has no miss, with +90.6 ps of setup at SS and +6.3 ps of hold at FF. Capture with ``scan_en`` low is not simulated.
 
 Supply
 ------
 
-Both rails are fed from bumps on M9 with 16 um pads, 45 um apart on each rail, the VSS array offset by half a pitch in both directions (the plan, Power). Each bump feeds every M9 strap of its net under its pad, at ten points 1.6 um apart along the pad's height. ``flow/qm/bumps.tcl`` places them from the floorplan, ``make qm-bumps`` writes the feed points to ``signoff/qm_bumps.toml``, where the top's sign-off reads them as its sources, and ``make qm-bumps-check`` finds that copy equal to the floorplan of run 2026-12-25-qm-grid.
+Both rails are fed from bumps on M9 with 16 um pads, 45 um apart on each rail, the VSS array offset by half a pitch in both directions (the plan, Power). Each bump feeds every M9 strap of its net under its pad, at ten points 1.6 um apart along the pad's height. ``flow/qm/bumps.tcl`` places them from the floorplan, ``make qm-bumps`` writes the feed points to ``signoff/qm_bumps.toml``, where the top's sign-off reads them as its sources, and ``make qm-bumps-check`` finds that copy equal to the floorplan of run 2026-12-25-qm-grid. The sign-off of run 2026-12-26-qm-make fed its static drop analysis from the 630 points of each rail in that file.
 
 .. list-table::
    :header-rows: 1
@@ -220,22 +224,22 @@ The M8 and M9 straps are 1.6 um wide, each net at 5.4 um, and via stacks join M8
    :header-rows: 1
 
    * - Rail
-     - Partition (run 5)
-     - Top (run 2026-12-25-qm-grid)
-     - Sum (``make signoff-ir``)
+     - Partition (run 2026-12-26-qmb-chain)
+     - Top (run 2026-12-26-qm-make)
+     - Sum (``make signoff-ir``, run 2026-12-26-qm-make)
      - Limit
    * - VDD
      - 0.187%
      - 1.674%, 11.7 mV at the head table
-     - 1.861%
+     - 1.860%
      - 3%
    * - VSS
      - 0.200%
-     - 1.577%, 11.0 mV at the head table
-     - 1.777%
+     - 1.575%, 11.0 mV at the head table
+     - 1.775%
      - 3%
 
-The partition's sign-off read 41.7 mW for one copy on the workload run at TT (run 5), 38.2 mW of it in the register files, whose views are typical-only. The top's drop analysis draws that figure from each copy (the plan, Power), and 1.2 mW for each of its own 128x64 macros and 3.5 mW for the 2048x39, as the specification asks.
+The partition's sign-off read 41.7 mW for one copy on the workload run at TT (run 2026-12-26-qmb-chain), 38.2 mW of it in the register files, whose views are typical-only. The top's drop analysis draws that figure from each copy (the plan, Power), and 1.2 mW for each of its own 128x64 macros and 3.5 mW for the 2048x39, as the specification asks.
 
 Layers
 ------
@@ -247,24 +251,24 @@ The block uses every layer up to M9 over its whole die, so the chip routes nothi
 
    * - Layer
      - Use over the block
-     - Routed wire, top (run 2026-12-25-qm-grid)
+     - Routed wire, top (run 2026-12-26-qm-make)
    * - M1, M2
      - cell pins and supply rails at both levels, and signals on M2
-     - none on M1, 100,464 um on M2
+     - none on M1, 97,709 um on M2
    * - M3, M4
      - signals at both levels, over a partition only the partition's own wires, and the ``egr_*`` pins on M4
-     - 185,804 and 148,083 um
+     - 184,627 and 136,850 um
    * - M5
      - signals at both levels, the top's straps at 5.4 um, each partition's supply straps and pins, and the south-edge pins (``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` and the test ports)
-     - 125,790 um
+     - 116,041 um
    * - M6, M7
      - the top's signals, the only layers on which top buses cross a partition, and the ``ing_*`` pins on M6
-     - 66,256 and 33,987 um
+     - 61,575 and 18,059 um
    * - M8, M9
      - the supply mesh over the whole die, with the bumps on M9
      - supply only
 
-The sign-off of run 2026-12-25-qm-grid finds no net above M7, and that of run 5 none above M5 in the partition.
+The sign-off of run 2026-12-26-qm-make finds no net above M7, and that of run 2026-12-26-qmb-chain none above M5 in the partition.
 
 Hand-off views
 --------------
@@ -275,45 +279,46 @@ The block is handed over as the views below. Each Liberty view is written in a s
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
      - State
    * - GDS
-     - ``qm`` with its four partitions
-     - ``qm`` from run 2026-12-25-qm-grid with the router's 6 violations left, and ``qmb`` from run 5
+     - ``qm/qm.gds`` with its four partitions, ``qmb/qmb.gds``
+     - ``qm`` from run 2026-12-26-qm-make, with no router violation, no DRC marker outside the rules that stock blocks also break, and LVS clean, and ``qmb`` from run 2026-12-26-qmb-chain
    * - LEF
-     - ``qm`` for the chip, ``qmb`` for the top
-     - ``qmb`` from run 5, and ``qm`` not written yet
+     - ``qm/qm.lef`` for the chip, with every M9 strap in its supply pin, and ``qmb/qmb.lef`` for the top
+     - ``qm`` written from the routed database of run 2026-12-26-qm-make, and ``qmb`` from the views of run 2026-12-26-qmb-chain
    * - Liberty
-     - ``qm`` and ``qmb``, slow, typical and fast corners
-     - ``qmb`` from run 5 with extracted parasitics and its built tree, and ``qm`` not written yet
+     - ``qm/qm_slow.lib``, ``qm_typical.lib``, ``qm_fast.lib`` and the same three of ``qmb``
+     - ``qm`` written from the routed database of run 2026-12-26-qm-make with its extracted parasitics and the partition's views, and ``qmb`` from run 2026-12-26-qmb-chain with extracted parasitics and its built tree
    * - netlist
-     - flat ``qm`` with its partitions, and ``qmb``
-     - both routed, as the sign-off runs of run 2026-12-25-qm-grid and run 5 wrote them
+     - ``qm/qm.v`` (the top, partitions as blocks), ``qm/qm_flat.v`` (with the four copies) and ``qmb/qmb.v``
+     - routed, as the sign-off runs of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain wrote them
    * - SPEF
-     - ``qm`` and ``qmb``, SS, TT and FF
+     - ``qm_SS.spef``, ``qm_TT.spef``, ``qm_FF.spef`` and the same three of ``qmb``
      - from the same sign-off runs
    * - SDC
-     - ``func`` and ``shift`` for ``qm`` and ``qmb``
-     - written
+     - ``qm_func.sdc``, ``qm_shift.sdc``, ``qmb_func.sdc``, ``qmb_shift.sdc``, and ``qmb/qmb_budgets.sdc``
+     - the constraints of each mode, and the partition's final SDC of run 2026-12-26-qmb-chain with its port budgets
    * - partition budgets and bus plan
      - the plan, Budgets and Bus plan
-     - measured on run 2026-12-25-qm-grid with run 5
+     - bus plan held to the layout of run 2026-12-26-qm-make by ``make signoff-bus-plan``
 
-``make handoff`` collects these in one folder, and it has not been run on run 2026-12-25-qm-grid, so the top's LEF and Liberty do not exist yet.
+``make handoff`` wrote these 24 views and a manifest (``manifest.tsv``) on run 2026-12-26-qm-make. The top's netlists of that run still carry the net left named ``scan_out[0]`` beside the port of that name (see Open items), so a tool that reads them finds two drivers on ``scan_out[0]``. The rerun with the renamed net will write them again.
 
 Open items
 ----------
 
-The block is not signed off. The partition passes its whole sign-off (SIGNOFF PASS, run 5). The top's sign-off of run 2026-12-25-qm-grid gives SIGNOFF FAIL with 21 checks passed. Its ``ir``, ``electrical`` and ``levels`` failed only on pending rows that have been removed since, and a later run of those checks passed ``electrical`` and ``levels``. Every other miss stands in ``signoff/pending`` with its figure:
+The block is not signed off. The partition passes its whole sign-off (SIGNOFF PASS with 29 checks, run 2026-12-26-qmb-chain), and passed it again beside the top's flow in run 2026-12-26-qm-make. The top's sign-off of run 2026-12-26-qm-make gives SIGNOFF FAIL with 23 checks passed, and failed ``structure``, ``equiv``, ``rtl``, ``routing``, ``drc``, ``clocks`` and ``record``.
 
-- Functional setup at SS misses by 6.0 ps on one endpoint, ``u_admit/admit_queue[0]`` to ``u_victim/admit_score[12]``. Flat timing of both levels gives the same figure.
-- Thirteen clock pins read up to 87.5 ps of slew at TT, against 60 ps, three of them in ``u_admit`` and ten in ``u_apb``.
-- Detailed routing left 6 violations, among them 2 shorts that ``lvs`` finds (VDD to a ``u_victim`` net on M3, and two lookup bits on M6), and 4 DRC markers (M5 and M6 spacing) at two of them. The supply grid itself is clean.
-- The clock spread across the levels is 117 ps at SS, against 100 ps.
+- ``structure``, ``equiv`` and ``rtl`` fail on one cause. At placement the port ``scan_out[0]`` sat on the output net of ``u_dequeue/egr_cell[0]``, the last flop of chain 0, and that net took the port's name. The tree stage's scan reordering moved the port to the new last flop and left the old net, still named ``scan_out[0]``, on the path to ``egr_cell[0]``. The written netlist declares a wire of that name beside the port, so ``structure`` finds two drivers on ``scan_out[0]``, and ``equiv`` and ``rtl`` find ``egr_cell[0]`` different from the synthesized netlist and the RTL. ``rtl`` also leaves 23 registers of ``u_dequeue`` undecided beside it. LVS, which reads the layout, passes. The flow now renames that net, and a rerun from the clock tree stage is in progress.
+- ``routing``, ``drc`` and ``clocks`` failed only on pending rows that held nothing any more, and the rows are removed. Routing has no violation and no short, the DRC deck leaves no marker outside the stock rules, and the clock-pin slew is within 60 ps.
+- ``record`` failed on the wire length, 614,862 um against about 658,400 um recorded for run 2026-12-26-qm-trunk. The figure of run 2026-12-26-qm-make has been recorded since.
+- ``make signoff-flat-timing`` and ``make signoff-clock-tree`` ended in error on every mode and corner, and gave no figure. Five loaded drivers of the flat netlist have no parasitics, the first ``wire10563/Y``, which drives the net left named ``scan_out[0]`` that the netlist joins with the port. On run 2026-12-26-qm-trunk flat timing passed with +25.0 ps of setup at SS and +2.0 ps of hold at FF in ``func`` (+93.2 ps and +2.0 ps in ``shift``), and the clock tree read 407 to 493 ps at SS, a spread of 86 ps.
+- ``make scan-shift`` read chain 0 at 7,668 flops and not inverting, against 7,675 and inverting, through the same net. Chains 1 to 4 passed.
+
+``structure``, ``equiv``, ``rtl``, flat timing, clock tree and scan shift stand in ``signoff/pending`` with these figures. The other checks across the levels passed on run 2026-12-26-qm-make: the IR sum (1.860% on VDD and 1.775% on VSS), the SLVT share (19.8% in the top and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan and the four-state reset.
 
 Beyond those rows:
 
-- Both sign-off runs were made before the limits of the frozen RTL (the planned cell counts and the die-area goals) entered the sign-off configuration, so neither has been judged against them.
-- In the partition's slow view (run 5) its latest sink, a link register file, arrives 252 ps after its clock pin, 2 ps past the partition's 250 ps.
-- ``flow/qm/eco.tcl`` repairs timing and slew on the routed top, but its detailed routing has not run to the end, so it stays out of the chain unless ``QM_ECO=1`` is given.
-- A fresh ``make signoff`` rebuilds the partition with the shared scan port and clock tree steps as they now stand, so its next run can differ from run 5, and the top is then rebuilt against its new views.
+- ``make signoff`` ran in a build folder that was not empty, so run 2026-12-26-qm-make is not the run from a clean checkout that a release needs.
+- The ECO stage was not run on run 2026-12-26-qm-make, because its routing and timing did not need it.

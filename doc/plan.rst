@@ -384,7 +384,7 @@ Bus plan
      - M6/M7
      - 1
 
-``make signoff-bus-plan`` holds this table to the routed top. On run 2026-12-25-qm-grid, with the partition of run 5 of 2026-12-25-qmb-route, it passes. Every bus has its planned width at each of the four copies, one cycle from the station register to the partition's edge register, and no top wire below M6 over a partition. In the band the router also uses M2 to M5. The wire of each bus is summed over its bits, and the table gives the copy with the least and the copy with the most.
+``make signoff-bus-plan`` holds this table to the routed top. On run 2026-12-26-qm-make, with the partition of run 2026-12-26-qmb-chain, it passes. Every bus has its planned width at each of the four copies, one cycle from the station register to the partition's edge register, and no top wire below M6 over a partition. In the band the router also uses M2 to M5. The wire of each bus is summed over its bits, and the table gives the copy with the least and the copy with the most. The wire by bus was last recorded on run 2026-12-25-qm-grid, with run 5 of 2026-12-25-qmb-route for the partition.
 
 .. list-table:: Bus plan as routed in run 2026-12-25-qm-grid
    :header-rows: 1
@@ -481,25 +481,25 @@ The partition is planned at 11,800 cells, which is what synthesis gives for the 
      - fixed at RTL freeze
    * - cells at synthesis
      - 11,800
-     - sign-off of run 5 of 2026-12-25-qmb-route
+     - sign-off of run 2026-12-26-qmb-chain
    * - cells after routing (taps and fill excluded)
-     - 14,034, of which 2,998 buffers
-     - run 5
+     - 14,037 (14,034 in run 5 of 2026-12-25-qmb-route, of which 2,998 buffers)
+     - sign-off of run 2026-12-26-qmb-chain
    * - flops, clock gates
      - 1,951, 45
-     - run 5
+     - flops in the sign-off of run 2026-12-26-qmb-chain, clock gates in run 5
    * - taps
      - 973
      - run 5
    * - utilization (cells, taps and macros over the core)
-     - 55.7% placed, 59.9% routed
-     - run 5
+     - 55.7% placed, 59.8% routed
+     - placed in run 5, routed in the sign-off of run 2026-12-26-qmb-chain
    * - SLVT share of cells
      - 7.9%, against a cap of 28%
      - ``make signoff-slvt`` on run 5
    * - pins
      - 189 signal pins
-     - run 5
+     - view of run 5, whose LEF run 2026-12-26-qmb-chain left unchanged
 
 Every pin is on the bottom edge of the master, which faces the band in all four placed copies, in the 36.7 um between the two stacks. The 189 pins need at least 18 um there at two M5 tracks a pin. Each bus has a stretch of its own, sized by its pin count, in this order from the inner corner:
 
@@ -522,7 +522,7 @@ The outline is derived as follows.
 - With 1.08 um margins the die is 171.774 um wide. The height is twice the width cut to whole rows, which gives a core of 341.280 um and a die of 343.440 um (2:1 within 0.1%).
 - The band is the core height less two rows of partitions of 107.190 um, which leaves 126.900 um.
 
-The floorplan script applies the same rules, and it widens the strip, and the die with it, when the band or the strip cannot hold the top's synthesized logic at 54%. At this outline the top has 17,761 um2 of rows in the band and 7,253 um2 in the strip outside the macro keep-outs, which hold 13,500 um2 of logic with scan at 54%. The top is planned at 58,515 cells, the synthesis of the frozen RTL, where the first estimate was 19,000, and the sign-off limits set its planned size to 117,000 cells, about twice that. The 128 queues' occupancy and shadow counts in flops, their update ports and the victim search make most of the difference. At the partition's 0.139 um2 a cell (run 2026-12-24-qmb-synth, scan swap included) the 58,515 cells need about 8,130 um2, and the routed top of run 2026-12-25-qm-grid has 8,643 um2 of cells, buffers included. Both fit in the 13,500 um2, so the outline is set by the partitions and the shadow buffer, and not by the top's logic.
+The floorplan script applies the same rules, and it widens the strip, and the die with it, when the band or the strip cannot hold the top's synthesized logic at 54%. At this outline the top has 17,761 um2 of rows in the band and 7,253 um2 in the strip outside the macro keep-outs, which hold 13,500 um2 of logic with scan at 54%. The top is planned at 58,515 cells, the synthesis of the frozen RTL, where the first estimate was 19,000, and the sign-off limits set its planned size to 117,000 cells, about twice that. The 128 queues' occupancy and shadow counts in flops, their update ports and the victim search make most of the difference. At the partition's 0.139 um2 a cell (run 2026-12-24-qmb-synth, scan swap included) the 58,515 cells need about 8,130 um2, and the routed top of run 2026-12-26-qm-make has 8,472 um2 of cells, buffers included. Both fit in the 13,500 um2, so the outline is set by the partitions and the shadow buffer, and not by the top's logic.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +654,7 @@ The trunk is built by ``flow/qm/clock_trunk.tcl`` in the tree stage, on placemen
 - Three buffers run from the clock pin in the south channel to the centre of the partition pins (105.2, 171.7 um), at most 60 um apart: two BUFx12f and a BUFx16f at the centre.
 - The centre buffer feeds the root of the builder's tree and an H of its own. A BUFx16f at the centre drives one BUFx12f halfway to the north pins and one halfway to the south pins, and each of those drives the BUFx12f branch buffers of its two partitions, which stand in the band 1 um from the partition edge beside the clock pin. Every path from the centre to a partition pin has the same shape, so the four pins see the same latency.
 - The trunk's nets take the non-default rule that the builder gives its root nets.
-- The middle of the top's sinks is then brought to the middle of the partitions' flops, one BUFx4 at a time, on every branch alike or between the centre and the builder's tree. A partition's flops are its pin's arrival plus the clock tree path of its slow view, 187 to 240 ps.
+- The middle of the top's sinks is then brought to the middle of the partitions' flops, one BUFx4 at a time, on every branch alike or between the centre and the builder's tree. A partition's flops are its pin's arrival plus the clock tree path of its slow view, 187.9 to 243.2 ps in run 2026-12-26-qmb-chain (187.4 to 240.3 ps in run 5 of 2026-12-25-qmb-route).
 
 The previous structure hung the partition pins on leaves of the builder's tree and took delay stages out of it afterwards. Its flat check read the four partitions' pins up to 48 ps apart and both levels over 431 to 548 ps at SS (spread 117 ps, run 2026-12-25-qm-grid).
 
@@ -675,6 +675,8 @@ The previous structure hung the partition pins on leaves of the builder's tree a
      - 432.6 to 503.6 ps, spread 71.0 ps
 
 On the extracted routes of the same run, the flat check reads every flop and macro clock pin of both levels at 407 to 493 ps at SS (spread 86 ps) and 257 to 325 ps at FF, with each partition at 447 to 492 ps at SS.
+
+Run 2026-12-26-qm-make adds a step that splits every gated leaf whose sinks span more than 50 um, and its tree stage read both levels at 410.5 to 497.4 ps at SS on placement parasitics (spread 87.0 ps). Its flat check ended in error and gave no figure, because 5 loaded drivers of the flat netlist have no parasitics, the first of them the buffer on the net that the scan reordering left named ``scan_out[0]``.
 
 The west strip's sinks stay in the builder's tree and are among the latest at the tree stage. A branch of their own was tried by moving the strip's registers to a net of their own ahead of the tree builder, which then balanced the whole tree against that net and spread the band's sinks to 510 to 833 ps, so the strip has no branch of its own yet.
 
@@ -728,7 +730,7 @@ The top is taken at its 58,515 cells from the synthesis of the frozen RTL, 7,675
      - 0.05899
      - 1.37
 
-The density over a partition is the one that sizes the feed, because the bumps are as far apart there as anywhere else. At the frozen RTL's 11,800 cells and 1,951 flops a partition takes 5.8 mW of logic and 2.03 W/mm2 in all, at which the mesh below reads 1.34% at the chosen pitch, still inside its 1.5%. The sign-off of run 5 of 2026-12-25-qmb-route read 3.5 mW outside the register files of one partition on the workload run at TT, so the logic estimate errs on the safe side.
+The density over a partition is the one that sizes the feed, because the bumps are as far apart there as anywhere else. At the frozen RTL's 11,800 cells and 1,951 flops a partition takes 5.8 mW of logic and 2.03 W/mm2 in all, at which the mesh below reads 1.34% at the chosen pitch, still inside its 1.5%. The sign-off of run 2026-12-26-qmb-chain read 3.5 mW outside the register files of one partition on the workload run at TT, so the logic estimate errs on the safe side.
 
 Static drop and bump pitch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,7 +779,7 @@ The first routed top (run 2026-12-25-qm-gds) had M8 and M9 straps at 10.8 um a n
    * - the same, with the partition's supply pins in 5.4 um segments
      - 1.65%, at the head table
 
-With each strap of the partition as one pin shape, the analysis draws the partition's 41.7 mW through the middle of every strap, so the whole current enters the mesh on one line across the partition. The segments spread it along the straps, as the partition's rails draw it. The grid of the later runs is the last one in the table. On it, the sign-off of run 2026-12-25-qm-grid read 1.67% on VDD and 1.58% on VSS, and with the partition's own 0.19% and 0.20% the two levels add up to 1.86% and 1.78%.
+With each strap of the partition as one pin shape, the analysis draws the partition's 41.7 mW through the middle of every strap, so the whole current enters the mesh on one line across the partition. The segments spread it along the straps, as the partition's rails draw it. The grid of the later runs is the last one in the table. On it, the sign-off of run 2026-12-26-qm-make read 1.674% on VDD and 1.575% on VSS, and with the partition's own 0.187% and 0.200% (run 2026-12-26-qmb-chain) the two levels add up to 1.860% and 1.775%.
 
 Budgets
 -------
@@ -785,7 +787,7 @@ Budgets
 Loops
 ~~~~~
 
-The workload run of the testbench measures 12 cycles for admission and 10 for the unlink loop, against 14 each, in the sign-off of run 2026-12-25-qm-grid, on the RTL and on the synthesized and routed netlists alike. The tables set the plan's steps beside the RTL's. The bench measures only the totals, and the split is read from the RTL's pipeline registers. In both loops the partition holds one register more than the step tables above planned. The shard registers the row read and the window merge apart, and the walker registers its response after the merge. The partition latencies ``QMB_LOOKUP_LAT`` (5) and ``QMB_UNLINK_LAT`` (4) already count these registers.
+The workload run of the testbench measures 12 cycles for admission and 10 for the unlink loop, against 14 each, in the sign-off of run 2026-12-26-qm-make, where the testbench passed on the RTL and on the synthesized and routed netlists alike. The tables set the plan's steps beside the RTL's. The bench measures only the totals, and the split is read from the RTL's pipeline registers. In both loops the partition holds one register more than the step tables above planned. The shard registers the row read and the window merge apart, and the walker registers its response after the merge. The partition latencies ``QMB_LOOKUP_LAT`` (5) and ``QMB_UNLINK_LAT`` (4) already count these registers.
 
 .. list-table::
    :header-rows: 1
@@ -861,7 +863,7 @@ The workload run of the testbench measures 12 cycles for admission and 10 for th
      - 5
      - 4
 
-The margin is held for stations that placement may need. The bus flight below shows that no bus needs one at this outline. In the same run the workload's steady window of 3,000 cycles admitted 3,000 descriptors and unlinked 3,000 cells, 1,000 of each per 1,000 cycles, which is the one of each a cycle required. The partition's sign-off (run 5 of 2026-12-25-qmb-route) runs the same testbench and measured the same four figures.
+The margin is held for stations that placement may need. The bus flight below shows that no bus needs one at this outline. In the same run the workload's steady window of 3,000 cycles admitted 3,000 descriptors and unlinked 3,000 cells, 1,000 of each per 1,000 cycles, which is the one of each a cycle required. The partition's sign-off (run 2026-12-26-qmb-chain) runs the same testbench and measured the same four figures.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -978,14 +980,14 @@ Each bus between the levels has one cycle of flight, from a register on one side
 
 Unlink done and eviction credit are one row of the bus plan, one bit each way. The partition's reset pin (``rst_n``) has the same budget, launched from the station's ``part_rst_n``, and ``part_id`` is tied.
 
-The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-route, against the budgets above, and read port by port from its timing report. The flight was measured in flat timing of run 2026-12-25-qm-grid with run 5, on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies. Setup is at SS and hold at FF, in ``func``.
+The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-route, against the budgets above, and read port by port from its timing report. The sign-off of run 2026-12-26-qmb-chain names only the worst path of each kind, and the three figures that it gives stand in the table with that run named. The flight was measured in flat timing of run 2026-12-25-qm-grid with run 5, on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies. Flat timing of run 2026-12-26-qm-make ended in error and gave no figure (Clocking, Trunk, gives the cause), and no figures by bus are recorded from the flat timing of run 2026-12-26-qm-trunk. Setup is at SS and hold at FF, in ``func``.
 
 .. list-table:: Worst slack of each bus (ps)
    :header-rows: 1
 
    * - Bus
-     - Partition side, setup (run 5)
-     - Partition side, hold (run 5)
+     - Partition side, setup (run 5 unless named)
+     - Partition side, hold (run 5 unless named)
      - Flight, setup (run 2026-12-25-qm-grid)
      - Flight, hold (run 2026-12-25-qm-grid)
    * - lookup
@@ -1005,12 +1007,12 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
      - +14.5
    * - unlink request
      - +181.9
-     - +6.9
+     - +5.9 (run 2026-12-26-qmb-chain, ``ul_valid``)
      - +590.5
      - +19.5
    * - unlink response
      - +185.2
-     - +57.7
+     - +57.9 (run 2026-12-26-qmb-chain, ``ur_cell[5]``)
      - +590.0
      - +29.0
    * - link write
@@ -1019,7 +1021,7 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
      - +583.4
      - +44.6
    * - free pointer supply
-     - +105.2
+     - +105.4 (run 2026-12-26-qmb-chain, ``fp_cell[1]``)
      - +60.8
      - +615.4
      - +14.4
@@ -1050,7 +1052,7 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
      - +13.4
 
 - Every flight has at least 583 ps of setup slack, so no bus needs a repeater or a second cycle, and the margin of the loops is untouched.
-- The thinnest partition side is the output ``fp_cell[1]``, whose register also feeds loads inside the partition. The inputs keep 160 ps and more.
+- The thinnest partition side is the output ``fp_cell[1]``, whose register also feeds loads inside the partition, in run 5 and in run 2026-12-26-qmb-chain. The inputs keep 160 ps and more in run 5.
 - The partition's hold figures count from a zero minimum delay, so only the flight's figures apply across the edge. The thinnest bus is the configuration bus at +13.4 ps, and the partition's reset pin reads +7.1 ps of hold and +716.3 ps of setup in the same flat timing.
 - The station clocks the data registers of the drop result, the unlink response and the free pointer supply through a clock gate enabled by the bus's valid bit, so the worst flight of these buses ends at the gate's enable.
 
@@ -1063,32 +1065,32 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
      - Run
    * - clock insertion, clock pin to any flop or macro, SS
      - 250 ps
-     - mean 228.1 ps, and 178 to 252 ps in the slow view with a link register file latest
-     - sign-off and slow view of run 5
+     - mean 229.0 ps, and a clock tree path of 187.9 to 243.2 ps in the slow view; 178 to 252 ps over every sink of the slow view of run 5, with a link register file latest
+     - sign-off and slow view of run 2026-12-26-qmb-chain, and slow view of run 5
    * - skew within the partition, SS
      - 40 ps
-     - 31.0 ps in the partition's sign-off, and a span of 44 to 45 ps over the sinks of each copy inside the top
-     - sign-off of run 5, and ``make signoff-clock-tree`` on run 2026-12-25-qm-grid
+     - 30.3 ps in the partition's sign-off, and a span of 44 to 45 ps over the sinks of each copy inside the top
+     - sign-off of run 2026-12-26-qmb-chain, and ``make signoff-clock-tree`` on run 2026-12-25-qm-grid
    * - clock-pin slew, TT
      - 60 ps
-     - 19.5 ps
-     - sign-off of run 5
+     - 19.1 ps
+     - sign-off of run 2026-12-26-qmb-chain
    * - static drop, from the M5 pins to the cells
      - 1% a rail, of the 3%
      - 0.187% on VDD, 0.200% on VSS (1.31 mV and 1.40 mV)
-     - sign-off of run 5
+     - sign-off of run 2026-12-26-qmb-chain
    * - signal layers
      - M1 to M5
-     - M2 to M5 (16,792, 37,141, 16,730 and 5,332 um), nothing above M5
-     - sign-off of run 5
+     - M2 to M5 (16,880, 36,978, 16,584 and 5,366 um), nothing above M5
+     - sign-off of run 2026-12-26-qmb-chain
    * - supply pins
      - M5
      - the M5 straps at 2.976 um, written as 5.4 um segments in the abstract
-     - view of run 5
+     - view of run 5, whose LEF run 2026-12-26-qmb-chain left unchanged
    * - pin edge
      - bottom edge of the master, between the macro stacks, facing the band in every copy
      - 189 signal pins on M5 from x = 11.52 to 48.0 um, 0.084 um deep
-     - view of run 5
+     - view of run 5, whose LEF run 2026-12-26-qmb-chain left unchanged
    * - keep-outs inside
      - 2 um around each macro
      - rows cut 2 um around each macro
@@ -1096,9 +1098,9 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
    * - keep-outs from the top
      - no top wire on M1 to M5 over a partition, buses across it on M6/M7 only
      - an obstruction on M1 to M5 over each copy but its 0.084 um pin strip, and no top wire below M6 inside a partition
-     - ``make signoff-bus-plan`` on run 2026-12-25-qm-grid
+     - ``make signoff-bus-plan`` on run 2026-12-26-qm-make
 
-The latest sink of the slow view lies 2 ps past the partition's 250 ps. Across both levels the insertion is 431 to 548 ps at SS, inside the 595 ps cap, with a spread of 117 ps (the integration notes, Clock insertion, give the figures by level).
+In the slow view of run 5 the latest sink lies 2 ps past the partition's 250 ps. For the view of run 2026-12-26-qmb-chain only the clock tree path is recorded, and it ends at 243.2 ps. Across both levels the insertion is 407 to 493 ps at SS on run 2026-12-26-qm-trunk, inside the 595 ps cap, with a spread of 86 ps, and the flat check of run 2026-12-26-qm-make gave no figure (the integration notes, Clock insertion, give the figures by level).
 
 Bus flight
 ~~~~~~~~~~
