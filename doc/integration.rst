@@ -3,7 +3,7 @@ Nemertean-QM integration notes
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s pipeline, and a 12.8 Tb/s switch carries eight of them. Each is delivered as one hardened block, ``qm``, which holds four placed copies of the hardened partition ``qmb``. The ingress buffer writer sits on its west edge, the egress scheduler on its east edge and the APB host on its south edge. The ports, registers and resets are specified in the interface note. The floorplan, clocking, power feed and budgets are derived in the plan.
 
-The figures below come from the routed top of run 2026-12-26-qm-make, which ``make signoff`` built against the partition of run 2026-12-26-qmb-chain, and each names its run. On that run the flat timing and clock tree checks ended in error and the scan shift read chain 0 wrong, all because of one misnamed net (see Open items). Where that run gave no figure, the last figure that exists is kept with the run that gave it. The block is not signed off, so a release run will replace them.
+The figures below come from the routed top of run 2026-12-26-qm-scanfix, which ``make signoff`` built against the partition of run 2026-12-26-qmb-chain, and each names its run. That run repeats the layout of run 2026-12-26-qm-make with one scan net renamed, so the top's sign-off figures of the two runs are equal, and figures named after run 2026-12-26-qm-make hold for both. The block is not signed off, so a release run will replace them.
 
 Neighbours
 ----------
@@ -95,7 +95,7 @@ Clock insertion
 
 Insertion from ``clk`` is capped at 595 ps across both levels, with a spread within 100 ps (the plan, Clocking). ``make signoff-clock-tree`` times the flat design on extracted parasitics, late, in ``func``, and reads every register and macro clock pin. The clock enters at ``clk`` in the south channel, runs up a trunk to the centre of the band and reaches the four partitions through an H of equal branches, and the top's own tree hangs on the same centre buffer.
 
-.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-26-qm-trunk, with run 5 of 2026-12-25-qmb-route for the partition)
+.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-26-qm-scanfix, with run 2026-12-26-qmb-chain for the partition)
    :header-rows: 1
 
    * - Sinks
@@ -104,22 +104,20 @@ Insertion from ``clk`` is capped at 595 ps across both levels, with a spread wit
      - FF
    * - the top's own registers and SRAMs
      - 7,595
-     - 407 to 493 ps
-     - 257 to 325 ps
+     - 381 to 464 ps
+     - 246 to 296 ps
    * - each of ``u_qmb0`` to ``u_qmb3``
      - 1,963
-     - 447 to 492 ps
-     - 269 to 302 ps
+     - 444 to 491 ps
+     - 268 to 302 ps
    * - all sinks
      - 15,447
-     - 407 to 493 ps, spread 86 ps
-     - 257 to 325 ps, spread 68 ps
+     - 381 to 491 ps, spread 110 ps
+     - 246 to 302 ps, spread 56 ps
 
-The cap and the spread hold at both corners. The earliest sink is a register of ``u_victim`` near the centre and the latest a gated register of ``u_admit``. On run 2026-12-25-qm-grid, before the trunk, the spread was 117 ps at SS.
+The cap holds at both corners, and the spread holds at FF but not at SS, where it is 110 ps. Three of the top's registers arrive more than 100 ps before the latest sink, a write clock of a partition's link memory at 491 ps: ``u_dequeue/req_queue[6]`` at 380.8 ps, ``u_victim/w_admit_unlink`` at 382.0 ps and ``g_station[0].u_station/part_lw_valid`` at 388.0 ps. Every other sink lies within 100 ps. Each of the three hangs on a net of the tree's fourth level beside the leaf buffers that the net feeds, with one buffer fewer from the clock than the registers around it. The tree stage read both levels at 410.5 to 497.4 ps at SS on placement parasitics. On run 2026-12-26-qm-trunk, before the tree stage split the widest gated leaves, the routed figure was 407 to 493 ps (86 ps), and on run 2026-12-25-qm-grid, before the trunk, 117 ps.
 
-On run 2026-12-26-qm-make ``make signoff-clock-tree`` ended in error at both corners and gave no figure, because 5 loaded drivers of the flat netlist have no parasitics, the first of them the buffer on the net left named ``scan_out[0]`` (see Open items). The tree stage of that run, which splits the widest gated leaves, read both levels at 410.5 to 497.4 ps at SS on placement parasitics (spread 87.0 ps), against 432.6 to 503.6 ps at the same stage of run 2026-12-26-qm-trunk.
-
-The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the sign-off of run 2026-12-26-qm-make the mean at the 133 ``clk`` port registers is 409.7 ps at SS, 314.3 ps at TT and 259.4 ps at FF, and those registers lie within 52.5 ps of it at SS, against the sign-off's limit of 53.35 ps. This is the passing item with the least margin. The 77 ``pclk`` port registers have a mean of 134.0 ps at SS and lie within 5.1 ps of it. The slew at the top's 7,676 clock pins is at most 51.5 ps at TT (``u_victim/g_queue[48].high[9]``), so none is over ASAP7's 60 ps. Run 2026-12-26-qm-trunk had read up to 90.2 ps at 14 pins.
+The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the sign-offs of runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix the mean at the 133 ``clk`` port registers is 409.7 ps at SS, 314.3 ps at TT and 259.4 ps at FF, and those registers lie within 52.5 ps of it at SS, against the sign-off's limit of 53.35 ps. This is the passing item with the least margin. The 77 ``pclk`` port registers have a mean of 134.0 ps at SS and lie within 5.1 ps of it. The slew at the top's 7,676 clock pins is at most 51.5 ps at TT (``u_victim/g_queue[48].high[9]``), so none is over ASAP7's 60 ps. Run 2026-12-26-qm-trunk had read up to 90.2 ps at 14 pins.
 
 Latency and throughput
 ----------------------
@@ -168,7 +166,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
      - 5 each
      - one bit a chain
 
-.. list-table:: Chains (make scan-shift, chains 1 to 4 on the routed netlists of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain, chain 0 as last read correctly)
+.. list-table:: Chains (make scan-shift on the routed netlists of run 2026-12-26-qm-scanfix and run 2026-12-26-qmb-chain)
    :header-rows: 1
 
    * - Chain
@@ -178,7 +176,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
    * - 0
      - the top's own ``pclk`` flops, a lockup latch on ``pclk`` (``scan_lockup_1_qm``), then the top's ``clk`` flops
      - the ``pclk`` segment by location from ``scan_in[0]`` in strips 5 um wide, then the ``clk`` segment by clock leaf, reordered once the tree is built
-     - 7,675, inverting end to end (run 2026-12-25-qm-grid)
+     - 7,675, inverting end to end
    * - 1 + n
      - ``u_qmb<n>``, one partition each
      - by location from the partition's ``scan_in``, in strips 5 um wide
@@ -187,12 +185,12 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
 To shift the chains:
 
 - Hold ``test_mode`` and ``scan_en`` high, and ``rst_n`` and ``presetn`` high, for the whole shift. With ``test_mode`` high a reset pin acts straight on the flops.
-- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. Chain 0 shifted correctly with the clocks together and with either one 2.5 ns late on run 2026-12-25-qm-grid, because the lockup latch holds the bit between its two segments.
+- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. Chain 0 shifted correctly with the clocks together and with either one 2.5 ns late on run 2026-12-26-qm-scanfix, because the lockup latch holds the bit between its two segments.
 - ``scan_in[0]`` is captured by a ``pclk`` flop and ``scan_out[0]`` is launched by a ``clk`` flop. Chains 1 to 4 are on ``clk`` alone.
 - The scan flop of ASAP7 (SDFH) has only a QN output, so every flop inverts and the lockup latch does not. All five chains have an odd length and invert end to end, and the pattern generator must model that.
 - No chain ends on the first stage of a synchronizer. Chain 0's order in the final netlist differs from the placed one, because the ``clk`` segment is reordered after the tree is built.
 
-``make scan-shift`` shifts twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late). On the routed netlists of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain it found chains 1 to 4 at 1,951 flops and inverting, with no wrong bit. It read chain 0 at 7,668 flops and not inverting, with half its bits wrong, against 7,675 and inverting, because the simulation reads ``scan_out[0]`` through the net that the tree stage's scan reordering left with that name (see Open items). Chain 0 last shifted correctly on run 2026-12-26-qm-trunk, and its length above is from run 2026-12-25-qm-grid. The ``shift`` mode of the sign-off of run 2026-12-26-qm-make has no miss, with +90.6 ps of setup at SS and +6.3 ps of hold at FF. Capture with ``scan_en`` low is not simulated.
+``make scan-shift`` shifts twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late). On the routed netlists of run 2026-12-26-qm-scanfix and run 2026-12-26-qmb-chain it found every chain at its length and inverting, with no wrong bit in any run.
 
 Supply
 ------
@@ -303,22 +301,13 @@ The block is handed over as the views below. Each Liberty view is written in a s
      - the plan, Budgets and Bus plan
      - bus plan held to the layout of run 2026-12-26-qm-make by ``make signoff-bus-plan``
 
-``make handoff`` wrote these 24 views and a manifest (``manifest.tsv``) on run 2026-12-26-qm-make. The top's netlists of that run still carry the net left named ``scan_out[0]`` beside the port of that name (see Open items), so a tool that reads them finds two drivers on ``scan_out[0]``. The rerun with the renamed net will write them again.
+``make handoff`` wrote these 24 views and a manifest (``manifest.tsv``) on run 2026-12-26-qm-scanfix, and the flat checks read their netlist and parasitics from them.
 
 Open items
 ----------
 
-The block is not signed off. The partition passes its whole sign-off (SIGNOFF PASS with 29 checks, run 2026-12-26-qmb-chain), and passed it again beside the top's flow in run 2026-12-26-qm-make. The top's sign-off of run 2026-12-26-qm-make gives SIGNOFF FAIL with 23 checks passed, and failed ``structure``, ``equiv``, ``rtl``, ``routing``, ``drc``, ``clocks`` and ``record``.
+The block is not signed off. The partition passes its whole sign-off (SIGNOFF PASS with 29 checks, run 2026-12-26-qmb-chain), and passed it again beside the top's flow in runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix. On run 2026-12-26-qm-scanfix the top passes every check of its sign-off, and ``structure``, ``equiv`` and ``rtl`` fail only on their pending rows from the run before, which held nothing any more (TOP_VERDICT). Flat timing passes in both modes at SS and FF (func +38 ps setup at SS, +8 ps hold at FF; shift +91 ps and +6 ps), and so do the IR sum (1.860% on VDD and 1.775% on VSS), the SLVT share (19.8% in the top and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan, the scan shift and the four-state reset.
 
-- ``structure``, ``equiv`` and ``rtl`` fail on one cause. At placement the port ``scan_out[0]`` sat on the output net of ``u_dequeue/egr_cell[0]``, the last flop of chain 0, and that net took the port's name. The tree stage's scan reordering moved the port to the new last flop and left the old net, still named ``scan_out[0]``, on the path to ``egr_cell[0]``. The written netlist declares a wire of that name beside the port, so ``structure`` finds two drivers on ``scan_out[0]``, and ``equiv`` and ``rtl`` find ``egr_cell[0]`` different from the synthesized netlist and the RTL. ``rtl`` also leaves 23 registers of ``u_dequeue`` undecided beside it. LVS, which reads the layout, passes. The flow now renames that net, and a rerun from the clock tree stage is in progress.
-- ``routing``, ``drc`` and ``clocks`` failed only on pending rows that held nothing any more, and the rows are removed. Routing has no violation and no short, the DRC deck leaves no marker outside the stock rules, and the clock-pin slew is within 60 ps.
-- ``record`` failed on the wire length, 614,862 um against about 658,400 um recorded for run 2026-12-26-qm-trunk. The figure of run 2026-12-26-qm-make has been recorded since.
-- ``make signoff-flat-timing`` and ``make signoff-clock-tree`` ended in error on every mode and corner, and gave no figure. Five loaded drivers of the flat netlist have no parasitics, the first ``wire10563/Y``, which drives the net left named ``scan_out[0]`` that the netlist joins with the port. On run 2026-12-26-qm-trunk flat timing passed with +25.0 ps of setup at SS and +2.0 ps of hold at FF in ``func`` (+93.2 ps and +2.0 ps in ``shift``), and the clock tree read 407 to 493 ps at SS, a spread of 86 ps.
-- ``make scan-shift`` read chain 0 at 7,668 flops and not inverting, against 7,675 and inverting, through the same net. Chains 1 to 4 passed.
-
-``structure``, ``equiv``, ``rtl``, flat timing, clock tree and scan shift stand in ``signoff/pending`` with these figures. The other checks across the levels passed on run 2026-12-26-qm-make: the IR sum (1.860% on VDD and 1.775% on VSS), the SLVT share (19.8% in the top and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan and the four-state reset.
-
-Beyond those rows:
-
-- ``make signoff`` ran in a build folder that was not empty, so run 2026-12-26-qm-make is not the run from a clean checkout that a release needs.
-- The ECO stage was not run on run 2026-12-26-qm-make, because its routing and timing did not need it.
+- The clock insertion across both levels spreads over 110 ps at SS, against 100 ps, on three of the top's registers (see Clock insertion). It stands in ``signoff/pending``.
+- No clean ``make signoff`` has been run yet, so there is no release run.
+- The ECO stage is part of ``make signoff`` and edits only where the extracted routes miss. On this layout it found no miss. Its edits and their detailed routing have not yet run to the end.

@@ -47,3 +47,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-26-qm-make,022e85b,qm,clock tree,11.9,0,14.1,,,,,make signoff from synthesis; 7 clock leaves split; both levels 410.5 to 497.4 ps at SS on estimates
 2026-12-26-qm-make,022e85b,qm,route,,,,0,0,,,detailed routing 2 h 47 min on 15 threads to 0 violations after pass 4; 26428 after pass 0
 2026-12-26-qm-make,e13ab01,qm,final,37.8,0,6.3,0,0,8472.2,,sign-off: routing drc lvs clocks slack ir pass; structure equiv rtl fail on the net name scan_out[0] left by the scan reorder; flat checks ERROR on the same
+2026-12-26-chain,44cd71e,qmb,route,105.4,0,5.9,0,0,1895.4,14037,route stage of run 2026-12-26-qmb-chain again on 15 threads; same layout and views; detailed routing 38 min 45 s beside the top's router against 55 min 42 s alone on 6 threads
+2026-12-26-chain,7926cf6,qm,route,37.8,,7.9,0,0,,,ECO stage's figures on the routed database of run 2026-12-26-qm-make; no miss so the database passes on unchanged; forced edits not run to the end
+2026-12-26-qm-scanfix,4c3b66b,qm,route,,,,0,0,,,make signoff from the tree stage with the scan-out net renamed; detailed routing 3 h 25 min beside trials; 26428 violations after pass 0 and 0 after pass 4 as in run 2026-12-26-qm-make
+2026-12-26-qm-scanfix,4c3b66b,qm,final,37.8,0,6.3,0,0,8472.2,59026,structure equiv and rtl pass; flat timing passes; clock insertion across the levels 381 to 491 ps at SS (spread 110 ps)
