@@ -50,5 +50,5 @@ Setup and hold equal the figures of that run's sign-off (+37.8 ps at SS, +7.9 ps
 Left open
 ---------
 
-- The ECO stage has still not run its edits and detailed routing to the end. A forced trial (``QM_ECO_FORCE=1``, 8 threads) on the database of run 2026-12-26-qm-make reached its first detailed routing (5 cells added, 10 nets to route again) with 17.6 GB in use, and was stopped there, since with the top's router beside it the machine would have run out of memory. A second forced trial, on the routed database of run 2026-12-26-qm-scanfix at low priority beside that run's sign-off, read the same figures, added the same 5 cells and was still in its first detailed routing when the session's build ended, so it was stopped unfinished.
+- The ECO stage has still not run its edits and detailed routing to the end. A forced trial (``QM_ECO_FORCE=1``, 8 threads) on the database of run 2026-12-26-qm-make reached its first detailed routing (5 cells added, 10 nets to route again) with 17.6 GB in use, and was stopped there, since with the top's router beside it the machine would have run out of memory. A second forced trial, on the routed database of run 2026-12-26-qm-scanfix at low priority beside that run's sign-off, read the same figures and added the same 5 cells, and the kernel's out-of-memory killer ended it at 10% of its first detailed routing with 26.8 GB resident (it had been marked to go first). The stage's detailed routing works over the whole die even for 10 nets, so it needs the memory of the route stage's and cannot run beside another large job.
 - A trial of stronger global-routing adjustments on the same database, M2 0.6 and M3 0.45 against 0.5 and 0.4, took M2 from 192,301 to 149,474 of its tracks and M7 from 2.4% to 3.9%, with no overflow, but setup on the new global routes fell from +5.0 to -37.6 ps before repair (both routed again from the same database without repair). M2 0.7, M3 0.5 and M4 0.35 was still in overflow after 24 extra iterations and was stopped. Neither reached detailed routing, so their effect on the router's time is not known.
