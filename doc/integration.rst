@@ -306,7 +306,7 @@ The block is handed over as the views below. Each Liberty view is written in a s
 Open items
 ----------
 
-The block is not signed off. The partition passes its whole sign-off (SIGNOFF PASS with 29 checks, run 2026-12-26-qmb-chain), and passed it again beside the top's flow in runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix. On run 2026-12-26-qm-scanfix the top passes every check of its sign-off, and ``structure``, ``equiv`` and ``rtl`` fail only on their pending rows from the run before, which held nothing any more (TOP_VERDICT). Flat timing passes in both modes at SS and FF (func +38 ps setup at SS, +8 ps hold at FF; shift +91 ps and +6 ps), and so do the IR sum (1.860% on VDD and 1.775% on VSS), the SLVT share (19.8% in the top and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan, the scan shift and the four-state reset.
+The block is not signed off. The partition passes its whole sign-off (SIGNOFF PASS with 29 checks, run 2026-12-26-qmb-chain), and passed it again beside the top's flow in runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix. On run 2026-12-26-qm-scanfix the top passes every check of its sign-off, and ``structure``, ``equiv`` and ``rtl`` fail only on their pending rows from the run before, which held nothing any more (run again on the same build without those rows, it gives SIGNOFF PASS with 30 checks). Flat timing passes in both modes at SS and FF (func +38 ps setup at SS, +8 ps hold at FF; shift +91 ps and +6 ps), and so do the IR sum (1.860% on VDD and 1.775% on VSS), the SLVT share (19.8% in the top and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan, the scan shift and the four-state reset.
 
 - The clock insertion across both levels spreads over 110 ps at SS, against 100 ps, on three of the top's registers (see Clock insertion). It stands in ``signoff/pending``.
 - No clean ``make signoff`` has been run yet, so there is no release run.

@@ -2,15 +2,15 @@
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s switch pipeline. It admits or drops each arriving 256-byte cell with approximate fair dropping (AFD), links admitted cells into 128 queues in an 8,192-cell buffer, serves dequeue requests from the egress scheduler, and evicts head cells from the queues that most exceed their share when the buffer runs short. It runs at 937.5 MHz (1,067 ps) in ASAP7 and has two levels: the top `qm`, with the head table, the tail table and the shadow buffer, and the partition `qmb`, hardened once and placed four times, each copy with a quarter of the link memory and of the flow counts.
 
-![qm routed](runs/2026-12-26-qm-make-small.png)
+![qm routed](runs/2026-12-26-qm-scanfix-small.png)
 
-The routed top of run 2026-12-26-qm-make: the four partitions (dark), the shadow buffer in the west strip, the head and tail tables at the centre of the band, and the victim selection (blue) over most of the band.
+The routed top of run 2026-12-26-qm-scanfix: the four partitions (dark), the shadow buffer in the west strip, the head and tail tables at the centre of the band, and the victim selection (blue) over most of the band.
 
-This repository is not signed off, and release 1.0 has not been made (see Release 1.0). The partition, rebuilt from synthesis with the current scripts (run 2026-12-26-qmb-chain), passes a whole `signoff run` in both modes (SIGNOFF PASS). The top, rebuilt from synthesis by `make signoff` against that partition (run 2026-12-26-qm-make), routes to zero violations, and passes slack in both modes at SS, TT and FF, clock-pin slew, LVS, DRC, IR drop and the function checks in its whole `signoff run`. It fails on one net name: the scan chain's reordering left an internal net named `scan_out[0]`, so the written netlist joins the scan output and `egr_cell[0]`'s output path (`structure`, `equiv`, `rtl`). The fix is in the flow and needs a run from the clock tree stage. Every miss stands in `signoff/pending` with its figure.
+This repository is not signed off, and release 1.0 has not been made (see Release 1.0). The partition, rebuilt from synthesis with the current scripts (run 2026-12-26-qmb-chain), passes a whole `signoff run` in both modes (SIGNOFF PASS). The top, rebuilt by `make signoff` against that partition (runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix), routes to zero violations and passes its whole `signoff run` (SIGNOFF PASS, 30 checks), run again on the same build once three pending rows that no longer held anything were removed. Across the levels, flat timing passes in both modes at SS and FF, but the clock insertion spreads over 110 ps at SS against 100 ps, on three of the top's registers (see Open items). Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-The top's figures come from run 2026-12-26-qm-make, built and signed off by `make signoff` at commit `e13ab01` (top stages from `022e85b`, RTL of `c0ea68e`) against the partition of run 2026-12-26-qmb-chain. The partition's figures come from run 2026-12-26-qmb-chain at commit `609176d`, whose stages the same `make signoff` kept and whose sign-off it ran again with the same verdict. The checks across the levels and the scan and reset simulations are from run 2026-12-26-qm-trunk with the partition's run 5 where the row says so. The function figures at the top come from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of `c0ea68e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+The top's figures come from run 2026-12-26-qm-scanfix, built by `make signoff` at commit `4c3b66b` (top stages from synthesis to placement kept from run 2026-12-26-qm-make at `022e85b`, RTL of `c0ea68e`) against the partition of run 2026-12-26-qmb-chain, and signed off again on the same build after the pending rows that no longer held anything were removed. Its layout equals that of run 2026-12-26-qm-make but for the renamed scan net, and every figure of the top's sign-off is the same. The partition's figures come from run 2026-12-26-qmb-chain at commit `609176d`, whose stages the same `make signoff` kept and whose sign-off it ran again with the same verdict. The checks across the levels and the scan and reset simulations are from run 2026-12-26-qm-scanfix. The function figures at the top come from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of `c0ea68e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -22,31 +22,31 @@ The top's figures come from run 2026-12-26-qm-make, built and signed off by `mak
 | Line and branch coverage | 90% | qm 100% and 99.2%, qmb 100% and 100% | `--only coverage` |
 | Mutants caught, 30 over all modules (20 in control logic) | at least 26 (14) | qm 27 (20) on the RTL of `c0ea68e`, 26 (20) on the RTL of run 2026-12-26-qm-trunk; qmb 26 (17) | `--only mutants` |
 | Partition size | 11,800 cells planned (limit 24,000) | 11,800 at synthesis, 14,037 routed | sign-off of run 2026-12-26-qmb-chain |
-| Top size | 58,515 cells planned (limit 117,000) | 57,448 at synthesis of the RTL of `c0ea68e` | sign-off of run 2026-12-26-qm-make |
+| Top size | 58,515 cells planned (limit 117,000) | 57,448 at synthesis of the RTL of `c0ea68e` | sign-off of run 2026-12-26-qm-scanfix |
 | Die areas | 6,390 um2 and 58,994 um2, fixed at RTL freeze | 6,390.2 um2 and 58,994.1 um2 | both sign-off runs (`goals`) |
 | Partition utilization | 54% at the start | 59.8% routed | run 2026-12-26-qmb-chain |
 | Partition setup and hold slack, routed | 0 or more | +105.4 ps (SS), +5.9 ps (FF) | same |
 | Partition clock latency and skew | inside 250 ps | 229 ps mean, 30 ps skew, 19.1 ps clock-pin slew | same |
 | Partition static IR drop | 1% | 0.20% | same |
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
-| Top setup and hold slack, routed | 0 or more | func +37.8 ps setup (SS), +7.9 ps hold (FF); shift +90.6 ps setup (SS), +6.3 ps hold (FF) | sign-off of run 2026-12-26-qm-make |
+| Top setup and hold slack, routed | 0 or more | func +37.8 ps setup (SS), +7.9 ps hold (FF); shift +90.6 ps setup (SS), +6.3 ps hold (FF) | sign-off of run 2026-12-26-qm-scanfix |
 | Top static IR drop | 2% | 1.67% on VDD, 1.57% on VSS | same, fed at the bumps of `signoff/qm_bumps.toml`; an estimate between 1.67% and 3.91% (see Open items) |
 | Top routing, DRC, LVS | clean | 0 violations after the router's pass 4, DRC clean, LVS clean | same |
 | Top clock-pin slew | 60 ps at TT | 51.5 ps, 0 of 7,676 pins over | same (`clocks`) |
-| Top detailed routing | about an hour | 2 h 47 min on 15 threads | run 2026-12-26-qm-make |
-| Flat setup and hold slack, both levels | 0 or more | run 2026-12-26-qm-trunk: func +25.0 ps setup at SS, +2.0 ps hold at FF; shift +93.2 ps setup at SS, +2.0 ps hold at FF. Run 2026-12-26-qm-make: ERROR, 5 loaded drivers without parasitics in the flat netlist (`wire10563/Y` first), from the net name of the open item below | `make signoff-flat-timing` |
-| Clock insertion and skew across levels | 595 ps, 100 ps | run 2026-12-26-qm-trunk: 407 to 493 ps at SS, spread 86 ps (each partition 447 to 492 ps, the top's own sinks 407 to 493 ps); 257 to 325 ps at FF. Run 2026-12-26-qm-make: ERROR for the same reason as flat timing | `make signoff-clock-tree` |
-| Static IR drop, both levels added | 3% per rail | 1.860% on VDD, 1.775% on VSS | `make signoff-ir` on run 2026-12-26-qm-make |
+| Top detailed routing | about an hour | 2 h 47 min on 15 threads (missed, see Open items) | run 2026-12-26-qm-make; 3 h 25 min for the same layout in run 2026-12-26-qm-scanfix with trials beside it |
+| Flat setup and hold slack, both levels | 0 or more | func +38 ps setup at SS, +8 ps hold at FF; shift +91 ps setup at SS, +6 ps hold at FF | `make signoff-flat-timing` on run 2026-12-26-qm-scanfix |
+| Clock insertion and skew across levels | 595 ps, 100 ps | 381 to 491 ps at SS, spread 110 ps (FAIL): the top's own sinks 381 to 464 ps, each partition 444 to 491 ps; 246 to 302 ps at FF | `make signoff-clock-tree` on run 2026-12-26-qm-scanfix |
+| Static IR drop, both levels added | 3% per rail | 1.860% on VDD, 1.775% on VSS | `make signoff-ir` on run 2026-12-26-qm-scanfix |
 | SLVT share | at most 28% | qmb 7.9%, qm 19.8%, 14.0% over the design | `make signoff-slvt` on the same |
 | Plain channels, partition outline | at most 12 um, frozen outline | 11.688 um, outline as frozen; top utilization 65.9% | `make signoff-utilization` on the same |
 | Bus plan | plan's width, cycles and layers | 11 buses at each copy as planned, no top wire below M6 inside a partition | `make signoff-bus-plan` on the same |
-| Scan chains | every flop on a chain | run 2026-12-26-qm-trunk: chain 0 7,675 flops, chains 1 to 4 1,951 each, 0 wrong bits in 5 runs. Run 2026-12-26-qm-make: chains 1 to 4 as before; chain 0 reads 7,668 flops, not inverting, through the joined `scan_out[0]` net (FAIL) | `make scan-shift` |
-| Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on run 2026-12-26-qm-make |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 29 checks (run 2026-12-26-qmb-chain, again in run 2026-12-26-qm-make); qm: SIGNOFF FAIL, 23 checks pass; `structure`, `equiv` and `rtl` fail on the net name above; `clocks`, `routing` and `drc` failed only because their pending rows had nothing left to hold, and `record` on the new wire length (615 mm against 658 mm), rows and the wire length renewed since | runs/2026-12-26-qm-make.rst, runs/signoff.csv |
+| Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, inverting, 0 wrong bits in 5 runs | `make scan-shift` on run 2026-12-26-qm-scanfix |
+| Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on run 2026-12-26-qm-scanfix |
+| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 29 checks (run 2026-12-26-qmb-chain, again in runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix); qm: SIGNOFF PASS, 30 checks (run 2026-12-26-qm-scanfix, run again on the same build after its stale pending rows were removed; the run inside `make signoff` read SIGNOFF FAIL on those rows alone) | runs/2026-12-26-qm-scanfix.rst |
 
 ## Release 1.0
 
-Release 1.0 has not been made. It will be the commit whose clean `make signoff` gives SIGNOFF PASS at both levels with every check of the project passing, or, for a target that three well-founded attempts have missed, the commit of the best run with those misses listed, and `signoff run signoff/qmb.toml --release` and `signoff run signoff/qm.toml --release` on that run. It will contain the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty, SPEF at each corner, SDC of each mode and the partition's budget SDC, listed with their sha256 sums in `build/handoff/manifest.tsv`. To rebuild it, run `make signoff` in a clean checkout with `build/` empty; it rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels.
+Release 1.0 has not been made. It will be the commit whose clean `make signoff` gives SIGNOFF PASS at both levels with every check of the project passing, or, for a target that three well-founded attempts have missed, the commit of the best run with those misses listed, and `signoff run signoff/qmb.toml --release` and `signoff run signoff/qm.toml --release` on that run. It will contain the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty, SPEF at each corner, SDC of each mode and the partition's budget SDC, listed with their sha256 sums in `build/handoff/manifest.tsv`. To rebuild it, run `make signoff SIGNOFF_FLAGS='--release --record'` in a clean checkout with `build/` empty; it rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels.
 
 ## RTL freeze
 
@@ -84,10 +84,10 @@ The project needs the tools installed on its build machine: the `signoff` comman
 | `make sim` | the testbench's runs on the RTL with Verilator |
 | `make model` | the Murphi protocol models and their mutants (outside CI) |
 | `make qmb-final`, `make qm-final` | each level to GDS (`qmb-place`, `qm-place` and the other stages alone) |
-| `make qm-eco` | the ECO stage on the top's routed database (`flow/qm/eco.tcl`): scan input buffers, clock leaves split where their far sinks break the clock-pin slew limit, slew, setup and hold repair on extracted parasitics, the router's leftover violations routed again, in two rounds of repair and detailed routing; `make qm-final QM_ECO=1` puts it ahead of the final stage. Its detailed routing has not yet run to the end |
+| `make qm-eco` | the ECO stage on the top's routed database (`flow/qm/eco.tcl`), part of `make signoff`: it extracts the routes and reads setup and hold at SS and FF, clock-pin slew at TT, slew and capacitance, the router's leftover violations and the chain inputs' port buffers, and passes the database on unchanged when nothing misses. Otherwise it buffers chain inputs, splits clock leaves whose far sinks break the clock-pin slew limit, repairs slew, setup and hold on extracted parasitics and routes the changed nets and the router's leftover violations again, in two rounds. `QM_ECO_FORCE=1` makes it edit in any case, and `QM_ECO=0` leaves it out |
 | `make qmb-abstract` | the partition's LEF and Liberty views, one corner a session, from its routed database; the LEF's supply straps are written as 5.4 um segments (see the plan, Power) |
 | `make qm-bumps` | the bumps' feed points from the top's floorplan into `signoff/qm_bumps.toml`, which the top's sign-off reads as its supply sources |
-| `make signoff` | every level to GDS, `signoff run` on `qmb` beside the top's flow and then on `qm`, the hand-off views in `build/handoff`, and the checks across the levels below |
+| `make signoff` | every level to GDS, `signoff run` on `qmb` beside the top's flow and then on `qm`, the hand-off views in `build/handoff`, and the checks across the levels below; `SIGNOFF_FLAGS='--release --record'` makes both levels' runs release runs that record their figures in `runs/signoff.csv` |
 | `make scan-shift`, `make reset-xsim` | the scan shift simulation through every chain, and the four-state reset simulation in Icarus |
 | `make flat-cases` | the flat checks on their bad inputs in `tests/cases/`, each of which must fail |
 | `make proof-dequeue`, `make proof-dequeue-cases` | the formal proof (SBY, abc pdr and k-induction) that a head-table register read is never pending before the sweep ends, and its two bad inputs in `tests/cases/`, on which it must fail (outside CI) |
@@ -112,17 +112,17 @@ Each level's sign-off run judges that level alone. `make signoff` builds the par
 | `make qm-bumps-check` | the bumps' feed points in `signoff/qm_bumps.toml`, which the top's sign-off reads, against a fresh floorplan | equal |
 | `make handoff` | GDS of the whole block and of the partition, the flat netlist (one `read_verilog`), each level's netlist, LEF and Liberty (SS, FF, TT), SPEF at SS, TT and FF, SDC of each mode and the partition's budget SDC, in `build/handoff` with a manifest of sha256 sums; the flat checks read their netlist and SPEF from it | every view written and listed |
 
-Neither SDC limits clock-path slew, so that has no check of its own. `make flat-cases` runs the flat checks on their bad inputs. On the routed top of run 2026-12-26-qm-trunk with the partition's run 5, `make signoff-flat-timing`, `make signoff-clock-tree`, `make signoff-ir`, `make signoff-slvt`, `make signoff-utilization` and `make signoff-bus-plan` pass, and so do `make scan-shift` and `make reset-xsim`, all run from a worktree at `0c54444`, before `make handoff` joined the chain. `make handoff` itself has run on the saved run 2026-12-25-qm-grid only.
+Neither SDC limits clock-path slew, so that has no check of its own. `make flat-cases` runs the flat checks on their bad inputs. `make signoff` ran every check above on run 2026-12-26-qm-scanfix; all pass but `make signoff-clock-tree` (spread 110 ps, see Open items).
 
 ## Open items
 
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
-- The top's written netlist joins `scan_out[0]` and `egr_cell[0]`'s output path: the scan chain's reordering at the tree stage moved the scan-out port off its old net, which kept the port's name, and the netlist writer then declares a wire of the port's name beside the port. Sign-off's `structure`, `equiv` and `rtl` fail on it in run 2026-12-26-qm-make, the flat timing and clock-tree checks end in ERROR (drivers without parasitics), and the scan shift simulation reads chain 0 through the wrong net; `flow/qm/scan_reorder.tcl` now renames that net, which needs a run from the clock tree stage.
-- Detailed routing of the top takes 2 h 47 min on 15 threads (run 2026-12-26-qm-make), most of it in the first three passes (26,428, 5,094 and 4,400 violations). Padding the victim selection's cells cut those counts by 10 to 17% against run 2026-12-26-qm-trunk, which is not enough for the hour that closure asks for.
+- The clock insertion across both levels spreads over 110 ps at SS against 100 ps (`make signoff-clock-tree` on run 2026-12-26-qm-scanfix), though it stays under the 595 ps cap. Three of the top's registers arrive 381 to 388 ps (`u_dequeue/req_queue[6]`, `u_victim/w_admit_unlink`, `g_station[0].u_station/part_lw_valid`), more than 100 ps before the partitions' latest SRAM clock (491 ps); every other sink lies within 100 ps. The tree stage read 410.5 to 497.4 ps on estimates. Run 2026-12-26-qm-trunk, before the leaf step of `flow/qm/clock_leaves.tcl`, read 407 to 493 ps. Each of the three hangs on a net of the tree's fourth level beside the leaf buffers that it feeds, so it has one buffer fewer from the clock than the registers around it (runs/2026-12-26-qm-scanfix.rst); the fix belongs in the tree stage.
+- Detailed routing of the top takes 2 h 47 min on 15 threads (run 2026-12-26-qm-make), most of it in the first three passes (26,428, 5,094 and 4,400 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst).
 - Hold at FF is +7.9 ps in func and +6.3 ps in shift at the top (run 2026-12-26-qm-make) and +5.9 ps in the rebuilt partition.
-- The ECO stage (`make qm-eco`, `flow/qm/eco.tcl`) has run every step but detailed routing on run 2026-12-25-qm-grid. Each of its two detailed routings of the top needs about 30 GB, so it stays out of the chain unless `QM_ECO=1` is given.
-- Run 2026-12-26-qm-make was made by `make signoff` in a build folder that held the partition's stages, so it is not the clean run that release 1.0 needs. Its top took 3 h 49 min from synthesis to GDS and 33 min of sign-off; the partition took about 80 min in run 2026-12-26-qmb-chain (detailed routing 58 min on 6 threads), so a clean `make signoff` is about six hours by these figures. The checks across the levels in the targets table are from run 2026-12-26-qm-trunk until they are run on this run.
+- The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On the routed database of run 2026-12-26-qm-make it read the sign-off's slack and stood down in about 6 minutes, and with a router report of 6 violations put in place it went on to edit (runs/2026-12-26-chain.rst). Its edits and their detailed routing have not yet run to the end: a forced trial on the routed database of run 2026-12-26-qm-scanfix reached the first round's detailed routing (5 cells added, 10 nets to route again) beside the top's sign-off, where the out-of-memory killer ended it with 26.8 GB resident.
+- No clean `make signoff` has been run. The partition's routing now takes 15 threads, which gives the same layout in 39 minutes beside the top's router against 56 minutes alone on 6 threads, and its views are written once per chain (runs/2026-12-26-chain.rst). By the stage times of runs 2026-12-26-qmb-chain, 2026-12-26-qm-make and the trials, a clean `make signoff` takes about 5 h 30 min, against about five hours asked for; the top's detailed routing is half of it.
 - The top's IR drop is an estimate between two bounds. The partition's abstract gives its supply straps as 5.4 um segments (plan, Power), since the top's grid analysis draws a block's current at the centre of each pin shape. With the segments the top reads 1.67% on VDD (sign-off of run 2026-12-25-qm-grid); with whole straps it put the partition's 41.7 mW on one line across its middle and read 3.91% (grid trial in runs/2026-12-25-qm-grid.rst). The partition's cells draw their current along the whole strap, so the segmented figure is the nearer one, and 3.91% is the upper bound.
 - The RTL changes after freeze moved the top's mutant sample. A phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its survivors. Another was the never-true term of `qm_dequeue`, removed with this finding as its reason (see RTL freeze); its place in the sample went to a bit of the dequeue count, which the `core_reset` run catches, and the top now catches 27 of 30. The other three survivors cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The hash bits are the flow hash that the specification gives the shadow buffer, so they stay.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
