@@ -101,6 +101,99 @@ proc clock_leaf_centroid { sinks } {
   return [list [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]]
 }
 
+# SINKS BESIDE TREE BUFFERS
+# The builder can leave a register on a net of the tree that also feeds
+# buffers of the next level. Such a register is clocked one buffer earlier
+# than its neighbours: in run 2026-12-26-qm-scanfix three top registers on
+# fourth-level nets (clknet_4_*__leaf_clk_regs) arrived at 381 to 388 ps at
+# SS, against 407 ps and later for every other sink, and set the spread
+# across the levels to 110 ps. Each such register moves to the nearest leaf
+# that the same net feeds (a buffer whose loads are all clock pins), so that
+# it has as many buffers from the clock pin as that leaf's registers. The
+# splits below then hold the leaves that grew to the slew and span bounds.
+proc clock_register_pin { iterm } {
+  set master [[$iterm getInst] getMaster]
+  return [expr { ([string match {SDF*} [$master getName]] || [string match {DFF*} [$master getName]]) \
+    && [[$iterm getMTerm] getName] eq "CLK" }]
+}
+
+# Registers on nets that also feed a cell of the tree (a buffer, an inverter
+# or a clock gate), as a list of {net register-pins tree-cell-pins}. A net
+# that clocks a register is a net of the tree.
+proc clock_mixed_nets {} {
+  set mixed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set registers {}
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver || ![$iterm isInputSignal] || [string match {clkload*} [[$iterm getInst] getName]] } {
+        continue
+      }
+      if { [clock_register_pin $iterm] } {
+        lappend registers $iterm
+      } elseif { [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]] } {
+        lappend cells $iterm
+      }
+    }
+    if { [llength $registers] > 0 && [llength $cells] > 0 } {
+      lappend mixed [list $net $registers $cells]
+    }
+  }
+  return $mixed
+}
+
+set leaf_leaves [clock_leaf_nets]
+set moved_registers 0
+set stranded_registers 0
+foreach entry [clock_mixed_nets] {
+  lassign $entry net registers cells
+  # The leaves among the net's loads.
+  set leaf_buffers {}
+  foreach iterm $cells {
+    set inst [$iterm getInst]
+    if { ![string match {BUF*} [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if { $output ne "NULL" && [lsearch -exact $leaf_leaves $output] >= 0 } {
+      lappend leaf_buffers $inst
+    }
+  }
+  if { [llength $leaf_buffers] == 0 } {
+    incr stranded_registers [llength $registers]
+    puts "clock sinks: [llength $registers] registers on [$net getName] beside [llength $cells] tree cells and no leaf buffer; left"
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach inst $leaf_buffers {
+      lassign [$inst getLocation] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    set leaf [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved_registers
+    puts [format "clock sinks: %s from %s to leaf %s (%s) %.1f um away" \
+      [[$iterm getInst] getName] [$net getName] [$leaf getName] [[$best getMaster] getName] \
+      [expr { double($best_distance) / $leaf_units }]]
+  }
+}
+puts "clock sinks: $moved_registers registers moved from nets beside tree buffers to a leaf, $stranded_registers left"
+if { $stranded_registers > 0 } {
+  utl::error FLW 936 "clock sinks: $stranded_registers registers beside tree cells without a leaf buffer on their net"
+}
+
 set leaf_splits 0
 set leaf_count 0
 for { set round 1 } { $round <= $::env(CLOCK_LEAF_ROUNDS) } { incr round } {
@@ -177,3 +270,11 @@ foreach net [clock_leaf_nets] {
 }
 puts [format "clock leaves: %d splits; %d leaves still over %.0f ps at SS on estimates, worst leaf %.1f ps" \
   $leaf_splits $leaf_over $leaf_slew_limit $leaf_worst]
+set mixed_left 0
+foreach entry [clock_mixed_nets] {
+  incr mixed_left [llength [lindex $entry 1]]
+}
+puts "clock sinks: $mixed_left registers beside tree cells after the splits"
+if { $mixed_left > 0 } {
+  utl::error FLW 937 "clock sinks: $mixed_left registers still share a net with tree cells"
+}
