@@ -49,9 +49,15 @@ signoff-build:
 # LEVELS
 # The partition runs first, since the top's levels check reads its verdict.
 # OPEN and FAIL are kept in the log and end the step with an error. A release
-# is built with SIGNOFF_FLAGS='--release --record', so that the levels' runs
-# of the chain are the release runs and write their figures to runs/signoff.csv.
+# is built with SIGNOFF_FLAGS=--release, so that the levels' runs of the chain
+# are the release runs. A release run compares its figures with
+# runs/signoff.csv, so signoff refuses --record beside --release: after a change
+# that moves the figures, they are recorded in a run of their own
+# (signoff run signoff/NAME.toml --record) and the file committed first.
 SIGNOFF_FLAGS ?=
+ifneq ($(and $(filter --release,$(SIGNOFF_FLAGS)),$(filter --record,$(SIGNOFF_FLAGS))),)
+$(error SIGNOFF_FLAGS: signoff takes --release and --record only in runs of their own)
+endif
 signoff-qmb signoff-qm: signoff-%:
 	@mkdir -p $(CHECKS_OUT)
 	$(if $(filter 1,$(SIGNOFF_$*_DONE)),,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$*.toml 2>&1 | tee $(CHECKS_OUT)/signoff_$*.log)
