@@ -3,7 +3,7 @@ Nemertean-QM integration notes
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s pipeline, and a 12.8 Tb/s switch carries eight of them. Each is delivered as one hardened block, ``qm``, which holds four placed copies of the hardened partition ``qmb``. The ingress buffer writer sits on its west edge, the egress scheduler on its east edge and the APB host on its south edge. The ports, registers and resets are specified in the interface note. The floorplan, clocking, power feed and budgets are derived in the plan.
 
-The figures below come from the routed top of run 2026-12-26-qm-scanfix, which ``make signoff`` built against the partition of run 2026-12-26-qmb-chain, and each names its run. That run repeats the layout of run 2026-12-26-qm-make with one scan net renamed, so the top's sign-off figures of the two runs are equal, and figures named after run 2026-12-26-qm-make hold for both. The block is not signed off, so a release run will replace them.
+The figures below come from the release run (run 2026-12-26-release), which rebuilt both levels from an empty build at commit ``c6f33f2``, and each names its run. The release run rebuilt the same partition as run 2026-12-26-qmb-chain, with the same final DEF and views, so the partition's figures still name that run. Both levels pass their release sign-off on this run, so the block is signed off.
 
 Neighbours
 ----------
@@ -27,19 +27,19 @@ The resets follow the interface note (Resets). For the chip this means:
 - Both clocks must run during every reset. The resets can be asserted together or apart, and released in either order.
 - ``rst_n`` must stay low for at least four ``clk`` and four ``pclk`` cycles, and ``presetn`` for at least four ``pclk`` and four ``clk`` cycles (the interface note, Resets, Minimum lengths).
 - The resets are asserted asynchronously at the pins. The block releases each one through two-stage synchronizers in both of its clock domains, so the chip adds no synchronizer of its own. The chip drives one ``rst_n``, and the block passes the synchronized core reset to its partitions itself.
-- ``ing_desc_ready`` rises 136 ``clk`` cycles (``SWEEP_CYCLES``) after the first edge at which ``rst_n`` is seen high, and the 16 dequeue credits follow (the interface note, Resets, Core reset alone). The workload run of the sign-off of run 2026-12-25-qm-grid measured the sweep at 136 cycles.
+- ``ing_desc_ready`` rises 136 ``clk`` cycles (``SWEEP_CYCLES``) after the first edge at which ``rst_n`` is seen high, and the 16 dequeue credits follow (the interface note, Resets, Core reset alone). The workload run of the sign-off of run 2026-12-26-release measured the sweep at 136 cycles.
 - ``test_mode`` is held low in functional operation. When it is high, the synchronizers are bypassed and both resets act straight from their pins, so scan controls every reset.
 
-The flight from each reset pin is bounded at 1.0 ns, to the first synchronizer stage in ``func`` and to every reset flop in ``shift``. In the sign-off of run 2026-12-26-qm-make the bound on ``rst_n`` in ``shift`` is the worst ``shift`` path at SS, and it holds with +90.6 ps (into ``u_victim/g_queue[4].high[4]``). That report names no other reset path. The other three were last read in the sign-off of run 2026-12-25-qm-grid at SS, with +852.0 ps for ``rst_n`` and +857.2 ps for ``presetn`` in ``func``, and +730.6 ps for ``presetn`` in ``shift``.
+The flight from each reset pin is bounded at 1.0 ns, to the first synchronizer stage in ``func`` and to every reset flop in ``shift``. The timing logs of the sign-off of run 2026-12-26-release give the worst path into every register. At SS the bound holds with +878.3 ps for ``rst_n`` and +911.7 ps for ``presetn`` in ``func``, and with +127.5 ps for ``rst_n`` and +772.2 ps for ``presetn`` in ``shift``. The ``rst_n`` path in ``shift`` (into ``u_admit/admitted_last[40]``) is the worst ``shift`` path at SS.
 
-``make reset-xsim`` holds both resets low for four ``pclk`` cycles from an unknown start, releases them together, and checks the 400 ``clk`` cycles that follow. On the routed netlists of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain it passed, with no control output unknown after the resets. On run 2026-12-25-qm-grid the same check read ``ID`` as 0x514D0001 after the sweep.
+``make reset-xsim`` holds both resets low for four ``pclk`` cycles from an unknown start, releases them together, and checks the 400 ``clk`` cycles that follow. On the routed netlists of run 2026-12-26-release it passed, with no control output unknown in 400 ``clk`` and 42 ``pclk`` cycles, and it read ``ID`` as 0x514D0001 after the sweep.
 
 Port timing
 -----------
 
 The sign-off limits of the top set these budgets. Each delay counts from the mean clock arrival at the block's port registers, so the neighbours' share includes the chip's wire to the pins and the skew between the neighbours and that mean. Every minimum delay is zero. Inputs are driven by a BUFx4_ASAP7_75t_L and every output drives 10 fF. The clock uncertainty is 32 ps for setup and 8 ps for hold.
 
-The slack columns are the worst path at each group of ports, setup at SS and hold at FF. Figures in plain type are from the sign-off of run 2026-12-26-qm-make. Its report names only the worst path of each kind in each mode and corner, so the figures in italics are the last ones read group by group, in the sign-off of run 2026-12-25-qm-grid. On run 2026-12-26-qm-make every path in ``func``, ports included, keeps at least +37.8 ps of setup at SS and +7.9 ps of hold at FF.
+The slack columns are the worst path at each group of ports, setup at SS and hold at FF. Figures in plain type are from the sign-off of run 2026-12-26-release, whose timing logs give the slack at every output but only the worst path into each register. The input figures in italics are therefore the last ones read group by group, in the sign-off of run 2026-12-25-qm-grid. The input hold in ``shift`` is the worst hold path of that mode on run 2026-12-26-release. On that run every path in ``func``, ports included, keeps at least +21.4 ps of setup at SS and +8.2 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -57,36 +57,36 @@ The slack columns are the worst path at each group of ports, setup at SS and hol
      - ``core``
      - 430 ps
      - *+91.2 ps*
-     - +280.2 ps
+     - +284.3 ps
      - *+10.9 ps*
-     - *+38.5 ps*
+     - +55.8 ps
    * - ``egr_*``
      - ``func``
      - ``core``
      - 530 ps
      - *+239.5 ps*
-     - *+316.4 ps*
+     - +290.6 ps
      - *+24.2 ps*
-     - *+37.9 ps*
+     - +53.8 ps
    * - ``apb_*``
      - ``func``
      - ``pclk``
      - 4.5 ns
      - *+5,184.5 ps*
-     - *+5,319.1 ps*
+     - +5,323.7 ps
      - *+18.9 ps*
-     - +46.5 ps
+     - +46.3 ps
    * - every port
      - ``shift``
      - ``core`` or ``pclk``
      - 3.0 ns
      - *+6,454.2 ps*
-     - +6,533.3 ps
-     - +6.3 ps
-     - +46.5 ps
+     - +6,528.3 ps
+     - +6.2 ps
+     - +46.3 ps
 
-- On run 2026-12-26-qm-make the worst output for setup at SS is ``ing_desc_ready``, and the worst output for hold at FF is ``apb_prdata[30]`` in both modes, so every other output keeps at least those figures. The worst ``shift`` output is ``scan_out[1]``. At TT and FF the worst setup path of the whole block starts at ``ing_desc_valid``. On run 2026-12-25-qm-grid the worst input path at SS ran from ``ing_desc_valid`` to the enable of the ingress clock gate.
-- The thinnest input hold on run 2026-12-26-qm-make is in ``shift``, from ``scan_in[0]`` into the scan input of a ``u_apb`` register. In ``func`` it was from ``ing_desc`` into the sampler's hash register on run 2026-12-25-qm-grid. The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
+- On run 2026-12-26-release the worst output for setup at SS is ``ing_desc_ready``, and the worst output for hold at FF is ``apb_prdata[30]`` in both modes. The worst ``shift`` output is ``scan_out[1]``. At TT and FF the worst setup path of the whole block starts at ``ing_desc_valid``. On run 2026-12-25-qm-grid the worst input path at SS ran from ``ing_desc_valid`` to the enable of the ingress clock gate.
+- The thinnest input hold on run 2026-12-26-release is in ``shift``, from ``scan_in[0]`` into the scan input of a ``u_apb`` register. In ``func`` it was from ``ing_desc`` into the sampler's hash register on run 2026-12-25-qm-grid. The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
 - ``scan_out`` is sampled only in ``shift``, so it has no budget in ``func``.
 - The budgets between the top and its partitions are internal to the block, and they are handed over with the bus plan (the plan, Budgets and Bus plan).
 
@@ -95,7 +95,7 @@ Clock insertion
 
 Insertion from ``clk`` is capped at 595 ps across both levels, with a spread within 100 ps (the plan, Clocking). ``make signoff-clock-tree`` times the flat design on extracted parasitics, late, in ``func``, and reads every register and macro clock pin. The clock enters at ``clk`` in the south channel, runs up a trunk to the centre of the band and reaches the four partitions through an H of equal branches, and the top's own tree hangs on the same centre buffer.
 
-.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-26-qm-scanfix, with run 2026-12-26-qmb-chain for the partition)
+.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-26-release)
    :header-rows: 1
 
    * - Sinks
@@ -104,27 +104,27 @@ Insertion from ``clk`` is capped at 595 ps across both levels, with a spread wit
      - FF
    * - the top's own registers and SRAMs
      - 7,595
-     - 381 to 464 ps
-     - 246 to 296 ps
+     - 410 to 466 ps
+     - 260 to 298 ps
    * - each of ``u_qmb0`` to ``u_qmb3``
      - 1,963
-     - 444 to 491 ps
-     - 268 to 302 ps
+     - 445 to 493 ps
+     - 268 to 303 ps
    * - all sinks
      - 15,447
-     - 381 to 491 ps, spread 110 ps
-     - 246 to 302 ps, spread 56 ps
+     - 410 to 493 ps, spread 84 ps
+     - 260 to 303 ps, spread 44 ps
 
-The cap holds at both corners, and the spread holds at FF but not at SS, where it is 110 ps. Three of the top's registers arrive more than 100 ps before the latest sink, a write clock of a partition's link memory at 491 ps: ``u_dequeue/req_queue[6]`` at 380.8 ps, ``u_victim/w_admit_unlink`` at 382.0 ps and ``g_station[0].u_station/part_lw_valid`` at 388.0 ps. Every other sink lies within 100 ps. Each of the three hangs on a net of the tree's fourth level beside the leaf buffers that the net feeds, with one buffer fewer from the clock than the registers around it. The tree stage read both levels at 410.5 to 497.4 ps at SS on placement parasitics. On run 2026-12-26-qm-trunk, before the tree stage split the widest gated leaves, the routed figure was 407 to 493 ps (86 ps), and on run 2026-12-25-qm-grid, before the trunk, 117 ps.
+The cap and the spread hold at both corners. At SS the earliest sink is ``u_dequeue/busy[29]`` at 409.7 ps and the latest a write clock of a partition's link memory at 493.3 ps, a spread of 83.6 ps. On run 2026-12-26-qm-scanfix the spread at SS was 110 ps, because three of the top's registers (``u_dequeue/req_queue[6]``, ``u_victim/w_admit_unlink`` and ``g_station[0].u_station/part_lw_valid``) hung on nets of the tree's fourth level beside the leaf buffers that those nets feed, with one buffer fewer from the clock than the registers around them. The tree stage now moves such a register to the nearest leaf buffer of its net, and in run 2026-12-26-release it moved those three. It read both levels at 437.1 to 497.4 ps at SS on placement parasitics. On run 2026-12-26-qm-trunk, before the tree stage split the widest gated leaves, the routed figure was 407 to 493 ps (86 ps), and on run 2026-12-25-qm-grid, before the trunk, 117 ps.
 
-The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the sign-offs of runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix the mean at the 133 ``clk`` port registers is 409.7 ps at SS, 314.3 ps at TT and 259.4 ps at FF, and those registers lie within 52.5 ps of it at SS, against the sign-off's limit of 53.35 ps. This is the passing item with the least margin. The 77 ``pclk`` port registers have a mean of 134.0 ps at SS and lie within 5.1 ps of it. The slew at the top's 7,676 clock pins is at most 51.5 ps at TT (``u_victim/g_queue[48].high[9]``), so none is over ASAP7's 60 ps. Run 2026-12-26-qm-trunk had read up to 90.2 ps at 14 pins.
+The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the sign-off of run 2026-12-26-release the mean at the 133 ``clk`` port registers is 410.6 ps at SS, 314.8 ps at TT and 259.7 ps at FF, and those registers lie within 20.2 ps of it at SS, against the sign-off's limit of 53.35 ps. The 77 ``pclk`` port registers have a mean of 134.1 ps at SS and lie within 5.1 ps of it. The slew at the top's 7,676 clock pins is at most 54.2 ps at TT (``u_victim/g_queue[20].high[8]``), so none is over ASAP7's 60 ps. Run 2026-12-26-qm-trunk had read up to 90.2 ps at 14 pins.
 
 Latency and throughput
 ----------------------
 
 The top-level testbench measures both loops at the pins and the sustained rates. Its workload run offers one descriptor and one dequeue request every cycle over 32 queues, so each queue is asked at most once in 32 cycles and its own unlink loop is hidden. The rates are counted over a steady window of 3,000 cycles. Admission is the time from the cycle in which a descriptor is taken (``ing_desc_valid`` and ``ing_desc_ready`` high) to its ``ing_adm_valid`` pulse, and the reference model fails the run if any descriptor's latency exceeds 14 cycles or differs from the first one's. The head unlink is the spacing of the ``egr_cell_valid`` pulses of two requests for one queue sent in consecutive cycles and both answered with a cell, taken over every such pair. A phase of the run offers 40 one-cell packets to queue 100 and then requests it 30 times back to back to make these pairs.
 
-.. list-table:: Workload run (sign-off of run 2026-12-26-qm-make)
+.. list-table:: Workload run (sign-off of run 2026-12-26-release)
    :header-rows: 1
 
    * - Figure
@@ -166,7 +166,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
      - 5 each
      - one bit a chain
 
-.. list-table:: Chains (make scan-shift on the routed netlists of run 2026-12-26-qm-scanfix and run 2026-12-26-qmb-chain)
+.. list-table:: Chains (make scan-shift on the routed netlists of run 2026-12-26-release)
    :header-rows: 1
 
    * - Chain
@@ -185,17 +185,17 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
 To shift the chains:
 
 - Hold ``test_mode`` and ``scan_en`` high, and ``rst_n`` and ``presetn`` high, for the whole shift. With ``test_mode`` high a reset pin acts straight on the flops.
-- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. Chain 0 shifted correctly with the clocks together and with either one 2.5 ns late on run 2026-12-26-qm-scanfix, because the lockup latch holds the bit between its two segments.
+- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. Chain 0 shifted correctly with the clocks together and with either one 2.5 ns late on run 2026-12-26-release, because the lockup latch holds the bit between its two segments.
 - ``scan_in[0]`` is captured by a ``pclk`` flop and ``scan_out[0]`` is launched by a ``clk`` flop. Chains 1 to 4 are on ``clk`` alone.
 - The scan flop of ASAP7 (SDFH) has only a QN output, so every flop inverts and the lockup latch does not. All five chains have an odd length and invert end to end, and the pattern generator must model that.
 - No chain ends on the first stage of a synchronizer. Chain 0's order in the final netlist differs from the placed one, because the ``clk`` segment is reordered after the tree is built.
 
-``make scan-shift`` shifts twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late). On the routed netlists of run 2026-12-26-qm-scanfix and run 2026-12-26-qmb-chain it found every chain at its length and inverting, with no wrong bit in any run.
+``make scan-shift`` shifts twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late). On the routed netlists of run 2026-12-26-release it found every chain at its length and inverting, with no wrong bit in any run.
 
 Supply
 ------
 
-Both rails are fed from bumps on M9 with 16 um pads, 45 um apart on each rail, the VSS array offset by half a pitch in both directions (the plan, Power). Each bump feeds every M9 strap of its net under its pad, at ten points 1.6 um apart along the pad's height. ``flow/qm/bumps.tcl`` places them from the floorplan, ``make qm-bumps`` writes the feed points to ``signoff/qm_bumps.toml``, where the top's sign-off reads them as its sources, and ``make qm-bumps-check`` finds that copy equal to the floorplan of run 2026-12-25-qm-grid. The sign-off of run 2026-12-26-qm-make fed its static drop analysis from the 630 points of each rail in that file.
+Both rails are fed from bumps on M9 with 16 um pads, 45 um apart on each rail, the VSS array offset by half a pitch in both directions (the plan, Power). Each bump feeds every M9 strap of its net under its pad, at ten points 1.6 um apart along the pad's height. ``flow/qm/bumps.tcl`` places them from the floorplan, ``make qm-bumps`` writes the feed points to ``signoff/qm_bumps.toml``, where the top's sign-off reads them as its sources, and ``make qm-bumps-check`` finds that copy equal to the floorplan of run 2026-12-26-release. The sign-off of run 2026-12-26-release fed its static drop analysis from the 630 points of each rail in that file.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +223,8 @@ The M8 and M9 straps are 1.6 um wide, each net at 5.4 um, and via stacks join M8
 
    * - Rail
      - Partition (run 2026-12-26-qmb-chain)
-     - Top (run 2026-12-26-qm-make)
-     - Sum (``make signoff-ir``, run 2026-12-26-qm-make)
+     - Top (run 2026-12-26-release)
+     - Sum (``make signoff-ir``, run 2026-12-26-release)
      - Limit
    * - VDD
      - 0.187%
@@ -249,24 +249,24 @@ The block uses every layer up to M9 over its whole die, so the chip routes nothi
 
    * - Layer
      - Use over the block
-     - Routed wire, top (run 2026-12-26-qm-make)
+     - Routed wire, top (run 2026-12-26-release)
    * - M1, M2
      - cell pins and supply rails at both levels, and signals on M2
-     - none on M1, 97,709 um on M2
+     - none on M1, 97,973 um on M2
    * - M3, M4
      - signals at both levels, over a partition only the partition's own wires, and the ``egr_*`` pins on M4
-     - 184,627 and 136,850 um
+     - 184,940 and 137,734 um
    * - M5
      - signals at both levels, the top's straps at 5.4 um, each partition's supply straps and pins, and the south-edge pins (``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` and the test ports)
-     - 116,041 um
+     - 115,842 um
    * - M6, M7
      - the top's signals, the only layers on which top buses cross a partition, and the ``ing_*`` pins on M6
-     - 61,575 and 18,059 um
+     - 60,492 and 18,419 um
    * - M8, M9
      - the supply mesh over the whole die, with the bumps on M9
      - supply only
 
-The sign-off of run 2026-12-26-qm-make finds no net above M7, and that of run 2026-12-26-qmb-chain none above M5 in the partition.
+The sign-off of run 2026-12-26-release finds no net above M7, and that of run 2026-12-26-qmb-chain none above M5 in the partition.
 
 Hand-off views
 --------------
@@ -281,33 +281,31 @@ The block is handed over as the views below. Each Liberty view is written in a s
      - State
    * - GDS
      - ``qm/qm.gds`` with its four partitions, ``qmb/qmb.gds``
-     - ``qm`` from run 2026-12-26-qm-make, with no router violation, no DRC marker outside the rules that stock blocks also break, and LVS clean, and ``qmb`` from run 2026-12-26-qmb-chain
+     - both from run 2026-12-26-release, ``qm`` with no router violation, no DRC marker outside the rules that stock blocks also break, and LVS clean
    * - LEF
      - ``qm/qm.lef`` for the chip, with every M9 strap in its supply pin, and ``qmb/qmb.lef`` for the top
-     - ``qm`` written from the routed database of run 2026-12-26-qm-make, and ``qmb`` from the views of run 2026-12-26-qmb-chain
+     - ``qm`` written from the routed database of run 2026-12-26-release, and ``qmb`` from the views of run 2026-12-26-qmb-chain, which the release run rebuilt unchanged
    * - Liberty
      - ``qm/qm_slow.lib``, ``qm_typical.lib``, ``qm_fast.lib`` and the same three of ``qmb``
-     - ``qm`` written from the routed database of run 2026-12-26-qm-make with its extracted parasitics and the partition's views, and ``qmb`` from run 2026-12-26-qmb-chain with extracted parasitics and its built tree
+     - ``qm`` written from the routed database of run 2026-12-26-release with its extracted parasitics and the partition's views, and ``qmb`` from run 2026-12-26-qmb-chain with extracted parasitics and its built tree
    * - netlist
      - ``qm/qm.v`` (the top, partitions as blocks), ``qm/qm_flat.v`` (with the four copies) and ``qmb/qmb.v``
-     - routed, as the sign-off runs of run 2026-12-26-qm-make and run 2026-12-26-qmb-chain wrote them
+     - routed, as the release sign-offs of both levels in run 2026-12-26-release wrote them
    * - SPEF
      - ``qm_SS.spef``, ``qm_TT.spef``, ``qm_FF.spef`` and the same three of ``qmb``
      - from the same sign-off runs
    * - SDC
      - ``qm_func.sdc``, ``qm_shift.sdc``, ``qmb_func.sdc``, ``qmb_shift.sdc``, and ``qmb/qmb_budgets.sdc``
-     - the constraints of each mode, and the partition's final SDC of run 2026-12-26-qmb-chain with its port budgets
+     - the constraints of each mode, and the partition's final SDC of run 2026-12-26-release with its port budgets
    * - partition budgets and bus plan
      - the plan, Budgets and Bus plan
-     - bus plan held to the layout of run 2026-12-26-qm-make by ``make signoff-bus-plan``
+     - bus plan held to the layout of run 2026-12-26-release by ``make signoff-bus-plan``
 
-``make handoff`` wrote these 24 views and a manifest (``manifest.tsv``) on run 2026-12-26-qm-scanfix, and the flat checks read their netlist and parasitics from them.
+``make handoff`` wrote these 24 views and a manifest (``manifest.tsv``) on run 2026-12-26-release, and the flat checks read their netlist and parasitics from them.
 
 Open items
 ----------
 
-The block is not signed off. The partition passes its whole sign-off (SIGNOFF PASS with 29 checks, run 2026-12-26-qmb-chain), and passed it again beside the top's flow in runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix. On run 2026-12-26-qm-scanfix the top passes every check of its sign-off, and ``structure``, ``equiv`` and ``rtl`` fail only on their pending rows from the run before, which held nothing any more (run again on the same build without those rows, it gives SIGNOFF PASS with 30 checks). Flat timing passes in both modes at SS and FF (func +38 ps setup at SS, +8 ps hold at FF; shift +91 ps and +6 ps), and so do the IR sum (1.860% on VDD and 1.775% on VSS), the SLVT share (19.8% in the top and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan, the scan shift and the four-state reset.
+The block is signed off at both levels on run 2026-12-26-release. The partition's release sign-off gives SIGNOFF PASS with 29 checks, and the top's gives SIGNOFF PASS with 30 checks. Flat timing passes in both modes at SS and FF (``func`` +21.4 ps of setup at SS and +6.4 ps of hold at FF, ``shift`` +127.5 ps and +6.2 ps), and so does the clock insertion across both levels (409.7 to 493.3 ps at SS, a spread of 83.6 ps). The SLVT share (19.8% in the top, 7.9% in the partition and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan, the bump check, the scan shift, the four-state reset and the static drop of both levels added (1.860% on VDD and 1.775% on VSS) pass on the same run.
 
-- The clock insertion across both levels spreads over 110 ps at SS, against 100 ps, on three of the top's registers (see Clock insertion). It stands in ``signoff/pending``.
-- No clean ``make signoff`` has been run yet, so there is no release run.
-- The ECO stage is part of ``make signoff`` and edits only where the extracted routes miss. On this layout it found no miss. Its edits and their detailed routing have not yet run to the end.
+- The ECO stage is part of ``make signoff`` and edits only where the extracted routes miss. On the release run it read +21.45 ps of setup and +8.19 ps of hold in ``func`` and no clock pin over 60 ps at TT, so it made no edit. Its edits and their detailed routing have not yet run to the end.

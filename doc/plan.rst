@@ -384,9 +384,9 @@ Bus plan
      - M6/M7
      - 1
 
-``make signoff-bus-plan`` holds this table to the routed top. On run 2026-12-26-qm-make, with the partition of run 2026-12-26-qmb-chain, it passes. Every bus has its planned width at each of the four copies, one cycle from the station register to the partition's edge register, and no top wire below M6 over a partition. In the band the router also uses M2 to M5. The wire of each bus is summed over its bits, and the table gives the copy with the least and the copy with the most. The wire by bus was last recorded on run 2026-12-25-qm-grid, with run 5 of 2026-12-25-qmb-route for the partition.
+``make signoff-bus-plan`` holds this table to the routed top. On run 2026-12-26-release it passes. Every bus has its planned width at each of the four copies, one cycle from the station register to the partition's edge register, and no top wire below M6 over a partition. In the band the router also uses M2 to M5. The wire of each bus is summed over its bits, and the table gives the copy with the least and the copy with the most.
 
-.. list-table:: Bus plan as routed in run 2026-12-25-qm-grid
+.. list-table:: Bus plan as routed in run 2026-12-26-release
    :header-rows: 1
 
    * - Bus
@@ -397,60 +397,60 @@ Bus plan
    * - lookup
      - 28
      - 1
-     - 131 to 208
-     - 0 to 25
+     - 155 to 326
+     - 0 to 90
    * - drop result
      - 18
      - 1
-     - 84 to 186
-     - 0 to 2
+     - 76 to 240
+     - 0
    * - decrement
      - 11
      - 1
-     - 41 to 65
+     - 63 to 79
      - 0
    * - unlink request
      - 20
      - 1
-     - 97 to 406
-     - 0 to 138
+     - 107 to 264
+     - 0 to 8
    * - unlink response
      - 41
      - 1
-     - 187 to 1,646
-     - 0 to 563
+     - 184 to 1,805
+     - 0 to 627
    * - link write
      - 28
      - 1
-     - 141 to 1,781
-     - 0 to 812
+     - 146 to 1,181
+     - 0 to 461
    * - free pointer supply
      - 17
      - 1
-     - 138 to 872
-     - 4 to 465
+     - 104 to 1,279
+     - 0 to 787
    * - pool take
      - 1
      - 1
-     - 5 to 43
-     - 0
+     - 5 to 62
+     - 0 to 43
    * - unlink done and eviction credit
      - 2
      - 1
-     - 15 to 114
-     - 0 to 59
+     - 19 to 81
+     - 0 to 42
    * - status
      - 14
      - 1
-     - 265 to 1,034
-     - 0 to 708
+     - 197 to 961
+     - 0 to 514
    * - configuration
      - 1
      - 1
-     - 4
+     - 2 to 17
      - 0
 
-The most wire is at a western copy (``u_qmb0`` or ``u_qmb2``) on every bus but the drop result and the configuration. The timing of every bus is under Budgets (Partition ports).
+The most wire is at a western copy (``u_qmb0`` or ``u_qmb2``) on every bus but the drop result, the decrement and the configuration. The timing of every bus is under Budgets (Partition ports).
 
 Floorplan
 ---------
@@ -677,6 +677,8 @@ The previous structure hung the partition pins on leaves of the builder's tree a
 On the extracted routes of the same run, the flat check reads every flop and macro clock pin of both levels at 407 to 493 ps at SS (spread 86 ps) and 257 to 325 ps at FF, with each partition at 447 to 492 ps at SS.
 
 Run 2026-12-26-qm-make adds a step that splits every gated leaf whose sinks span more than 50 um, and its tree stage read both levels at 410.5 to 497.4 ps at SS on placement parasitics (spread 87.0 ps). Its flat check ended in error and gave no figure, because 5 loaded drivers of the flat netlist have no parasitics, the first of them the buffer on the net that the scan reordering left named ``scan_out[0]``.
+
+The builder can leave a register on a tree net beside the buffers of the next level, with one buffer fewer from the clock pin than its neighbours. The tree stage of the release run (run 2026-12-26-release) therefore moves every such register to the nearest leaf buffer of its net. It moved three registers (``u_dequeue/req_queue[6]``, ``g_station[0].u_station/part_lw_valid`` and ``u_victim/w_admit_unlink``), and read both levels at 437.1 to 497.4 ps at SS on placement parasitics (spread 60.3 ps). On the extracted routes of the same run, the flat check reads every flop and macro clock pin of both levels at 409.7 to 493.3 ps at SS (spread 83.6 ps) and 259.8 to 303.4 ps at FF, with each partition at 445 to 493 ps at SS.
 
 The west strip's sinks stay in the builder's tree and are among the latest at the tree stage. A branch of their own was tried by moving the strip's registers to a net of their own ahead of the tree builder, which then balanced the whole tree against that net and spread the band's sinks to 510 to 833 ps, so the strip has no branch of its own yet.
 
@@ -1069,8 +1071,8 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
      - sign-off and slow view of run 2026-12-26-qmb-chain, and slow view of run 5
    * - skew within the partition, SS
      - 40 ps
-     - 30.3 ps in the partition's sign-off, and a span of 44 to 45 ps over the sinks of each copy inside the top
-     - sign-off of run 2026-12-26-qmb-chain, and ``make signoff-clock-tree`` on run 2026-12-25-qm-grid
+     - 30.3 ps in the partition's sign-off, and a span of 46.4 to 46.5 ps over the sinks of each copy inside the top
+     - sign-off of run 2026-12-26-qmb-chain, and ``make signoff-clock-tree`` on run 2026-12-26-release
    * - clock-pin slew, TT
      - 60 ps
      - 19.1 ps
@@ -1098,9 +1100,9 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
    * - keep-outs from the top
      - no top wire on M1 to M5 over a partition, buses across it on M6/M7 only
      - an obstruction on M1 to M5 over each copy but its 0.084 um pin strip, and no top wire below M6 inside a partition
-     - ``make signoff-bus-plan`` on run 2026-12-26-qm-make
+     - ``make signoff-bus-plan`` on run 2026-12-26-release
 
-In the slow view of run 5 the latest sink lies 2 ps past the partition's 250 ps. For the view of run 2026-12-26-qmb-chain only the clock tree path is recorded, and it ends at 243.2 ps. Across both levels the insertion is 407 to 493 ps at SS on run 2026-12-26-qm-trunk, inside the 595 ps cap, with a spread of 86 ps, and the flat check of run 2026-12-26-qm-make gave no figure (the integration notes, Clock insertion, give the figures by level).
+In the slow view of run 5 the latest sink lies 2 ps past the partition's 250 ps. For the view of run 2026-12-26-qmb-chain only the clock tree path is recorded, and it ends at 243.2 ps. Across both levels the insertion is 409.7 to 493.3 ps at SS on run 2026-12-26-release, inside the 595 ps cap, with a spread of 83.6 ps (the integration notes, Clock insertion, give the figures by level).
 
 Bus flight
 ~~~~~~~~~~

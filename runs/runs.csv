@@ -51,3 +51,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-26-chain,7926cf6,qm,route,37.8,,7.9,0,0,,,ECO stage's figures on the routed database of run 2026-12-26-qm-make; no miss so the database passes on unchanged; forced edits not run to the end
 2026-12-26-qm-scanfix,4c3b66b,qm,route,,,,0,0,,,make signoff from the tree stage with the scan-out net renamed; detailed routing 3 h 25 min beside trials; 26428 violations after pass 0 and 0 after pass 4 as in run 2026-12-26-qm-make
 2026-12-26-qm-scanfix,4c3b66b,qm,final,37.8,0,6.3,0,0,8472.2,59026,structure equiv and rtl pass; flat timing passes; clock insertion across the levels 381 to 491 ps at SS (spread 110 ps)
+2026-12-26-release,c6f33f2,qmb,final,105.4,0,5.9,0,0,1895.4,14037,clean make signoff from an empty build; same layout and views as run 2026-12-26-qmb-chain; release sign-off SIGNOFF PASS 29 checks
+2026-12-26-release,c6f33f2,qm,route,21.5,,8.2,0,0,,,detailed routing 2 h 50 min on 15 threads; 26658 violations after pass 0 and 0 after pass 5; ECO stage stood down
+2026-12-26-release,c6f33f2,qm,final,21.4,0,6.2,0,0,8473.4,59062,release sign-off SIGNOFF PASS 30 checks; flat timing and clock insertion across the levels pass (410 to 493 ps at SS spread 83 ps); release 1.0

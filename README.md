@@ -2,51 +2,58 @@
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s switch pipeline. It admits or drops each arriving 256-byte cell with approximate fair dropping (AFD), links admitted cells into 128 queues in an 8,192-cell buffer, serves dequeue requests from the egress scheduler, and evicts head cells from the queues that most exceed their share when the buffer runs short. It runs at 937.5 MHz (1,067 ps) in ASAP7 and has two levels: the top `qm`, with the head table, the tail table and the shadow buffer, and the partition `qmb`, hardened once and placed four times, each copy with a quarter of the link memory and of the flow counts.
 
-![qm routed](runs/2026-12-26-qm-scanfix-small.png)
+![qm routed](runs/2026-12-26-release-small.png)
 
-The routed top of run 2026-12-26-qm-scanfix: the four partitions (dark), the shadow buffer in the west strip, the head and tail tables at the centre of the band, and the victim selection (blue) over most of the band.
+The routed top of the release run (run 2026-12-26-release): the four partitions (dark), the shadow buffer in the west strip, the head and tail tables at the centre of the band, and the victim selection (blue) over most of the band.
 
-This repository is not signed off, and release 1.0 has not been made (see Release 1.0). The partition, rebuilt from synthesis with the current scripts (run 2026-12-26-qmb-chain), passes a whole `signoff run` in both modes (SIGNOFF PASS). The top, rebuilt by `make signoff` against that partition (runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix), routes to zero violations and passes its whole `signoff run` (SIGNOFF PASS, 30 checks), run again on the same build once three pending rows that no longer held anything were removed. Across the levels, flat timing passes in both modes at SS and FF, but the clock insertion spreads over 110 ps at SS against 100 ps, on three of the top's registers (see Open items). Every miss stands in `signoff/pending` with its figure.
+Release 1.0 is the layout of run 2026-12-26-release, built from an empty build folder by `make signoff` at commit `c6f33f2`. Both levels pass their release sign-off: SIGNOFF PASS qmb with 29 checks and SIGNOFF PASS qm with 30 checks, each run with `--release`. Across the levels, flat timing, the clock insertion (410 to 493 ps at SS, spread 83 ps), the summed IR drop, the SLVT share, utilization, the bus plan, the scan shift and the four-state reset all pass. The chain itself did not run to the end as one command, because the release flags were wrong (see Release 1.0), and the targets on the flow's own time are missed (see Open items).
 
 ## Targets and results
 
-The top's figures come from run 2026-12-26-qm-scanfix, built by `make signoff` at commit `4c3b66b` (top stages from synthesis to placement kept from run 2026-12-26-qm-make at `022e85b`, RTL of `c0ea68e`) against the partition of run 2026-12-26-qmb-chain, and signed off again on the same build after the pending rows that no longer held anything were removed. Its layout equals that of run 2026-12-26-qm-make but for the renamed scan net, and every figure of the top's sign-off is the same. The partition's figures come from run 2026-12-26-qmb-chain at commit `609176d`, whose stages the same `make signoff` kept and whose sign-off it ran again with the same verdict. The checks across the levels and the scan and reset simulations are from run 2026-12-26-qm-scanfix. The function figures at the top come from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of `c0ea68e`. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+The figures come from run 2026-12-26-release at commit `c6f33f2`: the top's and the partition's release sign-off runs, and the checks across the levels on the same build. The partition's layout and views in that run are the same files as in run 2026-12-26-qmb-chain (equal sha256 sums), so its figures are unchanged. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Enqueue rate | 1,000 per 1,000 cycles | 1,000 | bench run `test=workload` |
+| Enqueue rate | 1,000 per 1,000 cycles | 1,000 | workload run of the top's release sign-off |
 | Unlink rate (dequeues and evictions) | 1,000 per 1,000 cycles | 1,000 | same run |
 | Admission, descriptor to admit/drop | at most 14 cycles | 12 | same run |
 | Head unlink, back-to-back pointers of one queue | at most 14 cycles | 10 | same run |
-| Testbench runs | all pass | qm 16 of 16, qmb 15 of 15 | `--only bench` at both levels |
-| Line and branch coverage | 90% | qm 100% and 99.2%, qmb 100% and 100% | `--only coverage` |
-| Mutants caught, 30 over all modules (20 in control logic) | at least 26 (14) | qm 27 (20) on the RTL of `c0ea68e`, 26 (20) on the RTL of run 2026-12-26-qm-trunk; qmb 26 (17) | `--only mutants` |
-| Partition size | 11,800 cells planned (limit 24,000) | 11,800 at synthesis, 14,037 routed | sign-off of run 2026-12-26-qmb-chain |
-| Top size | 58,515 cells planned (limit 117,000) | 57,448 at synthesis of the RTL of `c0ea68e` | sign-off of run 2026-12-26-qm-scanfix |
-| Die areas | 6,390 um2 and 58,994 um2, fixed at RTL freeze | 6,390.2 um2 and 58,994.1 um2 | both sign-off runs (`goals`) |
-| Partition utilization | 54% at the start | 59.8% routed | run 2026-12-26-qmb-chain |
-| Partition setup and hold slack, routed | 0 or more | +105.4 ps (SS), +5.9 ps (FF) | same |
-| Partition clock latency and skew | inside 250 ps | 229 ps mean, 30 ps skew, 19.1 ps clock-pin slew | same |
-| Partition static IR drop | 1% | 0.20% | same |
+| Testbench runs | all pass | qm 16 of 16, qmb 15 of 15 | release sign-off of both levels (`bench`) |
+| Line and branch coverage | 90% | qm 100% and 99.2%, qmb 100% and 100% | same (`coverage`) |
+| Mutants caught, 30 over all modules (20 in control logic) | at least 26 (14) | qm 27 (20), qmb 26 (17) | same (`mutants`) |
+| Partition size | 11,800 cells planned (limit 24,000) | 11,800 at synthesis, 14,037 routed | release sign-off of `qmb` |
+| Top size | 58,515 cells planned (limit 117,000) | 57,448 at synthesis, 59,062 placed | release sign-off of `qm` |
+| Die areas | 6,390 um2 and 58,994 um2, fixed at RTL freeze | 6,390.2 um2 and 58,994.1 um2 | both release sign-off runs (`goals`) |
+| Partition utilization | 54% at the start | 59.8% routed | run 2026-12-26-release |
+| Partition setup and hold slack, routed | 0 or more | +105.4 ps (SS), +5.9 ps (FF) | release sign-off of `qmb` |
+| Partition clock latency and skew | inside 250 ps | 229 ps mean, 30 ps skew, 19.1 ps clock-pin slew | run 2026-12-26-qmb-chain, the same layout |
+| Partition static IR drop | 1% | 0.20% | release sign-off of `qmb` |
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
-| Top setup and hold slack, routed | 0 or more | func +37.8 ps setup (SS), +7.9 ps hold (FF); shift +90.6 ps setup (SS), +6.3 ps hold (FF) | sign-off of run 2026-12-26-qm-scanfix |
+| Top setup and hold slack, routed | 0 or more | func +21.4 ps setup (SS), +8.2 ps hold (FF); shift +127.5 ps setup (SS), +6.2 ps hold (FF) | release sign-off of `qm` |
 | Top static IR drop | 2% | 1.67% on VDD, 1.57% on VSS | same, fed at the bumps of `signoff/qm_bumps.toml`; an estimate between 1.67% and 3.91% (see Open items) |
-| Top routing, DRC, LVS | clean | 0 violations after the router's pass 4, DRC clean, LVS clean | same |
-| Top clock-pin slew | 60 ps at TT | 51.5 ps, 0 of 7,676 pins over | same (`clocks`) |
-| Top detailed routing | about an hour | 2 h 47 min on 15 threads (missed, see Open items) | run 2026-12-26-qm-make; 3 h 25 min for the same layout in run 2026-12-26-qm-scanfix with trials beside it |
-| Flat setup and hold slack, both levels | 0 or more | func +38 ps setup at SS, +8 ps hold at FF; shift +91 ps setup at SS, +6 ps hold at FF | `make signoff-flat-timing` on run 2026-12-26-qm-scanfix |
-| Clock insertion and skew across levels | 595 ps, 100 ps | 381 to 491 ps at SS, spread 110 ps (FAIL): the top's own sinks 381 to 464 ps, each partition 444 to 491 ps; 246 to 302 ps at FF | `make signoff-clock-tree` on run 2026-12-26-qm-scanfix |
-| Static IR drop, both levels added | 3% per rail | 1.860% on VDD, 1.775% on VSS | `make signoff-ir` on run 2026-12-26-qm-scanfix |
+| Top routing, DRC, LVS | clean | 0 violations after the router's pass 5, DRC clean, LVS clean | same |
+| Top clock-pin slew | 60 ps at TT | 54.2 ps | same (`clocks`) |
+| Top detailed routing | about an hour | 2 h 50 min on 15 threads (missed, see Open items) | run 2026-12-26-release |
+| Flat setup and hold slack, both levels | 0 or more | func +21 ps setup at SS, +6 ps hold at FF; shift +128 ps setup at SS, +6 ps hold at FF | `make signoff-flat-timing` on run 2026-12-26-release |
+| Clock insertion and skew across levels | 595 ps, 100 ps | 410 to 493 ps at SS, spread 83 ps; 260 to 303 ps at FF | `make signoff-clock-tree` on run 2026-12-26-release |
+| Static IR drop, both levels added | 3% per rail | 1.860% on VDD, 1.775% on VSS | `make signoff-ir` on run 2026-12-26-release |
 | SLVT share | at most 28% | qmb 7.9%, qm 19.8%, 14.0% over the design | `make signoff-slvt` on the same |
 | Plain channels, partition outline | at most 12 um, frozen outline | 11.688 um, outline as frozen; top utilization 65.9% | `make signoff-utilization` on the same |
 | Bus plan | plan's width, cycles and layers | 11 buses at each copy as planned, no top wire below M6 inside a partition | `make signoff-bus-plan` on the same |
-| Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, inverting, 0 wrong bits in 5 runs | `make scan-shift` on run 2026-12-26-qm-scanfix |
-| Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on run 2026-12-26-qm-scanfix |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 29 checks (run 2026-12-26-qmb-chain, again in runs 2026-12-26-qm-make and 2026-12-26-qm-scanfix); qm: SIGNOFF PASS, 30 checks (run 2026-12-26-qm-scanfix, run again on the same build after its stale pending rows were removed; the run inside `make signoff` read SIGNOFF FAIL on those rows alone) | runs/2026-12-26-qm-scanfix.rst |
+| Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, inverting, 0 wrong bits in 5 runs | `make scan-shift` on the same |
+| Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same |
+| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 29 checks; qm: SIGNOFF PASS, 30 checks; both with `--release` | runs/2026-12-26-release.rst |
 
 ## Release 1.0
 
-Release 1.0 has not been made. It will be the commit whose clean `make signoff` gives SIGNOFF PASS at both levels with every check of the project passing, or, for a target that three well-founded attempts have missed, the commit of the best run with those misses listed, and `signoff run signoff/qmb.toml --release` and `signoff run signoff/qm.toml --release` on that run. It will contain the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty, SPEF at each corner, SDC of each mode and the partition's budget SDC, listed with their sha256 sums in `build/handoff/manifest.tsv`. To rebuild it, run `make signoff SIGNOFF_FLAGS='--release --record'` in a clean checkout with `build/` empty; it rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels.
+Release 1.0 is the layout that `make signoff` built at commit `c6f33f2` from an empty build folder (run 2026-12-26-release, runs/2026-12-26-release.rst), signed off with the release bars at both levels:
+
+    signoff run -j 4 --release signoff/qmb.toml     SIGNOFF PASS qmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run -j 11 --release signoff/qm.toml     SIGNOFF PASS qm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The chain was started with `SIGNOFF_FLAGS='--release --record'`, and `signoff` refuses `--record` in a release run, so both levels' runs inside it stopped at once with SIGNOFF ERROR. The flow's stages were not affected. The partition's release run was started by hand beside the top's flow and the top's after the top's final stage, each with the command that `make signoff` runs, and the hand-off views, the flat checks and the IR sum, which read the top's sign-off, were run after it by their make targets. Commit `31981e3` makes `make signoff` take `SIGNOFF_FLAGS=--release` and stop on both flags together. It changes no stage of the flow, so commit `31981e3` rebuilds the same layout.
+
+The release contains the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty of both levels at SS, TT and FF, SPEF at each corner, SDC of each mode and the partition's budget SDC, 24 files listed with their sha256 sums in `build/handoff/manifest.tsv`. The views are not committed. To rebuild them, check out `31981e3` or later, point `build/` at an empty folder and run `make signoff SIGNOFF_FLAGS=--release`. It rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels. On the build machine's 15 cores the stages of run 2026-12-26-release took about 6 hours in all, 2 h 50 min of it in the top's detailed routing.
 
 ## RTL freeze
 
@@ -112,17 +119,16 @@ Each level's sign-off run judges that level alone. `make signoff` builds the par
 | `make qm-bumps-check` | the bumps' feed points in `signoff/qm_bumps.toml`, which the top's sign-off reads, against a fresh floorplan | equal |
 | `make handoff` | GDS of the whole block and of the partition, the flat netlist (one `read_verilog`), each level's netlist, LEF and Liberty (SS, FF, TT), SPEF at SS, TT and FF, SDC of each mode and the partition's budget SDC, in `build/handoff` with a manifest of sha256 sums; the flat checks read their netlist and SPEF from it | every view written and listed |
 
-Neither SDC limits clock-path slew, so that has no check of its own. `make flat-cases` runs the flat checks on their bad inputs. `make signoff` ran every check above on run 2026-12-26-qm-scanfix; all pass but `make signoff-clock-tree` (spread 110 ps, see Open items).
+Neither SDC limits clock-path slew, so that has no check of its own. `make flat-cases` runs the flat checks on their bad inputs. Every check above passes on run 2026-12-26-release, the last four after the top's sign-off, which they read (see Release 1.0).
 
 ## Open items
 
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
-- The clock insertion across both levels spreads over 110 ps at SS against 100 ps (`make signoff-clock-tree` on run 2026-12-26-qm-scanfix), though it stays under the 595 ps cap. Three of the top's registers arrive 381 to 388 ps (`u_dequeue/req_queue[6]`, `u_victim/w_admit_unlink`, `g_station[0].u_station/part_lw_valid`), more than 100 ps before the partitions' latest SRAM clock (491 ps); every other sink lies within 100 ps. The tree stage read 410.5 to 497.4 ps on estimates. Run 2026-12-26-qm-trunk, before the leaf step of `flow/qm/clock_leaves.tcl`, read 407 to 493 ps. Each of the three hangs on a net of the tree's fourth level beside the leaf buffers that it feeds, so it has one buffer fewer from the clock than the registers around it (runs/2026-12-26-qm-scanfix.rst); the fix belongs in the tree stage.
-- Detailed routing of the top takes 2 h 47 min on 15 threads (run 2026-12-26-qm-make), most of it in the first three passes (26,428, 5,094 and 4,400 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst).
-- Hold at FF is +7.9 ps in func and +6.3 ps in shift at the top (run 2026-12-26-qm-make) and +5.9 ps in the rebuilt partition.
-- The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On the routed database of run 2026-12-26-qm-make it read the sign-off's slack and stood down in about 6 minutes, and with a router report of 6 violations put in place it went on to edit (runs/2026-12-26-chain.rst). Its edits and their detailed routing have not yet run to the end: a forced trial on the routed database of run 2026-12-26-qm-scanfix reached the first round's detailed routing (5 cells added, 10 nets to route again) beside the top's sign-off, where the out-of-memory killer ended it with 26.8 GB resident.
-- No clean `make signoff` has been run. The partition's routing now takes 15 threads, which gives the same layout in 39 minutes beside the top's router against 56 minutes alone on 6 threads, and its views are written once per chain (runs/2026-12-26-chain.rst). By the stage times of runs 2026-12-26-qmb-chain, 2026-12-26-qm-make and the trials, a clean `make signoff` takes about 5 h 30 min, against about five hours asked for; the top's detailed routing is half of it.
+- Detailed routing of the top takes 2 h 50 min on 15 threads (run 2026-12-26-release; 2 h 47 min in run 2026-12-26-qm-make), most of it in the first three passes (26,658, 5,174 and 4,443 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst).
+- Hold at FF is +8.2 ps in func and +6.2 ps in shift at the top (run 2026-12-26-release), +5.9 ps in the partition and +6 ps in flat timing.
+- The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On run 2026-12-26-release it read +21.45 ps of setup and +8.19 ps of hold and stood down. Its edits and their detailed routing have not yet run to the end: a forced trial on the routed database of run 2026-12-26-qm-scanfix reached the first round's detailed routing (5 cells added, 10 nets to route again) beside the top's sign-off, where the out-of-memory killer ended it with 26.8 GB resident.
+- The release chain took about 5 h 45 min from an empty build to the last check (run 2026-12-26-release), against about five hours, and did not run as one command, because its sign-off flags were wrong (see Release 1.0). Those flags are corrected, but a clean `make signoff` has not yet run to the end as one command.
 - The top's IR drop is an estimate between two bounds. The partition's abstract gives its supply straps as 5.4 um segments (plan, Power), since the top's grid analysis draws a block's current at the centre of each pin shape. With the segments the top reads 1.67% on VDD (sign-off of run 2026-12-25-qm-grid); with whole straps it put the partition's 41.7 mW on one line across its middle and read 3.91% (grid trial in runs/2026-12-25-qm-grid.rst). The partition's cells draw their current along the whole strap, so the segmented figure is the nearer one, and 3.91% is the upper bound.
 - The RTL changes after freeze moved the top's mutant sample. A phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its survivors. Another was the never-true term of `qm_dequeue`, removed with this finding as its reason (see RTL freeze); its place in the sample went to a bit of the dequeue count, which the `core_reset` run catches, and the top now catches 27 of 30. The other three survivors cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The hash bits are the flow hash that the specification gives the shadow buffer, so they stay.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
