@@ -44,7 +44,7 @@ QMB_SETTINGS := --setting 'threads=$(QMB_THREADS)' --setting 'dont_use=$(QMB_DON
   --setting 'design=$(QMB_TOP) $(QMB_RTL)'
 STAMP := $(PYTHON) flow/common/stamp.py
 
-.PHONY: qmb-inputs qmb-synth qmb-outline qmb-floorplan qmb-place qmb-cts qmb-route qmb-final qmb-report qmb-picture qmb-abstract \
+.PHONY: qmb-inputs qmb-synth qmb-outline qmb-floorplan qmb-place qmb-cts qmb-route qmb-final qmb-report qmb-picture qmb-abstract qmb-ports \
   qmb-check-sdc qmb-floorplan-check ci-flow ci-early-qmb ci-floorplan-check
 
 # INPUTS
@@ -144,6 +144,18 @@ qmb-abstract: $(QMB_ABSTRACT_DEPENDS)
 	  $(QMB_ABSTRACT_RUN) CORNER=BC RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_CORNER=fast ABSTRACT_LEF=0 && \
 	  $(QMB_ABSTRACT_RUN) CORNER=TC RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_CORNER=typical ABSTRACT_LEF=0; }
 	ls -l $(QMB_ABSTRACT)
+
+# The top's synthesis needs only the partition's ports, so it reads a slow view
+# written from the partition's synthesized netlist and runs beside the
+# partition's flow. Its pins are listed in the same order as in the routed views.
+QMB_PORTS := $(QMB_WORK)/ports
+qmb-ports: qmb-synth
+	mkdir -p $(QMB_PORTS)
+	$(STAMP) stage --stamp $(QMB_STAMPS)/ports --remove '$(QMB_PORTS)/*' \
+	  $(QMB_RESULTS)/1_synth.odb flow/common/abstract.tcl constraints/qmb_func.sdc
+	[ -f $(QMB_PORTS)/qmb_slow.lib ] || $(QMB_ABSTRACT_RUN) ABSTRACT_STAGE=1_synth ABSTRACT_DIR=$(QMB_PORTS) \
+	  CORNER=WC RUN_LOG_NAME_STEM=ports_slow ABSTRACT_CORNER=slow ABSTRACT_LEF=0
+	ls -l $(QMB_PORTS)/qmb_slow.lib
 
 # LANDING CHECKS
 # The partition goes through global and detailed placement. Each mode's SDC

@@ -16,7 +16,7 @@ QM_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
   WORK_HOME=$(QM_WORK) NUM_CORES=$(QM_THREADS) QMB_ABSTRACT=$(QM_PARTITION) DONT_USE_CELLS='$(QM_DONT_USE)'
 
 QM_ORFS_NETLIST = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(QM_CONFIG) \
-  WORK_HOME=$(QM_WORK) NUM_CORES=$(QM_THREADS) DONT_USE_CELLS='$(QM_DONT_USE)'
+  WORK_HOME=$(QM_WORK) NUM_CORES=$(QM_THREADS) QMB_ABSTRACT=$(QMB_PORTS) DONT_USE_CELLS='$(QM_DONT_USE)'
 
 QM_RTL = $(shell sed -n 's/.*"\(rtl\/[^"]*\.sv\)".*/\1/p' designs/qm.json)
 QM_SYNTH_IN = $(QM_RTL) constraints/qm_func.sdc flow/qm/config.mk $(wildcard flow/common/*synth*)
@@ -55,9 +55,10 @@ ifeq ($(QM_PARTITION)$(QM_KEEP_VIEWS),$(BUILD)/qmb/abstract)
 	$(MAKE) --no-print-directory qmb-abstract
 endif
 
-# Yosys reads the partition's Liberty only for its ports, so the netlist waits
-# for the views only when none exist yet. The database takes the views' LEF.
-qm-yosys: $(if $(wildcard $(QM_PARTITION)/qmb_slow.lib),,qm-partition)
+# Yosys reads the partition's Liberty only for its ports, so it takes the ports
+# view of the partition's synthesis. The database takes the routed views.
+# QMB_PORTS_BUILT=1 leaves the partition alone, for a run beside its flow.
+qm-yosys: $(if $(filter 1,$(QMB_PORTS_BUILT)),,qmb-ports)
 	$(call qm_stage,yosys,none,$(QM_SYNTH_IN),1_2_yosys.v,\
 	  $(QM_ORFS_NETLIST) do-yosys-canonicalize do-yosys)
 

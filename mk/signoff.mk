@@ -16,31 +16,60 @@ FLAT := $(PYTHON) scripts/signoff/flat.py --top qm --part qmb --handoff $(HANDOF
   --mode func=constraints/qm_func.sdc --mode shift=constraints/qm_shift.sdc --corner SS --corner FF \
   --jobs $(CHECK_THREADS)
 
-SIGNOFF_STEPS := signoff-qmb signoff-qm handoff signoff-flat-timing signoff-clock-tree signoff-ir signoff-slvt \
-  signoff-utilization signoff-bus-plan scan-shift reset-xsim qm-bumps-check
+# Steps after the flow, in groups. A group starts when the one before it has
+# ended, its lanes (separated by commas) run side by side, and the steps of a
+# lane (joined by plus signs) one after another. The top's sign-off runs beside
+# the checks that read only the databases, the hand-off views read the netlist
+# and parasitics that it exports, and the flat checks read the hand-off views.
+SIGNOFF_DATABASE_LANE := signoff-slvt+signoff-utilization+signoff-bus-plan+scan-shift+reset-xsim+qm-bumps-check
+SIGNOFF_GROUPS := signoff-qmb,signoff-qm,$(SIGNOFF_DATABASE_LANE) signoff-ir,handoff \
+  signoff-flat-timing,signoff-clock-tree
+comma := ,
+SIGNOFF_STEPS := $(subst +, ,$(subst $(comma), ,$(SIGNOFF_GROUPS)))
+
+# The database checks take up to four cores, so the top's sign-off takes the rest.
+SIGNOFF_CHAIN_THREADS ?= 11
+SIGNOFF_STEP_LOGS := $(CHECKS_OUT)/steps
 
 .PHONY: signoff signoff-build $(SIGNOFF_STEPS)
 
-# Every step runs even after another has failed, so that one run lists every miss.
+# Every step runs even after another has failed, so that one run lists every
+# miss. Each step's output goes to its own log, printed when its group ends.
 # The partition's own sign-off runs beside the top's flow (signoff-build), so
 # its step only reads the verdict in its log.
 signoff: signoff-build
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step SIGNOFF_qmb_DONE=1 || failed="$$failed $$step"; \
+	@rm -rf $(SIGNOFF_STEP_LOGS) && mkdir -p $(SIGNOFF_STEP_LOGS); \
+	for group in $(SIGNOFF_GROUPS); do \
+	  for lane in $${group//,/ }; do \
+	    for step in $${lane//+/ }; do \
+	      echo "$$(date +%T) $$step started" >> $(SIGNOFF_STEP_LOGS)/times; \
+	      $(MAKE) --no-print-directory $$step SIGNOFF_qmb_DONE=1 SIGNOFF_THREADS=$(SIGNOFF_CHAIN_THREADS) \
+	        > $(SIGNOFF_STEP_LOGS)/$$step.log 2>&1 || echo $$step >> $(SIGNOFF_STEP_LOGS)/failed; \
+	      echo "$$(date +%T) $$step ended" >> $(SIGNOFF_STEP_LOGS)/times; \
+	    done & \
+	  done; \
+	  wait; \
+	  for step in $${group//[,+]/ }; do echo "=== $$step"; cat $(SIGNOFF_STEP_LOGS)/$$step.log; done; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	cat $(SIGNOFF_STEP_LOGS)/times; \
+	if [ -s $(SIGNOFF_STEP_LOGS)/failed ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_STEP_LOGS)/failed); exit 1; fi; \
 	echo "make signoff: every level and script passed"
 
 # The partition's sign-off takes SIGNOFF_BESIDE_THREADS while the top's flow
 # runs; the top's detailed routing is the only stage of it that takes every core.
 SIGNOFF_THREADS ?= 15
 SIGNOFF_BESIDE_THREADS ?= 4
+# The top's synthesis runs beside the partition's flow, from the partition's
+# ports view.
 signoff-build:
-	$(MAKE) --no-print-directory qmb-final
-	$(MAKE) --no-print-directory qmb-abstract
 	@mkdir -p $(CHECKS_OUT)
+	$(MAKE) --no-print-directory qmb-ports
+	{ $(MAKE) --no-print-directory qm-yosys QMB_PORTS_BUILT=1 > $(CHECKS_OUT)/qm_yosys_make.log 2>&1; \
+	    echo $$? > $(CHECKS_OUT)/qm_yosys.status; } & \
+	$(MAKE) --no-print-directory qmb-final; status=$$?; wait; \
+	cat $(CHECKS_OUT)/qm_yosys_make.log; \
+	[ $$status = 0 ] && [ "$$(cat $(CHECKS_OUT)/qm_yosys.status)" = 0 ]
+	$(MAKE) --no-print-directory qmb-abstract
 	rm -f $(CHECKS_OUT)/signoff_qmb.log
 	{ $(MAKE) --no-print-directory signoff-qmb SIGNOFF_THREADS=$(SIGNOFF_BESIDE_THREADS) \
 	    > $(CHECKS_OUT)/signoff_qmb_make.log 2>&1; } & \

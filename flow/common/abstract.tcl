@@ -22,17 +22,18 @@ close $handle
 
 # PARASITICS
 # A routed partition is timed with its extracted parasitics and its built
-# tree, so the views carry its insertion delay. A placed one has ideal clocks.
+# tree, so the views carry its insertion delay. A placed one has ideal clocks,
+# and a synthesized one no wires, since the top's synthesis reads only its ports.
 set routed [file exists $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef]
 set ::clock_tree_built $routed
 read_sdc $views_sdc
 if { $routed } {
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
-} elseif { $::env(ABSTRACT_STAGE) ne "3_place" } {
-  utl::error FLW 934 "abstract: no parasitics for $::env(ABSTRACT_STAGE)"
-} else {
+} elseif { $::env(ABSTRACT_STAGE) eq "3_place" } {
   estimate_parasitics -placement
+} elseif { $::env(ABSTRACT_STAGE) ne "1_synth" } {
+  utl::error FLW 934 "abstract: no parasitics for $::env(ABSTRACT_STAGE)"
 }
 report_clock_latency
 
