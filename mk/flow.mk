@@ -79,9 +79,13 @@ qmb-outline: qmb-synth
 qmb-floorplan: qmb-synth
 	$(QMB_ORFS) floorplan
 
+# The placement report runs again only when the placed database or the
+# report's script changed, since make asks for the placement several times.
 qmb-place: qmb-floorplan
 	$(QMB_ORFS) place
-	$(MAKE) --no-print-directory qmb-report
+	$(STAMP) stage --stamp $(QMB_STAMPS)/report --remove '$(QMB_REPORTS)/3_place.figures.txt' \
+	  $(QMB_RESULTS)/3_place.odb flow/common/report_place.tcl
+	[ -f $(QMB_REPORTS)/3_place.figures.txt ] || $(MAKE) --no-print-directory qmb-report
 
 # Clock tree, routing and the GDS.
 qmb-cts: qmb-place

@@ -60,7 +60,8 @@ signoff: signoff-build
 SIGNOFF_THREADS ?= 15
 SIGNOFF_BESIDE_THREADS ?= 4
 # The top's synthesis runs beside the partition's flow, from the partition's
-# ports view.
+# ports view. The top's flow then takes the views as they stand, since they
+# were written just before it.
 signoff-build:
 	@mkdir -p $(CHECKS_OUT)
 	$(MAKE) --no-print-directory qmb-ports
@@ -73,7 +74,7 @@ signoff-build:
 	rm -f $(CHECKS_OUT)/signoff_qmb.log
 	{ $(MAKE) --no-print-directory signoff-qmb SIGNOFF_THREADS=$(SIGNOFF_BESIDE_THREADS) \
 	    > $(CHECKS_OUT)/signoff_qmb_make.log 2>&1; } & \
-	$(MAKE) --no-print-directory qm-final; status=$$?; wait; exit $$status
+	$(MAKE) --no-print-directory qm-final QM_KEEP_VIEWS=1; status=$$?; wait; exit $$status
 
 # LEVELS
 # The partition runs first, since the top's levels check reads its verdict.
