@@ -24,8 +24,8 @@ QM_VIEWS_IN = $(QM_PARTITION)/qmb.lef $(QM_PARTITION)/qmb_slow.lib $(QM_PARTITIO
 QM_FLOORPLAN_IN = flow/qm/floorplan.py flow/qm/macros.tcl flow/qm/pins.tcl \
   flow/qm/pdn.tcl flow/qm/bumps.tcl flow/qm/post_pdn.tcl flow/qm/partition_keepout.tcl \
   flow/qm/scan_swap.tcl flow/common/scan.tcl
-QM_PLACE_IN = flow/qm/place_padding.tcl flow/qm/scan_stitch.tcl flow/qm/connect_supplies.tcl flow/qm/report_place.tcl flow/common/scan.tcl flow/common/report_place.tcl \
-  flow/common/picture.tcl flow/common/picture.py
+QM_PLACE_IN = flow/qm/place_padding.tcl flow/qm/scan_stitch.tcl flow/qm/connect_supplies.tcl flow/common/scan.tcl
+QM_PLACE_REPORT_IN = flow/common/report_place.tcl flow/qm/report_place.tcl flow/common/picture.tcl flow/common/picture.py
 QM_CTS_IN = flow/qm/cts_pre.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
   flow/qm/clock_trunk.tcl flow/qm/clock_leaves.tcl flow/qm/scan_reorder.tcl flow/common/scan.tcl
 QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl flow/qm/test_delays.sdc
@@ -46,7 +46,7 @@ define qm_stage
 	fi
 endef
 
-.PHONY: qm-bumps qm-bumps-check qm-partition qm-yosys qm-synth qm-floorplan qm-place qm-cts qm-route qm-eco qm-final ci-early-qm
+.PHONY: qm-bumps qm-bumps-check qm-partition qm-yosys qm-synth qm-floorplan qm-place qm-place-report qm-cts qm-route qm-eco qm-final ci-early-qm
 
 # The partition's views come from its own placed run unless another set is named.
 # QM_KEEP_VIEWS=1 takes the views as they stand, without running the partition.
@@ -75,13 +75,22 @@ qm-floorplan: qm-synth
 qm-place: qm-floorplan
 	$(call qm_stage,place,floorplan,$(QM_PLACE_IN),3_place.odb,\
 	  $(QM_ORFS) do-place do-3_6_place_repair_timing && \
-	  cp $(QM_RESULTS)/3_6_place_repair_timing.odb $(QM_RESULTS)/3_place.odb && \
-	  $(QM_ORFS) REPORT_STAGE=3_place RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl \
+	  cp $(QM_RESULTS)/3_6_place_repair_timing.odb $(QM_RESULTS)/3_place.odb)
+
+# The placement's figures, regions and picture. The tree stage does not read
+# them, so make signoff runs them beside it (QM_PLACED=1 leaves the placement
+# alone). They are written again when the placed database or the scripts changed.
+QM_REPORT_THREADS := 2
+qm-place-report: $(if $(filter 1,$(QM_PLACED)),,qm-place)
+	$(STAMP) stage --stamp $(QM_STAMPS)/place_report --remove '$(QM_REPORTS)/3_place.png' \
+	  $(QM_RESULTS)/3_place.odb $(QM_PLACE_REPORT_IN)
+	[ -f $(QM_REPORTS)/3_place.png ] || { \
+	  $(QM_ORFS) NUM_CORES=$(QM_REPORT_THREADS) REPORT_STAGE=3_place RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report run && \
-	  $(QM_ORFS) RUN_SCRIPT=$(ROOT)/flow/qm/report_place.tcl RUN_LOG_NAME_STEM=3_regions run && \
+	  $(QM_ORFS) NUM_CORES=$(QM_REPORT_THREADS) RUN_SCRIPT=$(ROOT)/flow/qm/report_place.tcl RUN_LOG_NAME_STEM=3_regions run && \
 	  PICTURE_ODB=$(QM_RESULTS)/3_place.odb PICTURE_SHAPES=$(QM_REPORTS)/3_place.shapes \
-	    openroad -no_init -threads 3 -exit flow/common/picture.tcl && \
-	  $(PYTHON_EXE) flow/common/picture.py $(QM_REPORTS)/3_place.shapes $(QM_REPORTS)/3_place.png 400)
+	    openroad -no_init -threads $(QM_REPORT_THREADS) -exit flow/common/picture.tcl && \
+	  $(PYTHON_EXE) flow/common/picture.py $(QM_REPORTS)/3_place.shapes $(QM_REPORTS)/3_place.png 400; }
 
 # The partitions' clock pins leave the root net before the tree is built.
 # After it, a trunk runs from the clock pin in the south channel to the centre

@@ -61,9 +61,11 @@ SIGNOFF_THREADS ?= 15
 SIGNOFF_BESIDE_THREADS ?= 4
 # The top's synthesis runs beside the partition's flow, from the partition's
 # ports view. The top's flow then takes the views as they stand, since they
-# were written just before it.
+# were written just before it, and the placement's reports run beside its tree
+# stage.
 signoff-build:
 	@mkdir -p $(CHECKS_OUT)
+	rm -f $(CHECKS_OUT)/qm_yosys.status $(CHECKS_OUT)/qm_place_report.status
 	$(MAKE) --no-print-directory qmb-ports
 	{ $(MAKE) --no-print-directory qm-yosys QMB_PORTS_BUILT=1 > $(CHECKS_OUT)/qm_yosys_make.log 2>&1; \
 	    echo $$? > $(CHECKS_OUT)/qm_yosys.status; } & \
@@ -74,7 +76,12 @@ signoff-build:
 	rm -f $(CHECKS_OUT)/signoff_qmb.log
 	{ $(MAKE) --no-print-directory signoff-qmb SIGNOFF_THREADS=$(SIGNOFF_BESIDE_THREADS) \
 	    > $(CHECKS_OUT)/signoff_qmb_make.log 2>&1; } & \
-	$(MAKE) --no-print-directory qm-final QM_KEEP_VIEWS=1; status=$$?; wait; exit $$status
+	$(MAKE) --no-print-directory qm-place QM_KEEP_VIEWS=1 && { \
+	  { $(MAKE) --no-print-directory qm-place-report QM_PLACED=1 > $(CHECKS_OUT)/qm_place_report_make.log 2>&1; \
+	      echo $$? > $(CHECKS_OUT)/qm_place_report.status; } & \
+	  $(MAKE) --no-print-directory qm-final QM_KEEP_VIEWS=1; }; status=$$?; wait; \
+	cat $(CHECKS_OUT)/qm_place_report_make.log; \
+	[ $$status = 0 ] && [ "$$(cat $(CHECKS_OUT)/qm_place_report.status)" = 0 ]
 
 # LEVELS
 # The partition runs first, since the top's levels check reads its verdict.
