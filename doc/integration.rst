@@ -39,7 +39,7 @@ Port timing
 
 The sign-off limits of the top set these budgets. Each delay counts from the mean clock arrival at the block's port registers, so the neighbours' share includes the chip's wire to the pins and the skew between the neighbours and that mean. Every minimum delay is zero. Inputs are driven by a BUFx4_ASAP7_75t_L and every output drives 10 fF. The clock uncertainty is 32 ps for setup and 8 ps for hold.
 
-The slack columns are the worst path at each group of ports, setup at SS and hold at FF. Figures in plain type are from the sign-off of run 2026-12-26-release, whose timing logs give the slack at every output but only the worst path into each register. The input figures in italics are therefore the last ones read group by group, in the sign-off of run 2026-12-25-qm-grid. The input hold in ``shift`` is the worst hold path of that mode on run 2026-12-26-release. On that run every path in ``func``, ports included, keeps at least +21.4 ps of setup at SS and +8.2 ps of hold at FF.
+The slack columns are the worst path at each group of ports, setup at SS and hold at FF, all on run 2026-12-26-release. The output figures are from its sign-off's timing logs, which give the slack at every output but only the worst path into each register. The input figures are measured by ``make port-slack``, which times the top's sign-off netlist and extracted parasitics with the partition's slow and fast views, the SDC of each mode and the same derates, and reports the worst path from and to each group of ports. It reads the same output figures as the sign-off, and the same worst setup and hold of each mode at SS and FF. On that run every path in ``func``, ports included, keeps at least +21.4 ps of setup at SS and +8.2 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -56,37 +56,37 @@ The slack columns are the worst path at each group of ports, setup at SS and hol
      - ``func``
      - ``core``
      - 430 ps
-     - *+91.2 ps*
+     - +98.4 ps
      - +284.3 ps
-     - *+10.9 ps*
+     - +15.7 ps
      - +55.8 ps
    * - ``egr_*``
      - ``func``
      - ``core``
      - 530 ps
-     - *+239.5 ps*
+     - +243.2 ps
      - +290.6 ps
-     - *+24.2 ps*
+     - +18.7 ps
      - +53.8 ps
    * - ``apb_*``
      - ``func``
      - ``pclk``
      - 4.5 ns
-     - *+5,184.5 ps*
+     - +5,180.5 ps
      - +5,323.7 ps
-     - *+18.9 ps*
+     - +18.5 ps
      - +46.3 ps
    * - every port
      - ``shift``
      - ``core`` or ``pclk``
      - 3.0 ns
-     - *+6,454.2 ps*
+     - +6,461.4 ps
      - +6,528.3 ps
      - +6.2 ps
      - +46.3 ps
 
-- On run 2026-12-26-release the worst output for setup at SS is ``ing_desc_ready``, and the worst output for hold at FF is ``apb_prdata[30]`` in both modes. The worst ``shift`` output is ``scan_out[1]``. At TT and FF the worst setup path of the whole block starts at ``ing_desc_valid``. On run 2026-12-25-qm-grid the worst input path at SS ran from ``ing_desc_valid`` to the enable of the ingress clock gate.
-- The thinnest input hold on run 2026-12-26-release is in ``shift``, from ``scan_in[0]`` into the scan input of a ``u_apb`` register. In ``func`` it was from ``ing_desc`` into the sampler's hash register on run 2026-12-25-qm-grid. The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
+- On run 2026-12-26-release the worst output for setup at SS is ``ing_desc_ready``, and the worst output for hold at FF is ``apb_prdata[30]`` in both modes. The worst ``shift`` output is ``scan_out[1]``. At TT and FF the worst setup path of the whole block starts at ``ing_desc_valid``. The worst input path at SS starts there too and ends at ``u_ingress/sample_valid``, in both modes.
+- The thinnest input hold on run 2026-12-26-release is in ``shift``, from ``scan_in[0]`` into the scan input of a ``u_apb`` register. In ``func`` it is from ``ing_desc[11]`` into the sampler's queue register (``u_ingress/sample_queue[2]``). The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
 - ``scan_out`` is sampled only in ``shift``, so it has no budget in ``func``.
 - The budgets between the top and its partitions are internal to the block, and they are handed over with the bus plan (the plan, Budgets and Bus plan).
 

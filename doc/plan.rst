@@ -522,7 +522,7 @@ The outline is derived as follows.
 - With 1.08 um margins the die is 171.774 um wide. The height is twice the width cut to whole rows, which gives a core of 341.280 um and a die of 343.440 um (2:1 within 0.1%).
 - The band is the core height less two rows of partitions of 107.190 um, which leaves 126.900 um.
 
-The floorplan script applies the same rules, and it widens the strip, and the die with it, when the band or the strip cannot hold the top's synthesized logic at 54%. At this outline the top has 17,761 um2 of rows in the band and 7,253 um2 in the strip outside the macro keep-outs, which hold 13,500 um2 of logic with scan at 54%. The top is planned at 58,515 cells, the synthesis of the frozen RTL, where the first estimate was 19,000, and the sign-off limits set its planned size to 117,000 cells, about twice that. The 128 queues' occupancy and shadow counts in flops, their update ports and the victim search make most of the difference. At the partition's 0.139 um2 a cell (run 2026-12-24-qmb-synth, scan swap included) the 58,515 cells need about 8,130 um2, and the routed top of run 2026-12-26-qm-make has 8,472 um2 of cells, buffers included. Both fit in the 13,500 um2, so the outline is set by the partitions and the shadow buffer, and not by the top's logic.
+The floorplan script applies the same rules, and it widens the strip, and the die with it, when the band or the strip cannot hold the top's synthesized logic at 54%. At this outline the top has 17,761 um2 of rows in the band and 7,253 um2 in the strip outside the macro keep-outs, which hold 13,500 um2 of logic with scan at 54%. The top is planned at 58,515 cells, the synthesis of the frozen RTL, where the first estimate was 19,000, and the sign-off limits set its planned size to 117,000 cells, about twice that. The 128 queues' occupancy and shadow counts in flops, their update ports and the victim search make most of the difference. At the partition's 0.139 um2 a cell (run 2026-12-24-qmb-synth, scan swap included) the 58,515 cells need about 8,130 um2, and the routed top of run 2026-12-26-release has 8,473 um2 of cells, buffers included. Both fit in the 13,500 um2, so the outline is set by the partitions and the shadow buffer, and not by the top's logic.
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +702,7 @@ Macro power is the figure used for IR analysis, 1.2 mW per 128x64 and 3.5 mW per
 - Every other cell counts 0.15 uW, for 0.2 transitions a cycle into 2.5 fF of pins and wire and its internal energy.
 - Leakage is a few uW a partition at the typical corner and is left out.
 
-The top is taken at its 58,515 cells from the synthesis of the frozen RTL, 7,675 of them flops (sign-off of run 2026-12-25-qm-grid). The partition row rests on the 10,966 cells and 1,842 flops of run 2026-12-24-qmb-place, from which the bump pitch below was derived.
+The top is taken at its 57,448 cells from the synthesis of the frozen RTL, 7,675 of them flops (sign-off of run 2026-12-26-release). The partition row rests on the 10,966 cells and 1,842 flops of run 2026-12-24-qmb-place, from which the bump pitch below was derived.
 
 .. list-table::
    :header-rows: 1
@@ -720,15 +720,15 @@ The top is taken at its 58,515 cells from the synthesis of the frozen RTL, 7,675
      - 0.00639
      - 1.98
    * - top outside the partitions
-     - 24.5
+     - 24.4
      - 5.9
-     - 30.4
+     - 30.3
      - 0.03343
-     - 0.91
+     - 0.90
    * - die
-     - 46.2
+     - 46.0
      - 34.7
-     - 80.9
+     - 80.7
      - 0.05899
      - 1.37
 
@@ -781,7 +781,7 @@ The first routed top (run 2026-12-25-qm-gds) had M8 and M9 straps at 10.8 um a n
    * - the same, with the partition's supply pins in 5.4 um segments
      - 1.65%, at the head table
 
-With each strap of the partition as one pin shape, the analysis draws the partition's 41.7 mW through the middle of every strap, so the whole current enters the mesh on one line across the partition. The segments spread it along the straps, as the partition's rails draw it. The grid of the later runs is the last one in the table. On it, the sign-off of run 2026-12-26-qm-make read 1.674% on VDD and 1.575% on VSS, and with the partition's own 0.187% and 0.200% (run 2026-12-26-qmb-chain) the two levels add up to 1.860% and 1.775%.
+With each strap of the partition as one pin shape, the analysis draws the partition's 41.7 mW through the middle of every strap, so the whole current enters the mesh on one line across the partition. The segments spread it along the straps, as the partition's rails draw it. The grid of the later runs is the last one in the table. On it, the sign-off of run 2026-12-26-release read 1.674% on VDD and 1.575% on VSS, and with the partition's own 0.187% and 0.200% in the same run the two levels add up to 1.860% and 1.775%.
 
 Budgets
 -------
@@ -789,7 +789,7 @@ Budgets
 Loops
 ~~~~~
 
-The workload run of the testbench measures 12 cycles for admission and 10 for the unlink loop, against 14 each, in the sign-off of run 2026-12-26-qm-make, where the testbench passed on the RTL and on the synthesized and routed netlists alike. The tables set the plan's steps beside the RTL's. The bench measures only the totals, and the split is read from the RTL's pipeline registers. In both loops the partition holds one register more than the step tables above planned. The shard registers the row read and the window merge apart, and the walker registers its response after the merge. The partition latencies ``QMB_LOOKUP_LAT`` (5) and ``QMB_UNLINK_LAT`` (4) already count these registers.
+The workload run of the testbench measures 12 cycles for admission and 10 for the unlink loop, against 14 each, in the sign-off of run 2026-12-26-release, where the testbench passed on the RTL and on the synthesized and routed netlists alike. The tables set the plan's steps beside the RTL's. The bench measures only the totals, and the split is read from the RTL's pipeline registers. In both loops the partition holds one register more than the step tables above planned. The shard registers the row read and the window merge apart, and the walker registers its response after the merge. The partition latencies ``QMB_LOOKUP_LAT`` (5) and ``QMB_UNLINK_LAT`` (4) already count these registers.
 
 .. list-table::
    :header-rows: 1
@@ -865,7 +865,7 @@ The workload run of the testbench measures 12 cycles for admission and 10 for th
      - 5
      - 4
 
-The margin is held for stations that placement may need. The bus flight below shows that no bus needs one at this outline. In the same run the workload's steady window of 3,000 cycles admitted 3,000 descriptors and unlinked 3,000 cells, 1,000 of each per 1,000 cycles, which is the one of each a cycle required. The partition's sign-off (run 2026-12-26-qmb-chain) runs the same testbench and measured the same four figures.
+The margin is held for stations that placement may need. The bus flight below shows that no bus needs one at this outline. In the same run the workload's steady window of 3,000 cycles admitted 3,000 descriptors and unlinked 3,000 cells, 1,000 of each per 1,000 cycles, which is the one of each a cycle required. The partition's sign-off in the same run runs the same testbench and measured the same four figures.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -982,7 +982,7 @@ Each bus between the levels has one cycle of flight, from a register on one side
 
 Unlink done and eviction credit are one row of the bus plan, one bit each way. The partition's reset pin (``rst_n``) has the same budget, launched from the station's ``part_rst_n``, and ``part_id`` is tied.
 
-The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-route, against the budgets above, and read port by port from its timing report. The sign-off of run 2026-12-26-qmb-chain names only the worst path of each kind, and the three figures that it gives stand in the table with that run named. The flight was measured in flat timing of run 2026-12-25-qm-grid with run 5, on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies. Flat timing of run 2026-12-26-qm-make ended in error and gave no figure (Clocking, Trunk, gives the cause), and no figures by bus are recorded from the flat timing of run 2026-12-26-qm-trunk. Setup is at SS and hold at FF, in ``func``.
+The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-route, against the budgets above, and read port by port from its timing report. The sign-off of run 2026-12-26-qmb-chain names only the worst path of each kind, and the three figures that it gives stand in the table with that run named. The flight is measured by ``make bus-slack`` on the hand-off views of run 2026-12-26-release, in flat timing on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies. Setup is at SS and hold at FF, in ``func``.
 
 .. list-table:: Worst slack of each bus (ps)
    :header-rows: 1
@@ -990,73 +990,73 @@ The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-rou
    * - Bus
      - Partition side, setup (run 5 unless named)
      - Partition side, hold (run 5 unless named)
-     - Flight, setup (run 2026-12-25-qm-grid)
-     - Flight, hold (run 2026-12-25-qm-grid)
+     - Flight, setup (run 2026-12-26-release)
+     - Flight, hold (run 2026-12-26-release)
    * - lookup
      - +160.3
      - +19.9
-     - +622.1
-     - +24.9
+     - +540.0
+     - +47.8
    * - drop result
      - +209.7
      - +63.9
-     - +638.3
-     - +28.1
+     - +659.5
+     - +13.1
    * - decrement
      - +169.6
      - +19.8
-     - +613.5
-     - +14.5
+     - +676.2
+     - +50.3
    * - unlink request
      - +181.9
      - +5.9 (run 2026-12-26-qmb-chain, ``ul_valid``)
-     - +590.5
-     - +19.5
+     - +635.6
+     - +30.5
    * - unlink response
      - +185.2
      - +57.9 (run 2026-12-26-qmb-chain, ``ur_cell[5]``)
-     - +590.0
-     - +29.0
+     - +599.2
+     - +6.4
    * - link write
      - +191.6
      - +13.0
-     - +583.4
-     - +44.6
+     - +617.0
+     - +46.1
    * - free pointer supply
      - +105.4 (run 2026-12-26-qmb-chain, ``fp_cell[1]``)
      - +60.8
-     - +615.4
-     - +14.4
+     - +589.3
+     - +11.5
    * - pool take
      - +212.8
      - +22.9
-     - +596.1
-     - +39.9
+     - +673.5
+     - +46.7
    * - unlink done
      - +210.1
      - +22.9
-     - +656.0
-     - +41.3
+     - +710.8
+     - +45.7
    * - eviction credit
      - +250.0
      - +59.2
-     - +736.1
-     - +22.0
+     - +758.2
+     - +31.0
    * - status
      - +219.5
      - +63.5
-     - +661.5
-     - +24.7
+     - +688.3
+     - +30.9
    * - configuration
      - +203.5
      - +25.2
-     - +723.2
-     - +13.4
+     - +733.6
+     - +49.7
 
-- Every flight has at least 583 ps of setup slack, so no bus needs a repeater or a second cycle, and the margin of the loops is untouched.
+- Every flight has at least 540 ps of setup slack, so no bus needs a repeater or a second cycle, and the margin of the loops is untouched.
 - The thinnest partition side is the output ``fp_cell[1]``, whose register also feeds loads inside the partition, in run 5 and in run 2026-12-26-qmb-chain. The inputs keep 160 ps and more in run 5.
-- The partition's hold figures count from a zero minimum delay, so only the flight's figures apply across the edge. The thinnest bus is the configuration bus at +13.4 ps, and the partition's reset pin reads +7.1 ps of hold and +716.3 ps of setup in the same flat timing.
-- The station clocks the data registers of the drop result, the unlink response and the free pointer supply through a clock gate enabled by the bus's valid bit, so the worst flight of these buses ends at the gate's enable.
+- The partition's hold figures count from a zero minimum delay, so only the flight's figures apply across the edge. The thinnest bus is the unlink response at +6.4 ps (into the station's ``ur_next[0]`` from ``u_qmb0``), which is the worst hold path of the flat timing at FF, and the partition's reset pin reads +41.4 ps of hold and +730.1 ps of setup in the same flat timing.
+- The station clocks the data registers of the drop result, the unlink response and the free pointer supply through a clock gate enabled by the bus's valid bit, so the worst setup flight of the first two ends at the gate's enable. That of the free pointer supply ends at the station's ``fp_cell[1]`` register.
 
 .. list-table:: The partition's other budgets
    :header-rows: 1
@@ -1199,4 +1199,4 @@ Three effects use part of the spare time:
 - The budgets count from the mean clock arrival, so the skew between a station and a partition edge register, within the 100 ps above, falls on the bus.
 - The minimum input and output delays are zero, so hold across the boundary is seen only in flat timing, and is repaired on the top's side.
 
-In run 2026-12-25-qm-grid every flight keeps at least 583 ps of setup slack and 13.4 ps of hold in flat timing, with all three effects included (Partition ports).
+In run 2026-12-26-release every flight keeps at least 540 ps of setup slack and 6.4 ps of hold in flat timing, with all three effects included (Partition ports).

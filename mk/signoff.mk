@@ -172,3 +172,60 @@ flat-cases:
 	  --top-out $(FLAT_CASES)/renamed_net/top --mode func=constraints/qm_func.sdc timing \
 	  --out $(FLAT_CASES)/renamed_net; \
 	exit $$failed
+
+# PORT SLACK
+# The worst path from and to each group of the top's ports, for the integration
+# notes, on the top's sign-off netlist and parasitics with the partition's
+# views. Setup is read at SS and hold at FF. A report, not a sign-off check.
+PORT_SLACK_OUT ?= $(CHECKS_OUT)/port_slack
+PORT_SLACK_GROUPS.func ?= ing=ing_* egr=egr_* apb=apb_*
+PORT_SLACK_GROUPS.shift ?= every=ing_*,egr_*,apb_*,scan_in*,scan_out*
+PORT_SLACK_VIEW.SS := slow
+PORT_SLACK_VIEW.FF := fast
+
+# $(1) mode, $(2) corner
+define port_slack_session
+	FLOW_HOME=$(FLOW_HOME) PORT_MODE=$(1) PORT_CORNER=$(2) PORT_TOP=qm \
+	  PORT_NETLIST=$(QM_SIGNOFF)/layout/final.v PORT_SPEF=$(QM_SIGNOFF)/parasitics/$(2).spef \
+	  PORT_PART_LEF=$(QMB_ABSTRACT)/qmb.lef PORT_PART_LIBERTY=$(QMB_ABSTRACT)/qmb_$(PORT_SLACK_VIEW.$(2)).lib \
+	  PORT_SDC=constraints/qm_$(1).sdc PORT_GROUPS='$(PORT_SLACK_GROUPS.$(1))' PORT_ROOT=$(ROOT) \
+	  PORT_OUT=$(PORT_SLACK_OUT)/liberty_$(2) \
+	  openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit scripts/handoff/port_slack.tcl \
+	  > $(PORT_SLACK_OUT)/$(1)_$(2).log 2>&1; status=$$?; \
+	  grep '^PORT ' $(PORT_SLACK_OUT)/$(1)_$(2).log; \
+	  [ $$status -eq 0 ] && grep -q '^PORT done' $(PORT_SLACK_OUT)/$(1)_$(2).log
+
+endef
+
+.PHONY: port-slack
+port-slack:
+	rm -rf $(PORT_SLACK_OUT)
+	mkdir -p $(PORT_SLACK_OUT)
+	$(foreach mode,func shift,$(foreach corner,SS FF,$(call port_slack_session,$(mode),$(corner))))
+
+# BUS SLACK
+# The worst path through each bus's partition pins in all four copies, in flat
+# timing of the hand-off views, for the plan's bus table. Setup is read at SS
+# and hold at FF. A report, not a sign-off check.
+BUS_SLACK_OUT ?= $(CHECKS_OUT)/bus_slack
+BUS_SLACK_BUSES ?= lookup=lk_* drop_result=rs_* decrement=dc_* unlink_request=ul_* unlink_response=ur_* \
+  link_write=lw_* free_pointer_supply=fp_valid,fp_cell* pool_take=fp_take unlink_done=ud_ack \
+  eviction_credit=ec_credit status=st_* configuration=cfg_afd_enable reset=rst_n
+
+# $(1) corner
+define bus_slack_session
+	FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=$(1) FLAT_TOP=qm FLAT_PART=qmb \
+	  FLAT_NETLISTS=$(HANDOFF)/qm/qm_flat.v FLAT_TOP_SPEF=$(HANDOFF)/qm/qm_$(1).spef \
+	  FLAT_PART_SPEF=$(HANDOFF)/qmb/qmb_$(1).spef FLAT_SDC=constraints/qm_func.sdc FLAT_ROOT=$(ROOT) \
+	  FLAT_BUSES='$(BUS_SLACK_BUSES)' FLAT_OUT=$(BUS_SLACK_OUT)/liberty_$(1) \
+	  sta -no_splash -exit scripts/handoff/bus_slack.tcl > $(BUS_SLACK_OUT)/func_$(1).log 2>&1; status=$$?; \
+	  grep '^BUS \|^FLAT ERROR' $(BUS_SLACK_OUT)/func_$(1).log; \
+	  [ $$status -eq 0 ] && grep -q '^BUS done' $(BUS_SLACK_OUT)/func_$(1).log
+
+endef
+
+.PHONY: bus-slack
+bus-slack:
+	rm -rf $(BUS_SLACK_OUT)
+	mkdir -p $(BUS_SLACK_OUT)
+	$(foreach corner,SS FF,$(call bus_slack_session,$(corner)))

@@ -97,6 +97,7 @@ The project needs the tools installed on its build machine: the `signoff` comman
 | `make signoff` | every level to GDS, `signoff run` on `qmb` beside the top's flow and then on `qm`, the hand-off views in `build/handoff`, and the checks across the levels below; `SIGNOFF_FLAGS=--release` makes both levels' runs release runs, which compare their figures with `runs/signoff.csv`; signoff takes `--record` only in a run of its own, and make stops on both flags together |
 | `make scan-shift`, `make reset-xsim` | the scan shift simulation through every chain, and the four-state reset simulation in Icarus |
 | `make flat-cases` | the flat checks on their bad inputs in `tests/cases/`, each of which must fail |
+| `make port-slack`, `make bus-slack` | the worst setup and hold slack at each group of the top's ports, and through each bus's partition pins in flat timing, for the integration notes and the plan; reports, not sign-off checks |
 | `make proof-dequeue`, `make proof-dequeue-cases` | the formal proof (SBY, abc pdr and k-induction) that a head-table register read is never pending before the sweep ends, and its two bad inputs in `tests/cases/`, on which it must fail (outside CI) |
 | `signoff run signoff/qmb.toml`, `signoff run signoff/qm.toml` | sign-off of each level; `--only` and `--out` for part of it |
 
