@@ -29,7 +29,7 @@ QM_PLACE_REPORT_IN = flow/common/report_place.tcl flow/qm/report_place.tcl flow/
 QM_CTS_IN = flow/qm/cts_pre.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
   flow/qm/clock_trunk.tcl flow/qm/clock_leaves.tcl flow/qm/scan_reorder.tcl flow/common/scan.tcl
 QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl flow/qm/test_delays.sdc
-QM_ECO_IN = flow/qm/eco.tcl $(QM_PARTITION)/qmb_typical.lib
+QM_ECO_IN = flow/qm/eco.tcl flow/qm/extract.tcl $(QM_PARTITION)/qmb_typical.lib
 QM_FINAL_IN = flow/qm/mesh_rc.tcl
 
 # A stage runs again only when the content of its inputs, the previous stage or its
@@ -140,7 +140,7 @@ qm-route: qm-cts
 # detailed routing of the top takes about 30 GB, as the route stage's does.
 QM_ECO ?= 1
 QM_ECO_FORCE ?= 0
-QM_ECO_THREADS := 8
+QM_ECO_THREADS := 15
 QM_ECO_RESULT := $(QM_RESULTS)/5_2_eco.odb
 qm-eco: qm-route
 	$(call qm_stage,eco,route,$(QM_ECO_IN),5_route.odb,\

@@ -23,15 +23,21 @@ if { [env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL] } {
 # The kit has one set of extraction rules, and each corner reads the same
 # SPEF by name. A net that the ECO changes is timed on its placement estimate
 # until it is routed again.
-proc read_extraction { name } {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  log_cmd write_spef $::env(RESULTS_DIR)/$name.spef
+# The extractor keeps its network in the database, and a detailed routing in
+# the same session then found over a million violations within a third of its
+# first pass, against 520 without the extraction. Each database is therefore
+# written first and extracted in a session of its own.
+set extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
+proc read_extraction { name odb } {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  puts "eco: extracting $odb into $spef"
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash -exit \
+    $::extract_script >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    log_cmd read_spef -corner $corner $spef
   }
   est::set_parasitics_src placement
 }
-define_process_corner -ext_model_index 0 X
 
 # REPAIR
 # A repair can leave the resizer on the old global routes, where the driver
@@ -311,7 +317,7 @@ proc route_again { round last_report } {
 # routing violation or a chain input without its port buffer. Otherwise the
 # router's database goes on to fill as it is. QM_ECO_FORCE=1 runs the edits
 # in any case.
-read_extraction 5_2_eco_before
+read_extraction 5_2_eco_before $::env(RESULTS_DIR)/5_2_route_drt.odb
 set misses [eco_misses [eco_figures before $::env(REPORTS_DIR)/5_route_drc.rpt]]
 if { $misses eq {} && ![env_var_equals QM_ECO_FORCE 1] } {
   puts "eco: no miss on the extracted routes, the router's database stands"
@@ -431,7 +437,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_eco_1.odb
 # Every net that the first round changed was timed on its placement estimate.
 # Once routed and extracted, slew and hold are repaired again.
 log_cmd global_route -start_incremental
-read_extraction 5_2_eco_1
+read_extraction 5_2_eco_1 $::env(RESULTS_DIR)/5_2_eco_1.odb
 eco_figures round_1 $round_report
 record_state
 with_estimates repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -442,6 +448,6 @@ legalize
 set round_report [route_again 2 $round_report]
 
 # FIGURES AFTER THE ECO
-read_extraction 5_2_eco_after
-eco_figures after $round_report
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+read_extraction 5_2_eco_after $::env(RESULTS_DIR)/5_2_eco.odb
+eco_figures after $round_report

@@ -90,11 +90,11 @@ The project needs the tools installed on its build machine: the `signoff` comman
 | `bash .ci/run` | the landing test: function checks at both levels, the partition's flow through placement, early constraint checks on both levels, the floorplan and scan check, side by side with pinned thread counts; ends with a line `N passed, N failed` |
 | `make sim` | the testbench's runs on the RTL with Verilator |
 | `make model` | the Murphi protocol models and their mutants (outside CI) |
-| `make qmb-final`, `make qm-final` | each level to GDS (`qmb-place`, `qm-place` and the other stages alone) |
+| `make qmb-final`, `make qm-final` | each level to GDS (`qmb-place`, `qm-place` and the other stages alone; `qm-place-report` writes the top's placement figures and picture, and `qmb-ports` the partition's ports view from its synthesis, which the top's synthesis reads) |
 | `make qm-eco` | the ECO stage on the top's routed database (`flow/qm/eco.tcl`), part of `make signoff`: it extracts the routes and reads setup and hold at SS and FF, clock-pin slew at TT, slew and capacitance, the router's leftover violations and the chain inputs' port buffers, and passes the database on unchanged when nothing misses. Otherwise it buffers chain inputs, splits clock leaves whose far sinks break the clock-pin slew limit, repairs slew, setup and hold on extracted parasitics and routes the changed nets and the router's leftover violations again, in two rounds. `QM_ECO_FORCE=1` makes it edit in any case, and `QM_ECO=0` leaves it out |
 | `make qmb-abstract` | the partition's LEF and Liberty views, one corner a session, from its routed database; the LEF's supply straps are written as 5.4 um segments (see the plan, Power) |
 | `make qm-bumps` | the bumps' feed points from the top's floorplan into `signoff/qm_bumps.toml`, which the top's sign-off reads as its supply sources |
-| `make signoff` | every level to GDS, `signoff run` on `qmb` beside the top's flow and then on `qm`, the hand-off views in `build/handoff`, and the checks across the levels below; `SIGNOFF_FLAGS=--release` makes both levels' runs release runs, which compare their figures with `runs/signoff.csv`; signoff takes `--record` only in a run of its own, and make stops on both flags together |
+| `make signoff` | every level to GDS, with the top's synthesis beside the partition's flow, `signoff run` on `qmb` beside the top's flow and then on `qm` beside the checks that read only the databases, the hand-off views in `build/handoff`, and the flat checks beside each other; each step's log is in `build/checks/steps`; `SIGNOFF_FLAGS=--release` makes both levels' runs release runs, which compare their figures with `runs/signoff.csv`; signoff takes `--record` only in a run of its own, and make stops on both flags together |
 | `make scan-shift`, `make reset-xsim` | the scan shift simulation through every chain, and the four-state reset simulation in Icarus |
 | `make flat-cases` | the flat checks on their bad inputs in `tests/cases/`, each of which must fail |
 | `make port-slack`, `make bus-slack` | the worst setup and hold slack at each group of the top's ports, and through each bus's partition pins in flat timing, for the integration notes and the plan; reports, not sign-off checks |
