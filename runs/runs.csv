@@ -54,3 +54,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-26-release,c6f33f2,qmb,final,105.4,0,5.9,0,0,1895.4,14037,clean make signoff from an empty build; same layout and views as run 2026-12-26-qmb-chain; release sign-off SIGNOFF PASS 29 checks
 2026-12-26-release,c6f33f2,qm,route,21.5,,8.2,0,0,,,detailed routing 2 h 50 min on 15 threads; 26658 violations after pass 0 and 0 after pass 5; ECO stage stood down
 2026-12-26-release,c6f33f2,qm,final,21.4,0,6.2,0,0,8473.4,59062,release sign-off SIGNOFF PASS 30 checks; flat timing and clock insertion across the levels pass (410 to 493 ps at SS spread 83 ps); release 1.0
+2026-12-27-eco,ddfa7cd,qm,eco,21.5,,8.2,0,1149,,,forced ECO on the routed database of run 2026-12-26-release with extraction in a session of its own; 4 cells added; first round's routing 1239 then 1150 then 1149 violations after passes 0 to 2 (43 and 39 and 25 min on 15 threads); stopped in pass 3; no database written
