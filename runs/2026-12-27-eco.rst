@@ -154,3 +154,7 @@ Left open
 - The stage would cost at least the route stage's time for each of its two rounds, so a forced ECO does not fit a chain within a working session. In the chain the stage reads the extracted routes first and stands down when nothing misses, as it did in run 2026-12-26-release.
 - No chain has run with the steps side by side; the time saved is read from the stage times of run 2026-12-26-release.
 - The supply mesh's share of the routing time was read at half of one pass, not over a whole routing.
+
+No trial wrote a layout. Every one of them ran on the layout of run 2026-12-26-release:
+
+.. image:: 2026-12-26-release-small.png
