@@ -91,7 +91,9 @@ The million violations are gone, but the router does not clear what it finds on 
   Metal Spacing      345    799      3
   [INFO DRT-0267] cpu time = 10:04:31, elapsed time = 00:44:18, memory = 26386.62 (MB), peak = 30564.57 (MB)
 
-The route stage ended this database with no violation, and sign-off's DRC of run 2026-12-26-release is clean, so these are spacings that the router counts only on its second visit of a routed database. M1 carries no routing here, so on M1 they are between fixed shapes of the cells and the supply rails and the router's own pin access shapes.
+The route stage ended this database with no violation, and sign-off's DRC of run 2026-12-26-release is clean, so these are spacings that the router counts only on its second visit of a routed database.
+
+The router's report of that pass (pass 1 of the same trial, 1 h 23 min in all, 1,147 violations) names the shapes. Every one is a metal spacing, 994 of them against VDD or VSS (287 on M1, 705 on M2), at cell pins beside the supply rails. Of the 561 signal nets that they name, 488 are clock nets, and 469 of those carry one of the tree builder's non-default rules (CTS_NDR_0 to CTS_NDR_244, which double the spacing on M1 to M3, 36 nm against 18 nm), out of 505 clock nets with such a rule in the design. The router's second visit holds those nets' pin access shapes to the doubled spacing from the rails, which its first routing did not. The next step is a tree built without the non-default rule, or the rule kept off M1 and M2, which changes the layout from the tree stage on and needs a routing of its own.
 
 Supply mesh and routing time
 ----------------------------
@@ -150,7 +152,7 @@ The release chain took about 5 h 45 min to its last check. By its stage times th
 Left open
 ---------
 
-- The ECO stage's edits and their detailed routing still do not run to the end. The router's second visit of a routed database counts about 1,150 metal spacings on M1 and M2 that its passes do not clear, with or without the edits. Which shapes meet has still to be read from the router's report, and the fix follows from that.
+- The ECO stage's edits and their detailed routing still do not run to the end. The router's second visit of a routed database counts about 1,150 metal spacings on M1 and M2 that its passes do not clear, with or without the edits, at the pins of clock nets that carry the tree builder's doubled-spacing rule, beside the supply rails. The tree without that rule has not been tried.
 - The stage would cost at least the route stage's time for each of its two rounds, so a forced ECO does not fit a chain within a working session. In the chain the stage reads the extracted routes first and stands down when nothing misses, as it did in run 2026-12-26-release.
 - No chain has run with the steps side by side; the time saved is read from the stage times of run 2026-12-26-release.
 - The supply mesh's share of the routing time was read at half of one pass, not over a whole routing.
