@@ -266,3 +266,31 @@ bus-slack:
 	rm -rf $(BUS_SLACK_OUT)
 	mkdir -p $(BUS_SLACK_OUT)
 	$(foreach corner,SS FF,$(call bus_slack_session,$(corner)))
+
+# PARTITION BUS SLACK
+# The partition's own side of each bus, on its hand-off netlist and parasitics,
+# for the plan's bus table. Setup is read at SS and hold at FF. A report, not a
+# sign-off check. The SDC is the functional one that the partition's sign-off
+# reads, whose 640 ps budgets count from the register nearest the mean clock
+# arrival of the layout being timed. qmb_budgets.sdc is the flow's written
+# copy, which keeps the register that the flow chose on its own parasitics.
+PARTITION_BUS_SLACK_OUT ?= $(CHECKS_OUT)/partition_bus_slack
+
+# $(1) corner
+define partition_bus_slack_session
+	FLOW_HOME=$(FLOW_HOME) PARTITION_CORNER=$(1) PARTITION_NAME=qmb \
+	  PARTITION_NETLIST=$(HANDOFF)/qmb/qmb.v PARTITION_SPEF=$(HANDOFF)/qmb/qmb_$(1).spef \
+	  PARTITION_SDC=$(HANDOFF)/qmb/qmb_func.sdc PARTITION_ROOT=$(ROOT) \
+	  PARTITION_BUSES='$(BUS_SLACK_BUSES)' PARTITION_OUT=$(PARTITION_BUS_SLACK_OUT)/liberty_$(1) \
+	  sta -no_splash -exit scripts/handoff/partition_bus_slack.tcl \
+	  > $(PARTITION_BUS_SLACK_OUT)/func_$(1).log 2>&1; status=$$?; \
+	  grep '^PARTITION ' $(PARTITION_BUS_SLACK_OUT)/func_$(1).log; \
+	  [ $$status -eq 0 ] && grep -q '^PARTITION done' $(PARTITION_BUS_SLACK_OUT)/func_$(1).log
+
+endef
+
+.PHONY: partition-bus-slack
+partition-bus-slack:
+	rm -rf $(PARTITION_BUS_SLACK_OUT)
+	mkdir -p $(PARTITION_BUS_SLACK_OUT)
+	$(foreach corner,SS FF,$(call partition_bus_slack_session,$(corner)))
