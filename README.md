@@ -98,6 +98,7 @@ The project needs the tools installed on its build machine: the `signoff` comman
 | `make scan-shift`, `make reset-xsim` | the scan shift simulation through every chain, and the four-state reset simulation in Icarus |
 | `make flat-cases` | the flat checks on their bad inputs in `tests/cases/`, each of which must fail |
 | `make port-slack`, `make bus-slack` | the worst setup and hold slack at each group of the top's ports, and through each bus's partition pins in flat timing, for the integration notes and the plan; reports, not sign-off checks |
+| `make partition-bus-slack` | the worst setup slack at SS and hold slack at FF of the partition's own side of each bus, from its input ports and to its output ports, on its hand-off netlist and parasitics with its functional SDC, for the plan; a report, not a sign-off check |
 | `make proof-dequeue`, `make proof-dequeue-cases` | the formal proof (SBY, abc pdr and k-induction) that a head-table register read is never pending before the sweep ends, and its two bad inputs in `tests/cases/`, on which it must fail (outside CI) |
 | `signoff run signoff/qmb.toml`, `signoff run signoff/qm.toml` | sign-off of each level; `--only` and `--out` for part of it |
 
