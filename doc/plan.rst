@@ -982,79 +982,81 @@ Each bus between the levels has one cycle of flight, from a register on one side
 
 Unlink done and eviction credit are one row of the bus plan, one bit each way. The partition's reset pin (``rst_n``) has the same budget, launched from the station's ``part_rst_n``, and ``part_id`` is tied.
 
-The partition's side was measured in the sign-off of run 5 of 2026-12-25-qmb-route, against the budgets above, and read port by port from its timing report. The sign-off of run 2026-12-26-qmb-chain names only the worst path of each kind, and the three figures that it gives stand in the table with that run named. The flight is measured by ``make bus-slack`` on the hand-off views of run 2026-12-26-release, in flat timing on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies. Setup is at SS and hold at FF, in ``func``.
+Both sides are measured on the hand-off views of run 2026-12-26-release, whose partition layout and views are the same files as those of run 2026-12-26-qmb-chain. Setup is at SS and hold at FF, in ``func``. The partition's side is measured by ``make partition-bus-slack``, with ``HANDOFF`` set to that run's hand-off folder. It times the partition's netlist and extracted parasitics alone, with the functional SDC that its sign-off reads, against the budgets above, and takes the worst path from each bus's input ports or to its output ports. The flight is measured by ``make bus-slack`` in flat timing on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies.
+
+The partition's columns held figures of run 5 of 2026-12-25-qmb-route before, read by hand from that run's sign-off report. The partition was rebuilt from synthesis in run 2026-12-26-qmb-chain, and no figure moved by more than 3.0 ps (the lookup and status setup, both 3.0 ps less). The three port figures that the sign-off of run 2026-12-26-qmb-chain gives for its worst paths (setup +105.4 ps at ``fp_cell[1]``, hold +5.9 ps at ``ul_valid`` and +57.9 ps at ``ur_cell[5]``) are measured again exactly.
 
 .. list-table:: Worst slack of each bus (ps)
    :header-rows: 1
 
    * - Bus
-     - Partition side, setup (run 5 unless named)
-     - Partition side, hold (run 5 unless named)
+     - Partition side, setup (run 2026-12-26-release)
+     - Partition side, hold (run 2026-12-26-release)
      - Flight, setup (run 2026-12-26-release)
      - Flight, hold (run 2026-12-26-release)
    * - lookup
-     - +160.3
-     - +19.9
+     - +157.3
+     - +19.2
      - +540.0
      - +47.8
    * - drop result
-     - +209.7
-     - +63.9
+     - +211.9
+     - +63.5
      - +659.5
      - +13.1
    * - decrement
-     - +169.6
-     - +19.8
+     - +166.9
+     - +21.4
      - +676.2
      - +50.3
    * - unlink request
-     - +181.9
-     - +5.9 (run 2026-12-26-qmb-chain, ``ul_valid``)
+     - +181.5
+     - +5.9
      - +635.6
      - +30.5
    * - unlink response
-     - +185.2
-     - +57.9 (run 2026-12-26-qmb-chain, ``ur_cell[5]``)
+     - +184.0
+     - +57.9
      - +599.2
      - +6.4
    * - link write
-     - +191.6
-     - +13.0
+     - +193.9
+     - +12.4
      - +617.0
      - +46.1
    * - free pointer supply
-     - +105.4 (run 2026-12-26-qmb-chain, ``fp_cell[1]``)
-     - +60.8
+     - +105.4
+     - +61.5
      - +589.3
      - +11.5
    * - pool take
-     - +212.8
-     - +22.9
+     - +212.3
+     - +23.4
      - +673.5
      - +46.7
    * - unlink done
-     - +210.1
-     - +22.9
+     - +212.1
+     - +21.4
      - +710.8
      - +45.7
    * - eviction credit
-     - +250.0
-     - +59.2
+     - +248.2
+     - +59.9
      - +758.2
      - +31.0
    * - status
-     - +219.5
-     - +63.5
+     - +216.5
+     - +62.3
      - +688.3
      - +30.9
    * - configuration
-     - +203.5
-     - +25.2
+     - +202.0
+     - +26.2
      - +733.6
      - +49.7
 
 - Every flight has at least 540 ps of setup slack, so no bus needs a repeater or a second cycle, and the margin of the loops is untouched.
-- The thinnest partition side is the output ``fp_cell[1]``, whose register also feeds loads inside the partition, in run 5 and in run 2026-12-26-qmb-chain. The inputs keep 160 ps and more in run 5.
+- The thinnest partition side in setup is the output ``fp_cell[1]`` at +105.4 ps. Its register in ``u_free`` is clocked at 249.5 ps at SS, and the inverter that drives the port buffer also feeds nine loads inside the partition. The thinnest input is the lookup's ``lk_index[5]`` at +157.3 ps, whose route to ``lk_index_q[5]`` passes five hold buffers. In hold the thinnest is the unlink request's ``ul_valid`` at +5.9 ps, into ``ul_valid_q``. The partition's reset pin keeps +195.1 ps of setup and +17.3 ps of hold on the partition side.
 - The partition's hold figures count from a zero minimum delay, so only the flight's figures apply across the edge. The thinnest bus is the unlink response at +6.4 ps (into the station's ``ur_next[0]`` from ``u_qmb0``), which is the worst hold path of the flat timing at FF, and the partition's reset pin reads +41.4 ps of hold and +730.1 ps of setup in the same flat timing.
 - The station clocks the data registers of the drop result, the unlink response and the free pointer supply through a clock gate enabled by the bus's valid bit, so the worst setup flight of the first two ends at the gate's enable. That of the free pointer supply ends at the station's ``fp_cell[1]`` register.
 
