@@ -281,6 +281,14 @@ proc route_again { round last_report } {
     [dict size $touched] nets to route again"
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
+  # The router walks the whole die in its first pass even with nothing to
+  # route (about 20 minutes at the top), so a round without a changed net
+  # keeps the last round's wires and report.
+  if { [dict size $touched] == 0 } {
+    puts "eco round $round: no net to route again, the router is not run"
+    return $last_report
+  }
+
   set drc_report $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt
   for { set attempt 1 } { 1 } { incr attempt } {
     utl::teeStringBegin
