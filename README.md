@@ -91,7 +91,7 @@ The project needs the tools installed on its build machine: the `signoff` comman
 | `make sim` | the testbench's runs on the RTL with Verilator |
 | `make model` | the Murphi protocol models and their mutants (outside CI) |
 | `make qmb-final`, `make qm-final` | each level to GDS (`qmb-place`, `qm-place` and the other stages alone; `qm-place-report` writes the top's placement figures and picture, and `qmb-ports` the partition's ports view from its synthesis, which the top's synthesis reads) |
-| `make qm-eco` | the ECO stage on the top's routed database (`flow/qm/eco.tcl`), part of `make signoff`: it extracts the routes and reads setup and hold at SS and FF, clock-pin slew at TT, slew and capacitance, the router's leftover violations and the chain inputs' port buffers, and passes the database on unchanged when nothing misses. Otherwise it buffers chain inputs, splits clock leaves whose far sinks break the clock-pin slew limit, repairs slew, setup and hold on extracted parasitics and routes the changed nets and the router's leftover violations again, in two rounds. Each database is extracted in a session of its own (`flow/qm/extract.tcl`). `QM_ECO_FORCE=1` makes it edit in any case, and `QM_ECO=0` leaves it out |
+| `make qm-eco` | the ECO stage on the top's routed database (`flow/qm/eco.tcl`), part of `make signoff`: it extracts the routes and reads setup and hold at SS and FF, clock-pin slew at TT, slew and capacitance, the router's leftover violations and the chain inputs' port buffers, and passes the database on unchanged when nothing misses. Otherwise it buffers chain inputs, splits clock leaves whose far sinks break the clock-pin slew limit, repairs slew, setup and hold on extracted parasitics and routes the changed nets and the router's leftover violations again, in two rounds, with the tree builder's non-default rule taken off first (a round with no changed net does not run the router). Each database is extracted in a session of its own (`flow/qm/extract.tcl`). `QM_ECO_FORCE=1` makes it edit in any case, and `QM_ECO=0` leaves it out |
 | `make qmb-abstract` | the partition's LEF and Liberty views, one corner a session, from its routed database; the LEF's supply straps are written as 5.4 um segments (see the plan, Power) |
 | `make qm-bumps` | the bumps' feed points from the top's floorplan into `signoff/qm_bumps.toml`, which the top's sign-off reads as its supply sources |
 | `make signoff` | every level to GDS, with the top's synthesis beside the partition's flow, `signoff run` on `qmb` beside the top's flow and then on `qm` beside the checks that read only the databases, the hand-off views in `build/handoff`, and the flat checks beside each other; each step's log is in `build/checks/steps`; `SIGNOFF_FLAGS=--release` makes both levels' runs release runs, which compare their figures with `runs/signoff.csv`; signoff takes `--record` only in a run of its own, and make stops on both flags together |
@@ -129,7 +129,7 @@ Every miss of the sign-off command and of the checks above stands in `signoff/pe
 
 - Detailed routing of the top takes 2 h 50 min on 15 threads (run 2026-12-26-release; 2 h 47 min in run 2026-12-26-qm-make), most of it in the first three passes (26,658, 5,174 and 4,443 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst).
 - Hold at FF is +8.2 ps in func and +6.2 ps in shift at the top (run 2026-12-26-release), +5.9 ps in the partition and +6 ps in flat timing.
-- The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On run 2026-12-26-release it read +21.45 ps of setup and +8.19 ps of hold and stood down. Its edits and their detailed routing have still not run to the end. Forced on that run's routed database (runs/2026-12-27-eco.rst), its routing first read over a million violations, because the extractor had run in the same session; with extraction in a session of its own the first round's routing keeps 1,149 metal spacing violations on M1 and M2 after three passes (1,239, 1,150, 1,149), and each pass takes 25 to 43 minutes on 15 threads, as long as a pass of the route stage. With no edit at all, the same router on the same database read 1,147 of the same spacings after its first pass, so they come from the router's second visit of a routed database and not from the edits. The router's report puts them at the pins of clock nets beside the supply rails: 469 of the 561 nets that it names carry the tree builder's non-default rule, which doubles the spacing on M1 to M3. A tree without that rule has not been tried.
+- The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On run 2026-12-26-release it read +21.45 ps of setup and +8.19 ps of hold and stood down. Forced on that run's routed database, its routing had kept about 1,150 metal spacings on M1 and M2 after three passes (runs/2026-12-27-eco.rst), all of them at clock pins beside the supply rails, because the router on its second visit of a routed database holds those pins to the tree builder's non-default rule (double spacing on M1 to M3). With the rule taken off every net, the same router with no edit ended its first pass with no violation (1,147 with the rule), and the stage now does that before its routing. Forced again with that change, its first round routed its 4 new cells and 8 nets clean (92, 3, 2 and 0 violations after passes 0 to 3, 44.5 min on 6 threads) at +21.49 ps of setup and +8.19 ps of hold (runs/2026-12-27-eco-ndr.rst). Its second round, fill and final stage have not yet run after forced edits, and no sign-off has read an ECO's layout. Each pass of the router walks the whole die, about 21 minutes on 6 threads even with little to route.
 - The release chain took about 5 h 45 min from an empty build to the last check (run 2026-12-26-release), against about five hours, and did not run as one command, because its sign-off flags were wrong (see Release 1.0). The flags are corrected, and the steps that do not read each other's results now run side by side, which by that run's stage times brings the chain to about 5 h 30 min (runs/2026-12-27-eco.rst). A clean `make signoff` has still not run to the end as one command. The supply mesh above M5 and its via stacks take about a fifth of the top's routing time (same record).
 - The top's IR drop is an estimate between two bounds. The partition's abstract gives its supply straps as 5.4 um segments (plan, Power), since the top's grid analysis draws a block's current at the centre of each pin shape. With the segments the top reads 1.67% on VDD (sign-off of run 2026-12-25-qm-grid); with whole straps it put the partition's 41.7 mW on one line across its middle and read 3.91% (grid trial in runs/2026-12-25-qm-grid.rst). The partition's cells draw their current along the whole strap, so the segmented figure is the nearer one, and 3.91% is the upper bound.
 - The RTL changes after freeze moved the top's mutant sample. A phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its survivors. Another was the never-true term of `qm_dequeue`, removed with this finding as its reason (see RTL freeze); its place in the sample went to a bit of the dequeue count, which the `core_reset` run catches, and the top now catches 27 of 30. The other three survivors cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The hash bits are the flow hash that the specification gives the shadow buffer, so they stay.
