@@ -56,3 +56,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-26-release,c6f33f2,qm,final,21.4,0,6.2,0,0,8473.4,59062,release sign-off SIGNOFF PASS 30 checks; flat timing and clock insertion across the levels pass (410 to 493 ps at SS spread 83 ps); release 1.0
 2026-12-27-eco,ddfa7cd,qm,eco,21.5,,8.2,0,1149,,,forced ECO on the routed database of run 2026-12-26-release with extraction in a session of its own; 4 cells added; first round's routing 1239 then 1150 then 1149 violations after passes 0 to 2 (43 and 39 and 25 min on 15 threads); stopped in pass 3; no database written
 2026-12-27-eco-ndr,9280bfc,qm,eco,21.5,,8.2,0,0,,,forced ECO on the routed database of run 2026-12-26-release with the tree's non-default rule taken off first; 4 cells added; first round's routing 92 then 3 then 2 then 0 violations after passes 0 to 3 (44.5 min on 6 threads) at setup 21.49 ps and hold 8.19 ps; second round had nothing to route and was stopped in the router's idle pass; no final database
+2026-12-27-chain,1fd6c9c,qmb,final,105.4,0,5.9,0,0,1895.4,14037,make signoff SIGNOFF_FLAGS=--release from an empty build as one command; same layout as run 2026-12-26-release (GDS equal by strmcmp); release sign-off SIGNOFF PASS 29 checks
+2026-12-27-chain,1fd6c9c,qm,route,21.5,,8.2,0,0,,,detailed routing 2 h 35 min on 15 threads; 26658 violations after pass 0 and 0 after pass 5; ECO stage stood down
+2026-12-27-chain,1fd6c9c,qm,final,21.4,0,6.2,0,0,8473.4,59062,release sign-off SIGNOFF PASS 30 checks; same layout and figures as run 2026-12-26-release; checks across the levels pass; whole chain 5 h 10 min to its last check

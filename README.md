@@ -6,11 +6,11 @@ Nemertean-QM is the queue manager of one 1.6 Tb/s switch pipeline. It admits or 
 
 The routed top of the release run (run 2026-12-26-release): the four partitions (dark), the shadow buffer in the west strip, the head and tail tables at the centre of the band, and the victim selection (blue) over most of the band.
 
-Release 1.0 is the layout of run 2026-12-26-release, built from an empty build folder by `make signoff` at commit `c6f33f2`. Both levels pass their release sign-off: SIGNOFF PASS qmb with 29 checks and SIGNOFF PASS qm with 30 checks, each run with `--release`. Across the levels, flat timing, the clock insertion (410 to 493 ps at SS, spread 83 ps), the summed IR drop, the SLVT share, utilization, the bus plan, the scan shift and the four-state reset all pass. The chain itself did not run to the end as one command, because the release flags were wrong (see Release 1.0), and the targets on the flow's own time are missed (see Open items).
+Release 1.0 is the layout of run 2026-12-26-release, built from an empty build folder by `make signoff` at commit `c6f33f2`. Both levels pass their release sign-off: SIGNOFF PASS qmb with 29 checks and SIGNOFF PASS qm with 30 checks, each run with `--release`. Across the levels, flat timing, the clock insertion (410 to 493 ps at SS, spread 83 ps), the summed IR drop, the SLVT share, utilization, the bus plan, the scan shift and the four-state reset all pass. That chain did not run to the end as one command, because its release flags were wrong (see Release 1.0). Run 2026-12-27-chain then ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at commit `1fd6c9c` to its last check as one command, with no step by hand, and rebuilt the same layout (GDS equal by `strmcmp` at both levels) with the same sign-off figures. The targets on the flow's own time are still missed (see Open items).
 
 ## Targets and results
 
-The figures come from run 2026-12-26-release at commit `c6f33f2`: the top's and the partition's release sign-off runs, and the checks across the levels on the same build. The partition's layout and views in that run are the same files as in run 2026-12-26-qmb-chain (equal sha256 sums), so its figures are unchanged. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+The figures come from run 2026-12-26-release at commit `c6f33f2`: the top's and the partition's release sign-off runs, and the checks across the levels on the same build. Run 2026-12-27-chain at commit `1fd6c9c` rebuilt that layout from an empty build with one `make signoff`, and its release sign-off runs and checks across the levels read the same figures (runs/2026-12-27-chain.rst). The partition's layout and views in that run are the same files as in run 2026-12-26-qmb-chain (equal sha256 sums), so its figures are unchanged. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Release 1.0 is the layout that `make signoff` built at commit `c6f33f2` from an 
 
 The chain was started with `SIGNOFF_FLAGS='--release --record'`, and `signoff` refuses `--record` in a release run, so both levels' runs inside it stopped at once with SIGNOFF ERROR. The flow's stages were not affected. The partition's release run was started by hand beside the top's flow and the top's after the top's final stage, each with the command that `make signoff` runs, and the hand-off views, the flat checks and the IR sum, which read the top's sign-off, were run after it by their make targets. Commit `31981e3` makes `make signoff` take `SIGNOFF_FLAGS=--release` and stop on both flags together. It changes no stage of the flow, so commit `31981e3` rebuilds the same layout.
 
-The release contains the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty of both levels at SS, TT and FF, SPEF at each corner, SDC of each mode and the partition's budget SDC, 24 files listed with their sha256 sums in `build/handoff/manifest.tsv`. The views are not committed. To rebuild them, check out `31981e3` or later, point `build/` at an empty folder and run `make signoff SIGNOFF_FLAGS=--release`. It rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels. On the build machine's 15 cores the stages of run 2026-12-26-release took about 6 hours in all, 2 h 50 min of it in the top's detailed routing.
+The release contains the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty of both levels at SS, TT and FF, SPEF at each corner, SDC of each mode and the partition's budget SDC, 24 files listed with their sha256 sums in `build/handoff/manifest.tsv`. The views are not committed. To rebuild them, check out `31981e3` or later, point `build/` at an empty folder and run `make signoff SIGNOFF_FLAGS=--release`. It rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels. On the build machine's 15 cores the stages of run 2026-12-26-release took about 6 hours in all, 2 h 50 min of it in the top's detailed routing. Run 2026-12-27-chain, the same command at commit `1fd6c9c`, ran to its last check in 5 h 10 min, 2 h 35 min of it in the top's detailed routing, and rebuilt the same layout.
 
 ## RTL freeze
 
@@ -127,10 +127,10 @@ Neither SDC limits clock-path slew, so that has no check of its own. `make flat-
 
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
-- Detailed routing of the top takes 2 h 50 min on 15 threads (run 2026-12-26-release; 2 h 47 min in run 2026-12-26-qm-make), most of it in the first three passes (26,658, 5,174 and 4,443 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst).
+- Detailed routing of the top takes 2 h 35 min on 15 threads (run 2026-12-27-chain; 2 h 50 min in run 2026-12-26-release), most of it in the first three passes (26,658, 5,174 and 4,443 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst). Routing the tree's nets without the tree builder's non-default rule, which held back the ECO's routing (runs/2026-12-27-eco-ndr.rst), has not been tried in the route stage.
 - Hold at FF is +8.2 ps in func and +6.2 ps in shift at the top (run 2026-12-26-release), +5.9 ps in the partition and +6 ps in flat timing.
 - The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On run 2026-12-26-release it read +21.45 ps of setup and +8.19 ps of hold and stood down. Forced on that run's routed database, its routing had kept about 1,150 metal spacings on M1 and M2 after three passes (runs/2026-12-27-eco.rst), all of them at clock pins beside the supply rails, because the router on its second visit of a routed database holds those pins to the tree builder's non-default rule (double spacing on M1 to M3). With the rule taken off every net, the same router with no edit ended its first pass with no violation (1,147 with the rule), and the stage now does that before its routing. Forced again with that change, its first round routed its 4 new cells and 8 nets clean (92, 3, 2 and 0 violations after passes 0 to 3, 44.5 min on 6 threads) at +21.49 ps of setup and +8.19 ps of hold (runs/2026-12-27-eco-ndr.rst). Its second round, fill and final stage have not yet run after forced edits, and no sign-off has read an ECO's layout. Each pass of the router walks the whole die, about 21 minutes on 6 threads even with little to route.
-- The release chain took about 5 h 45 min from an empty build to the last check (run 2026-12-26-release), against about five hours, and did not run as one command, because its sign-off flags were wrong (see Release 1.0). The flags are corrected, and the steps that do not read each other's results now run side by side, which by that run's stage times brings the chain to about 5 h 30 min (runs/2026-12-27-eco.rst). A clean `make signoff` has still not run to the end as one command. The supply mesh above M5 and its via stacks take about a fifth of the top's routing time (same record).
+- `make signoff` ran as one command from an empty build to its last check in 5 h 10 min (run 2026-12-27-chain), against about five hours. The top's detailed routing is 2 h 35 min of it and the partition's flow about an hour, and the steps that do not read each other's results run side by side. Two trials on 4 and 6 threads ran beside the chain's first two hours. The supply mesh above M5 and its via stacks take about a fifth of the top's routing time (runs/2026-12-27-eco.rst).
 - The top's IR drop is an estimate between two bounds. The partition's abstract gives its supply straps as 5.4 um segments (plan, Power), since the top's grid analysis draws a block's current at the centre of each pin shape. With the segments the top reads 1.67% on VDD (sign-off of run 2026-12-25-qm-grid); with whole straps it put the partition's 41.7 mW on one line across its middle and read 3.91% (grid trial in runs/2026-12-25-qm-grid.rst). The partition's cells draw their current along the whole strap, so the segmented figure is the nearer one, and 3.91% is the upper bound.
 - The RTL changes after freeze moved the top's mutant sample. A phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its survivors. Another was the never-true term of `qm_dequeue`, removed with this finding as its reason (see RTL freeze); its place in the sample went to a bit of the dequeue count, which the `core_reset` run catches, and the top now catches 27 of 30. The other three survivors cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The hash bits are the flow hash that the specification gives the shadow buffer, so they stay.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
