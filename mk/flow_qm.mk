@@ -28,7 +28,7 @@ QM_PLACE_IN = flow/qm/place_padding.tcl flow/qm/scan_stitch.tcl flow/qm/connect_
 QM_PLACE_REPORT_IN = flow/common/report_place.tcl flow/qm/report_place.tcl flow/common/picture.tcl flow/common/picture.py
 QM_CTS_IN = flow/qm/cts_pre.tcl flow/common/cts_pre.tcl flow/common/cts_post.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
   flow/qm/clock_trunk.tcl flow/qm/clock_leaves.tcl flow/qm/scan_reorder.tcl flow/common/scan.tcl
-QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl flow/qm/drt_pre.tcl flow/qm/test_delays.sdc
+QM_ROUTE_IN = flow/common/scan_ports.tcl flow/qm/grt_layers.tcl flow/qm/test_delays.sdc
 QM_ECO_IN = flow/qm/eco.tcl flow/qm/extract.tcl $(QM_PARTITION)/qmb_typical.lib
 QM_FINAL_IN = flow/qm/mesh_rc.tcl
 

@@ -98,7 +98,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(QM_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(QM_FLOW)/connect_supplies.tcl
-export PRE_DETAIL_ROUTE_TCL = $(QM_FLOW)/drt_pre.tcl
 
 # FINISH
 # M8 and M9 carry only the supply mesh and have no resistance in the
