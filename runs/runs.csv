@@ -60,3 +60,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-chain,1fd6c9c,qm,route,21.5,,8.2,0,0,,,detailed routing 2 h 35 min on 15 threads; 26658 violations after pass 0 and 0 after pass 5; ECO stage stood down
 2026-12-27-chain,1fd6c9c,qm,final,21.4,0,6.2,0,0,8473.4,59062,release sign-off SIGNOFF PASS 30 checks; same layout and figures as run 2026-12-26-release; checks across the levels pass; whole chain 5 h 10 min to its last check
 2026-12-27-eco-forced,96f3b97,qm,final,21.5,0,8.2,0,0,8473.8,,forced ECO on the routed database of run 2026-12-27-chain; 4 cells added; first round 92 then 3 then 2 then 0 violations; second round skipped the router; fill and final stage; sign-off SIGNOFF PASS 30 checks; flat timing clock check and IR sum pass on its hand-off views
+2026-12-27-ndr-chain,29a23e5,qmb,final,105.4,0,5.9,0,0,1895.4,14037,make signoff SIGNOFF_FLAGS=--release from an empty build in a worktree; same violations per routing pass as run 2026-12-27-chain; release sign-off SIGNOFF PASS 28 checks with lock not applicable outside the project's folder
+2026-12-27-ndr-chain,29a23e5,qm,route,20.8,,2.0,0,0,,,tree builder's non-default rule taken off before detailed routing; 1 h 08 min on 15 threads; 23953 violations after pass 0 and 0 after pass 5; ECO stage stood down
+2026-12-27-ndr-chain,29a23e5,qm,final,20.8,0,2.0,0,0,8473.4,59062,release sign-off SIGNOFF PASS 29 checks with lock not applicable; flat hold -6 ps at FF on partition outputs to the stations (FAIL); top clock 438 to 503 ps at SS; chain 4 h 14 min; change reverted
