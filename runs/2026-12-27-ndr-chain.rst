@@ -79,7 +79,13 @@ The top's own timing did not see it. On the same layout, with the partition's fa
   323.9892 v u_qmb0/ur_next[0] (qmb)
             14.4268   slack (MET)
 
-The view gives 194.3 ps from the partition's clock pin to ``ur_next[0]`` at FF. The same path thus reads 20 ps more hold slack at the top with the views than flat, and the ECO gate, which reads the top with the views, stood down at +2.04 ps. How the 20 ps divide between the view's arc and the clock reconvergence credit was not read, since the flat check prints the path to 10 ps. On the layout of run 2026-12-27-chain, the release layout, the same probe reads the path at +25.9 ps and flat timing at +6 ps, the same 20 ps. The fast view has one arc from ``clk`` to each output, 200.5 ps for ``ur_next[0]`` at the smallest load, and the top uses it for both setup and hold. It is written in a session of the fast corner with the partition's constraints, so it most likely carries the late derate (1.05) and the late clock, where a hold check takes the early ones (0.95), about 10% of the 180 ps from the partition's clock pin. That split was not measured.
+The view gives 194.3 ps from the partition's clock pin to ``ur_next[0]`` at FF. The same path thus reads 20 ps more hold slack at the top with the views than flat, and the ECO gate, which reads the top with the views, stood down at +2.04 ps. How the 20 ps divide between the view's arc and the clock reconvergence credit was not read, since the flat check prints the path to 10 ps. On the layout of run 2026-12-27-chain, the release layout, the same probe reads the path at +25.9 ps and flat timing at +6 ps, the same 20 ps. The fast view has one arc from ``clk`` to each output, 200.5 ps for ``ur_next[0]`` at the smallest load, and the top uses it for both setup and hold. The partition's own timing at FF, on its routed database and extracted parasitics with the constraints that the views are written from, gives that path three ways::
+
+  min, early derate 0.95     182.0734 ^ ur_next[0] (out)
+  max, late derate 1.05      209.1436 v ur_next[0] (out)
+  max, no derate             200.2408 v ur_next[0] (out)
+
+The view's arc is the latest path without derates, while a hold check needs the earliest path with the early derate, 18 ps less. That is the 20 ps that the top's hold reads too high on this output.
 
 What follows
 ------------
