@@ -309,4 +309,4 @@ Open items
 The block is signed off at both levels on run 2026-12-26-release. The partition's release sign-off gives SIGNOFF PASS with 29 checks, and the top's gives SIGNOFF PASS with 30 checks. Flat timing passes in both modes at SS and FF (``func`` +21.4 ps of setup at SS and +6.4 ps of hold at FF, ``shift`` +127.5 ps and +6.2 ps), and so does the clock insertion across both levels (409.7 to 493.3 ps at SS, a spread of 83.6 ps). The SLVT share (19.8% in the top, 7.9% in the partition and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan, the bump check, the scan shift, the four-state reset and the static drop of both levels added (1.860% on VDD and 1.775% on VSS) pass on the same run.
 
 - The ECO stage is part of ``make signoff`` and edits only where the extracted routes miss. On the release run it read +21.45 ps of setup and +8.19 ps of hold in ``func`` and no clock pin over 60 ps at TT, so it made no edit. Forced on the same layout (run 2026-12-27-eco-forced), it added 4 cells, routed them clean and went through fill and the final stage, and that layout passes the top's sign-off and the flat checks.
-- The partition's timing views are optimistic for hold on its outputs. On a trial layout (run 2026-12-27-ndr-chain, not the release) the top read the path from ``u_qmb0`` output ``ur_next[0]`` to its station register at +14.4 ps of hold at FF with the partition's fast view, and flat timing read -6 ps on the same layout. Hold at the partition boundary should therefore be judged flat, as ``make signoff-flat-timing`` does. On the release layout the same path reads +25.9 ps with the view and +6 ps flat. The difference has been read on that one path only.
+- The partition's timing views are optimistic for hold on its outputs. On a trial layout (run 2026-12-27-ndr-chain, not the release) the top read the path from ``u_qmb0`` output ``ur_next[0]`` to its station register at +14.4 ps of hold at FF with the partition's fast view, and flat timing read -6 ps on the same layout. Hold at the partition boundary should therefore be judged flat, as ``make signoff-flat-timing`` does. On the release layout the same path reads +25.9 ps with the view and +6 ps flat. Over all 86 registered outputs of the partition, the fast view's clock-to-output arc exceeds the partition's earliest path with the early derate by 19 to 40 ps at 10 fF, and the top's early derate takes back about 10 ps of it.

@@ -85,7 +85,9 @@ The view gives 194.3 ps from the partition's clock pin to ``ur_next[0]`` at FF. 
   max, late derate 1.05      209.1436 v ur_next[0] (out)
   max, no derate             200.2408 v ur_next[0] (out)
 
-The view's arc is the latest path without derates, while a hold check needs the earliest path with the early derate, 18 ps less. That is the 20 ps that the top's hold reads too high on this output.
+The view's arc is the latest path without derates, while a hold check needs the earliest path with the early derate, 18 ps less. The top applies its early derate of 0.95 to the view's arc (194.3 ps at its load), and the flat path takes about 175 ps from the partition's clock pin to the station's input, which is the 20 ps that the top's hold reads too high on this output.
+
+Over all 86 registered outputs of the partition, at the load of the views' constraints (10 fF), the fast view's arc exceeds the partition's earliest path with the early derate by 19 to 40 ps (median 28 ps, the most on ``fp_cell[9]`` and ``fp_cell[1]``). The top's derate takes about 10 ps of that back, so the top's hold on partition outputs reads some 10 to 30 ps too high.
 
 What follows
 ------------

@@ -128,7 +128,7 @@ Neither SDC limits clock-path slew, so that has no check of its own. `make flat-
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
 - Detailed routing of the top takes 2 h 35 min on 15 threads (run 2026-12-27-chain; 2 h 50 min in run 2026-12-26-release), most of it in the first three passes (26,658, 5,174 and 4,443 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst). A fourth attempt took the tree builder's non-default rule off every net before detailed routing, as the ECO stage does (run 2026-12-27-ndr-chain). The routing then took 1 h 08 min with a third of the CPU time, but the clock wires at the deck's spacing made the top's sinks 28 to 37 ps later at SS, and flat hold at FF fell to -6 ps on the partition outputs that the stations capture, so the change was taken back.
-- Hold at FF is +8.2 ps in func and +6.2 ps in shift at the top (run 2026-12-26-release), +5.9 ps in the partition and +6 ps in flat timing. On the layout of run 2026-12-27-ndr-chain the top's timing with the partition's fast view read the path from `u_qmb0` output `ur_next[0]` to its station register at +14.4 ps, where flat timing read -6 ps. The partition views are therefore optimistic for hold on partition outputs, by about 20 ps on that path, and neither the top's hold repair nor the ECO gate sees the difference. Only the flat check does. On the release layout the same path reads +25.9 ps with the view and +6 ps flat. The view has one arc from the clock to each output, the latest path without derates (200.5 ps on `ur_next[0]`), which the top uses for both setup and hold, where the partition's earliest path with its early derate is 182.1 ps (run 2026-12-27-ndr-chain). The error has not been read on other outputs.
+- Hold at FF is +8.2 ps in func and +6.2 ps in shift at the top (run 2026-12-26-release), +5.9 ps in the partition and +6 ps in flat timing. On the layout of run 2026-12-27-ndr-chain the top's timing with the partition's fast view read the path from `u_qmb0` output `ur_next[0]` to its station register at +14.4 ps, where flat timing read -6 ps. The partition views are therefore optimistic for hold on partition outputs, by about 20 ps on that path, and neither the top's hold repair nor the ECO gate sees the difference. Only the flat check does. On the release layout the same path reads +25.9 ps with the view and +6 ps flat. The view has one arc from the clock to each output, the latest path without derates (200.5 ps on `ur_next[0]`), which the top uses for both setup and hold, where the partition's earliest path with its early derate is 182.1 ps (run 2026-12-27-ndr-chain). Over all 86 registered outputs the view's arc exceeds that earliest path by 19 to 40 ps at 10 fF (median 28 ps), of which the top's early derate takes back about 10 ps.
 - The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On run 2026-12-26-release it read +21.45 ps of setup and +8.19 ps of hold and stood down. Forced on that run's routed database, its routing had kept about 1,150 metal spacings on M1 and M2 after three passes (runs/2026-12-27-eco.rst), all of them at clock pins beside the supply rails, because the router on its second visit of a routed database holds those pins to the tree builder's non-default rule (double spacing on M1 to M3). With the rule taken off every net, the same router with no edit ended its first pass with no violation (1,147 with the rule), and the stage now does that before its routing. Forced again with that change, its first round routed its 4 new cells and 8 nets clean (92, 3, 2 and 0 violations after passes 0 to 3, 44.5 min on 6 threads) at +21.49 ps of setup and +8.19 ps of hold (runs/2026-12-27-eco-ndr.rst). Forced once more on the routed database of run 2026-12-27-chain, it ran to the end (run 2026-12-27-eco-forced): the same first round, a second round with nothing to route that skipped the router, fill and the final stage. That layout passes the top's sign-off (SIGNOFF PASS qm, 30 checks, hold +8.2 ps against +6.2 ps without the edits) and the flat timing, clock and IR checks on its own hand-off views. A round whose first pass leaves violations costs a second whole-die pass, about an hour on 6 threads in all.
 - `make signoff` ran as one command from an empty build to its last check in 5 h 10 min (run 2026-12-27-chain), against about five hours. The top's detailed routing is 2 h 35 min of it and the partition's flow about an hour, and the steps that do not read each other's results run side by side. Two trials on 4 and 6 threads ran beside the chain's first two hours. With the fourth routing attempt the chain took 4 h 14 min, but its flat hold failed (run 2026-12-27-ndr-chain). The supply mesh above M5 and its via stacks take about a fifth of the top's routing time (runs/2026-12-27-eco.rst).
 - The top's IR drop is an estimate between two bounds. The partition's abstract gives its supply straps as 5.4 um segments (plan, Power), since the top's grid analysis draws a block's current at the centre of each pin shape. With the segments the top reads 1.67% on VDD (sign-off of run 2026-12-25-qm-grid); with whole straps it put the partition's 41.7 mW on one line across its middle and read 3.91% (grid trial in runs/2026-12-25-qm-grid.rst). The partition's cells draw their current along the whole strap, so the segmented figure is the nearer one, and 3.91% is the upper bound.
