@@ -71,7 +71,10 @@
       "+test=evict_hog",
       "+test=evict_partition",
       "+test=registers",
-      "+test=unlink_cases"
+      "+test=unlink_cases",
+      "+test=free_supply_macro",
+      "+test=free_supply_fill",
+      "+test=credit_same_cycle"
     ]
   },
   "spec": "doc/interface.rst",

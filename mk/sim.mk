@@ -1,6 +1,7 @@
 # TOP-LEVEL BENCH
 SIM_DIR := $(BUILD)/sim
-SIM_RUNS := workload core_reset apb_reset reset_min afd_rotation heavy_flow evict_rate victim_order evict_hog evict_partition registers unlink_cases
+SIM_RUNS := workload core_reset apb_reset reset_min afd_rotation heavy_flow evict_rate victim_order evict_hog evict_partition registers unlink_cases \
+            free_supply_macro free_supply_fill credit_same_cycle
 SIM_PERIOD_NS := 1.067
 SIM_SECONDS := 60
 SIM_RTL := rtl/qm_pkg.sv $(filter-out rtl/qm_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/macros/*.v)
@@ -33,7 +34,7 @@ sim: $(SIM_DIR)/qm_tb
 	  else \
 	    verdict=FAIL; failed=1; \
 	  fi; \
-	  printf '%-16s %-4s %6d ms  %s\n' $$run $$verdict $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
+	  printf '%-18s %-4s %6d ms  %s\n' $$run $$verdict $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; \
 	done; \
 	grep -h '^FIGURE' $(SIM_DIR)/workload.log; \
 	exit $$failed

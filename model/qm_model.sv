@@ -173,6 +173,9 @@ package qm_model_pkg;
     bit prev_known[QUEUES];
     bit prev_admit[QUEUES];
     longint removals[$];
+    logic [12:0] removed[$];        // cell of each entry of removals
+    longint removed_at[CELLS];
+    bit exact_free;
     longint last_unlink[QUEUES];
     longint last_asked[QUEUES];
 
@@ -240,6 +243,7 @@ package qm_model_pkg;
       latency_max = 0;
       spacing_max = 0;
       spacing_pairs = 0;
+      exact_free = 0;
       reset_state();
     endfunction
 
@@ -266,6 +270,7 @@ package qm_model_pkg;
       requests.delete();
       appends.delete();
       removals.delete();
+      removed.delete();
       changes.delete();
       for (int q = 0; q < QUEUES; q++) begin
         cells[q].delete();
@@ -290,6 +295,7 @@ package qm_model_pkg;
         in_use[c] = 0;
         owner[c] = 0;
         left_at[c] = -1000;
+        removed_at[c] = -1000;
       end
       for (int f = 0; f < FLOW_INDEXES; f++) begin
         count_any[f] = 0;
@@ -338,8 +344,21 @@ package qm_model_pkg;
 
     // HISTORY
     function int recent_removals();
-      while (removals.size() > 0 && removals[0] < now - RECYCLE_WINDOW) void'(removals.pop_front());
+      while (removals.size() > 0 && removals[0] < now - RECYCLE_WINDOW) begin
+        void'(removals.pop_front());
+        void'(removed.pop_front());
+      end
       return removals.size();
+    endfunction
+
+    // Cells that never left a queue, or left RECYCLE_WINDOW cycles ago or more, and are in none now.
+    // A recent cell that is already a queue's spare cannot be told apart at the pins, so it is left out too.
+    function int free_settled();
+      int n;
+      void'(recent_removals());
+      n = USABLE_CELLS - occ_total;
+      foreach (removed[k]) if (!in_use[removed[k]] && removed_at[removed[k]] == removals[k]) n--;
+      return n;
     endfunction
 
     function void record(int q);
@@ -629,6 +648,7 @@ package qm_model_pkg;
       int lat;
       int free_high;
       int free_low;
+      int free_sure;
       bit admit;
       bit first;
       logic [15:0] pointer;
@@ -657,15 +677,23 @@ package qm_model_pkg;
       free_high = USABLE_CELLS - occ_total;
       free_low = free_high - recent_removals();
 
+      // A drop for want of a cell is judged against the cells surely free. The free supply runs count every
+      // settled cell, and the other runs allow FREE_MARGIN cells more.
+      if (exact_free) free_sure = free_settled();
+      else free_sure = free_low - FREE_MARGIN + 1;
+
       // admission rule
       if (!first && prev_known[q]) begin
         if (!prev_admit[q] && admit)
           fail($sformatf("queue %0d: cell admitted after its packet was cut", q));
-        if (prev_admit[q] && !admit && free_low >= FREE_MARGIN)
+        if (prev_admit[q] && !admit && free_sure > 0)
           fail($sformatf("queue %0d: packet cut with %0d free cells", q, free_low));
       end
-      if (first && !admit && free_low >= FREE_MARGIN && config_stable(WORD_CTRL, a.taken - 2, now, ctrl)) begin
-        if (!ctrl[0])
+      if (first && !admit && free_sure > 0 && config_stable(WORD_CTRL, a.taken - 2, now, ctrl)) begin
+        if (!ctrl[0] && exact_free)
+          fail($sformatf("queue %0d: arrival dropped with AFD off while the cells free for %0d cycles or more numbered %0d (admitted while a free cell remains)",
+                         q, RECYCLE_WINDOW, free_sure));
+        else if (!ctrl[0])
           fail($sformatf("queue %0d: first cell dropped with AFD disabled and %0d free cells", q, free_low));
         else if (a.count_max <= a.share_low)
           fail($sformatf("queue %0d: first cell dropped although its flow count (at most %0d) cannot exceed the share (%0d)",
@@ -729,6 +757,8 @@ package qm_model_pkg;
       if (lenient[q] <= 0) zero_until[q] = now;
       unlinks++;
       removals.push_back(now);
+      removed.push_back(pointer[12:0]);
+      removed_at[pointer[12:0]] = now;
       last_unlink[q] = now;
       record(q);
     endfunction

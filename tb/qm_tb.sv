@@ -22,6 +22,7 @@ module qm_tb;
   localparam int PICK_AVAILABLE = 0;
   localparam int PICK_ANY = 1;
   localparam int PICK_RANDOM = 2;
+  localparam int PICK_IDLE = 3;
 
   typedef enum int {CORE_RESET, CORE_SWEEP, CORE_RUN} core_state_t;
 
@@ -153,6 +154,9 @@ module qm_tb;
   int egr_turn = 0;
   int egr_script[$];
   int egr_force[$];
+  int blind_queue = -1;          // empty queue requested without credit
+  bit blind_drive = 1'b0;
+  int blind_met = 0;
   logic req_counted = 1'b0;
 
   // answer log and admission trigger of the directed phases
@@ -229,6 +233,14 @@ module qm_tb;
         q = egr_queues[egr_turn % n];
         egr_turn++;
         return q;
+      end
+      PICK_IDLE: begin
+        for (int k = 0; k < n; k++) begin
+          q = egr_queues[egr_turn % n];
+          egr_turn++;
+          if (model.occ[q] > 0 && model.asked[q] == 0) return q;
+        end
+        return -1;
       end
       default: return egr_queues[rng.below(n)];
     endcase
@@ -329,12 +341,16 @@ module qm_tb;
         judge.step(cycle, 1'b1, int'(model.owner[egr_evict[12:0]]));
       else
         judge.step(cycle, egr_evict_valid, -1);
+      if (egr_cell_valid && blind_queue >= 0 && egr_cell == {3'b111, 6'd0, 7'(blind_queue)})
+        fail($sformatf("a request for queue %0d sent without a credit was answered, although a request without a credit is lost",
+                       blind_queue));
       if (egr_cell_valid) model.on_cell(egr_cell);
       if (egr_evict_valid) model.on_evict(egr_evict);
       if (ing_adm_valid) model.on_admission(ing_adm);
       if (taken) model.on_take(ing_desc);
       if (egr_deq_req[7] && req_counted) model.on_request(int'(egr_deq_req[6:0]));
       if (egr_deq_credit) credit_pulse();
+      if (egr_deq_credit && egr_deq_req[7] && !req_counted && int'(egr_deq_req[6:0]) == blind_queue) blind_met++;
       if (!ing_desc_ready) ready_low();
       if (egr_cell_valid) answers.push_back(egr_cell);
       if (ing_adm_valid) admissions.push_back(ing_adm);
@@ -399,6 +415,8 @@ module qm_tb;
           credits--;
         end
       end
+    end else if (core_state == CORE_RUN && credits == 0 && blind_drive) begin
+      request = {1'b1, blind_queue[6:0]};
     end
     egr_deq_req <= request;
     req_counted <= counted;
@@ -2389,6 +2407,277 @@ module qm_tb;
     phase_done();
   endtask
 
+  // FREE SUPPLY
+  // With AFD off, every arrival must be admitted while a free cell remains, wherever the free cells lie.
+  // The model judges these runs against every cell that has been free for RECYCLE_WINDOW cycles or more.
+  localparam int SUPPLY_MACRO = 9;               // pointer bits 12:9, macro 1 of partition 2
+  localparam int SUPPLY_VICTIMS = 16;            // queues 0 to 15, one in each search group
+  localparam int SUPPLY_FILLERS = QUEUES - SUPPLY_VICTIMS;
+  localparam int SUPPLY_TARGET = 369;
+  localparam int SUPPLY_WINDOW = 300;
+  localparam int FILL_QUEUES = 126;
+  localparam int FILL_PASSES = 4;
+  localparam int DRAIN_TO = 4000;
+
+  int supply_turn = 0;
+
+  function automatic bit in_supply_macro(input logic [15:0] pointer);
+    return int'(pointer[12:9]) == SUPPLY_MACRO;
+  endfunction
+
+  function automatic int victim_total();
+    int n;
+    n = 0;
+    for (int v = 0; v < SUPPLY_VICTIMS; v++) n += model.occ[v];
+    return n;
+  endfunction
+
+  // one arrival a cycle, each for a queue drawn from first to first + count - 1
+  task automatic offer_cells(input int cells, input int first, input int count);
+    int sent;
+    sent = 0;
+    while (sent < cells) begin
+      @(negedge clk);
+      while (ing_script.size() < 32 && sent < cells) begin
+        one_cell(first + rng.below(count));
+        sent++;
+      end
+    end
+    wait_ingress(200);
+  endtask
+
+  // Arrivals in turn, at most one every gap cycles and never more than the cells surely free, until the
+  // requests are answered and the buffer is full. A dropped arrival leaves its cell free, so it is offered
+  // again.
+  task automatic top_up(input int first, input int count, input int gap, input int limit);
+    int n;
+    n = 0;
+    while ((model.occ_total < USABLE_CELLS || egr_script.size() > 0 || model.requests.size() > 0) && n < limit) begin
+      @(negedge clk);
+      n++;
+      if (n % gap == 0 && model.free_settled() > ing_script.size() + model.arrivals.size()) begin
+        one_cell(first + supply_turn % count);
+        supply_turn++;
+      end
+    end
+    wait_ingress(200);
+    if (model.occ_total != USABLE_CELLS)
+      fail($sformatf("buffer not full after %0d cycles, %0d cells free", n, USABLE_CELLS - model.occ_total));
+  endtask
+
+  // Requests for the head cells of every filler, either up to its first cell in the macro or those in the
+  // macro, sent in turn across the fillers so that no request waits on an unlink of its own queue.
+  function automatic void plan_heads(input bit in_macro);
+    int run[QUEUES];
+    int longest;
+    longest = 0;
+    for (int f = SUPPLY_VICTIMS; f < QUEUES; f++) begin
+      bit reached;
+      run[f] = 0;
+      reached = 1'b0;
+      foreach (model.cells[f][k]) begin
+        if (in_supply_macro(model.cells[f][k]) != in_macro) begin
+          reached = 1'b1;
+          break;
+        end
+        run[f]++;
+      end
+      if (!in_macro && !reached) run[f] = 0;
+      if (run[f] > longest) longest = run[f];
+    end
+    for (int r = 0; r < longest; r++)
+      for (int f = SUPPLY_VICTIMS; f < QUEUES; f++) if (run[f] > r) egr_script.push_back(f);
+  endfunction
+
+  task automatic test_free_supply_macro();
+    int rounds;
+    int outside;
+    int in_macro;
+    int unsigned admitted0;
+    int unsigned dropped0;
+    int unsigned unlinks0;
+    int n0;
+    logic [31:0] status;
+
+    phase("fill");
+    reg_write(ADDR_CTRL, 32'h0);
+    top_up(SUPPLY_VICTIMS, SUPPLY_FILLERS, 1, 12000);
+
+    // Filler heads outside the macro go back to the fillers, so that every filler then has its head in
+    // the macro, and those heads go to the victims. The buffer is full, so the cell freed before a victim
+    // arrival is the only free one, and the victim takes it as its new spare and hands it out at its next
+    // arrival. Victim arrivals are spaced four cycles apart, because every free cell then lies in one free
+    // list and the setup must not depend on how fast that list is drained.
+    phase("sort");
+    rounds = 0;
+    while (victim_total() < SUPPLY_TARGET && rounds < 16) begin
+      plan_heads(1'b0);
+      top_up(SUPPLY_VICTIMS, SUPPLY_FILLERS, 1, 8000);
+      plan_heads(1'b1);
+      top_up(0, SUPPLY_VICTIMS, 4, 4000);
+      rounds++;
+    end
+    $display("MEASURE sort: %0d rounds, victims hold %0d cells", rounds, victim_total());
+    if (victim_total() < SUPPLY_TARGET) fail($sformatf("victims hold only %0d cells after the sort", victim_total()));
+
+    // The first cell of each victim is the spare that it held before the sort.
+    phase("victim_heads");
+    for (int v = 0; v < SUPPLY_VICTIMS; v++) egr_script.push_back(v);
+    top_up(SUPPLY_VICTIMS, SUPPLY_FILLERS, 1, 2000);
+    outside = 0;
+    for (int v = 0; v < SUPPLY_VICTIMS; v++)
+      foreach (model.cells[v][k]) if (!in_supply_macro(model.cells[v][k])) outside++;
+    if (outside > 0) fail($sformatf("victims hold %0d cells outside macro %0d", outside, SUPPLY_MACRO));
+
+    // Each cycle the egress asks for the next victim with no request outstanding, and the ingress offers
+    // one arrival to the next filler. Every unlink then reads the macro, and every freed cell goes back to
+    // its free list.
+    phase("window");
+    model.exact_free = 1'b1;
+    n0 = answers.size();
+    admitted0 = model.admitted;
+    dropped0 = model.dropped;
+    unlinks0 = model.unlinks;
+    egress_range(0, SUPPLY_VICTIMS);
+    egr_pick = PICK_IDLE;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    ingress_range(SUPPLY_VICTIMS, SUPPLY_FILLERS);
+    ing_order = ORDER_CELL;
+    one_cell_packets();
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    wait_cycles(SUPPLY_WINDOW);
+    stop_traffic();
+    reg_read(ADDR_STATUS, status);
+    wait_ingress(200);
+    wait_egress(1000);
+    in_macro = 0;
+    for (int i = n0; i < answers.size(); i++) if (answers[i][15:13] == 0 && in_supply_macro(answers[i])) in_macro++;
+    $display("MEASURE window of %0d cycles: %0d cells unlinked, %0d of them in macro %0d, %0d admitted, %0d dropped, STATUS free cells %0d",
+             SUPPLY_WINDOW, model.unlinks - unlinks0, in_macro, SUPPLY_MACRO, model.admitted - admitted0,
+             model.dropped - dropped0, status[29:16]);
+    if (in_macro < SUPPLY_WINDOW * 3 / 4)
+      fail($sformatf("only %0d cells of macro %0d unlinked in the window, too few to hold its read port", in_macro, SUPPLY_MACRO));
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // Each pass fills the buffer at one arrival a cycle up to one free cell, and the buffer is drained round
+  // robin between passes. The queues are drawn at random, so the free lists are left uneven and the last
+  // free cells of a refill lie in a few of them.
+  task automatic test_free_supply_fill();
+    int unsigned dropped0;
+    int offered;
+    string name;
+
+    phase("config");
+    reg_write(ADDR_CTRL, 32'h0);
+    wait_cycles(8);
+    model.exact_free = 1'b1;
+
+    for (int pass = 0; pass <= FILL_PASSES; pass++) begin
+      name = pass == 0 ? "fill" : $sformatf("refill_%0d", pass);
+      phase(name);
+      dropped0 = model.dropped;
+      offered = USABLE_CELLS - 1 - model.occ_total;
+      offer_cells(offered, 0, FILL_QUEUES);
+      $display("MEASURE %s: %0d offered, %0d dropped, %0d cells free", name, offered, model.dropped - dropped0,
+               USABLE_CELLS - model.occ_total);
+      if (pass < FILL_PASSES) begin
+        egress_range(0, FILL_QUEUES);
+        egr_pick = PICK_AVAILABLE;
+        egr_rate = 1000;
+        egr_auto = 1'b1;
+        while (model.occ_total > DRAIN_TO) @(negedge clk);
+        egr_auto = 1'b0;
+        wait_egress(1000);
+      end
+    end
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // REQUEST WITHOUT CREDIT IN THE CYCLE OF A CREDIT PULSE
+  // Requests for one queue keep the request buffer full, so the egress holds no credit. It then drives a
+  // request for an empty queue in every cycle up to and including that of the next credit pulse, and
+  // spends the credit in the cycle after. Only that later request may take the credit.
+  localparam int CREDIT_QUEUE = 21;
+  localparam int BLIND_QUEUE = 22;
+
+  task automatic test_credit_same_cycle();
+    int n0;
+    int n;
+    int sent;
+    int tries;
+    int grants0;
+    int cells;
+    int blind_answers;
+
+    phase("fill");
+    reg_write(ADDR_CTRL, 32'h0);
+    repeat (48) one_cell(CREDIT_QUEUE);
+    wait_ingress(200);
+
+    phase("request_in_credit_cycle");
+    blind_queue = BLIND_QUEUE;
+    n0 = answers.size();
+    repeat (36) egr_script.push_back(CREDIT_QUEUE);
+    sent = 36;
+    tries = 0;
+    while (blind_met == 0 && tries < 4) begin
+      n = 0;
+      while ((egr_script.size() > 0 || credits > 0) && n < 1000) begin
+        @(negedge clk);
+        n++;
+        if (egr_script.size() == 0 && credits > 0) begin
+          egr_script.push_back(CREDIT_QUEUE);
+          sent++;
+        end
+      end
+      egr_script.push_back(CREDIT_QUEUE);
+      sent++;
+      blind_drive = 1'b1;
+      grants0 = grants;
+      n = 0;
+      while (grants == grants0 && n < 200) begin
+        @(negedge clk);
+        n++;
+      end
+      blind_drive = 1'b0;
+      tries++;
+    end
+    if (blind_met != 1) fail($sformatf("%0d requests without credit met a credit pulse, the case needs one", blind_met));
+    wait_egress(1000);
+    wait_cycles(40);
+    cells = 0;
+    blind_answers = 0;
+    for (int i = n0; i < answers.size(); i++) begin
+      if (answers[i] == empty_code(BLIND_QUEUE)) blind_answers++;
+      else if (answers[i][15:13] == 0) cells++;
+    end
+    $display("MEASURE %0d of %0d credited requests answered with a cell, %0d answers for queue %0d, requested without credit",
+             cells, sent, blind_answers, BLIND_QUEUE);
+    if (cells != sent) fail($sformatf("%0d of %0d credited requests answered with a cell", cells, sent));
+    reg_check(ADDR_STATUS, 32'h5, 32'h7);
+    reg_write(ADDR_STATUS, 32'h4);
+    blind_queue = -1;
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
   // RUN CONTROL
   task automatic finish_run();
     phase_done();
@@ -2427,6 +2716,9 @@ module qm_tb;
       "evict_partition": test_evict_partition();
       "registers": test_registers();
       "unlink_cases": test_unlink_cases();
+      "free_supply_macro": test_free_supply_macro();
+      "free_supply_fill": test_free_supply_fill();
+      "credit_same_cycle": test_credit_same_cycle();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
