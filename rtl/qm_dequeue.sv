@@ -90,9 +90,12 @@ module qm_dequeue
 
   // CREDITS
   // The egress side holds the credits granted less the requests sent. A
-  // request that arrives while it holds none is lost.
+  // request that arrives while it holds none is lost. A pulse is counted one
+  // cycle late, because the egress sees it at the edge that ends its cycle
+  // and the first request that can spend it is taken at the next edge.
   logic [COUNT_BITS-1:0] egress_credits;
   logic [COUNT_BITS-1:0] grants_owed;
+  logic                  credit_seen;
   logic                  accept;
   logic                  pop;
 
@@ -103,9 +106,11 @@ module qm_dequeue
     if (rst) begin
       egress_credits <= '0;
       grants_owed <= COUNT_BITS'(REQ_DEPTH);
+      credit_seen <= 1'b0;
       egr_deq_credit <= 1'b0;
     end else begin
-      egress_credits <= egress_credits + COUNT_BITS'(egr_deq_credit) - COUNT_BITS'(accept);
+      credit_seen <= egr_deq_credit;
+      egress_credits <= egress_credits + COUNT_BITS'(credit_seen) - COUNT_BITS'(accept);
       grants_owed <= grants_owed + COUNT_BITS'(pop) - COUNT_BITS'(init_done & (grants_owed != '0));
       egr_deq_credit <= init_done & (grants_owed != '0);
     end

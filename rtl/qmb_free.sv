@@ -42,111 +42,155 @@ module qmb_free
   localparam int PUSH_DEPTH = 4;
   localparam int QUEUE_BITS = $clog2(PUSH_DEPTH);
   localparam int TAKE_BITS = 4;
-  localparam logic [8:0] FIRST_FREE = 9'(SPARES_PER_MACRO);
-  localparam logic [8:0] LAST_FREE = 9'(SPARES_PER_MACRO + FREE_PER_MACRO - 1);
-  localparam logic [9:0] INITIAL_LENGTH = 10'(FREE_PER_MACRO);
+  localparam int SUBLISTS = 3;
+  localparam logic [7:0] INITIAL_LENGTH = 8'(FREE_PER_MACRO / SUBLISTS);
   localparam logic [11:0] INITIAL_FREE = 12'(4 * FREE_PER_MACRO);
 
-  logic [3:0]       pop_issue;
-  logic [3:0][8:0]  head;
-  logic [3:0]       busy;
-  logic [3:0]       ready;
+  logic [TAKE_BITS-1:0] takes;
+  logic                 owed;
+  logic [3:0]           grant;
+  logic [3:0]           waiting;
+  logic [3:0]           pop_ready;
+  logic [3:0][8:0]      pop_head;
+  logic [3:0][8:0]      supply_cell;
+  logic [1:0]           pop_sub;
+  logic [1:0]           pop_sub_q;
+  logic [1:0]           pop_sub_return;
+  logic [3:0][1:0]      pop_sub_macro;
+
+  assign owed = init_done & ((takes != '0) | take);
+
+  // Sub-list of each pop, kept until its link word is back from the macro
+  always_ff @(posedge clk) begin
+    pop_sub_q <= pop_sub;
+    pop_sub_return <= pop_sub_q;
+  end
 
   // LISTS
-  // A list is a FIFO threaded through its macro. A push writes the link of
-  // the tail and a pop reads the link of the head. The last cell is popped
-  // without using the link read, and a push into an empty list writes no
-  // link. The last cell is not popped while a push for its list waits, so a
-  // pop never reads a link that a push is still writing.
+  // Each macro threads three sub-lists through its words, and together they
+  // form one first-in, first-out list: pushes and pops each take the three
+  // in turn. A pop waits two cycles for its link word, and a sub-list is
+  // popped again only after its two neighbours, so a macro can supply a
+  // pointer every cycle. The last cell of a sub-list is popped without
+  // using its link word, and a push into an empty sub-list writes no link.
   for (genvar m = 0; m < 4; m++) begin : g_list
-    logic                  list_clk;
-    logic                  pop_return;
-    logic                  push_write;
-    logic                  push_direct;
-    logic                  push_done;
-    logic                  queue_waiting;
-    logic [8:0]            list_head;
-    logic [8:0]            list_tail;
-    logic [9:0]            list_length;
-    logic                  list_busy;
-    logic                  list_ready;
-    logic                  list_single;
-    logic                  pop_last;
-    logic [QUEUE_BITS-1:0] queue_rd;
-    logic [QUEUE_BITS-1:0] queue_wr;
-    logic [QUEUE_BITS:0]   queue_count;
+    logic                       bypass;
+    logic                       list_pop;
+    logic                       push_write;
+    logic                       push_direct;
+    logic                       push_done;
+    logic                       queue_clk;
+    logic                       queue_write;
+    logic [QUEUE_BITS-1:0]      queue_rd;
+    logic [QUEUE_BITS-1:0]      queue_wr;
+    logic [QUEUE_BITS:0]        queue_count;
     logic [PUSH_DEPTH-1:0][8:0] queue_cell;
-    logic                  queue_clk;
-    logic                  queue_write;
+    logic [1:0]                 push_sel;
+    logic [1:0]                 pop_sel;
+    logic [SUBLISTS-1:0]        sub_ready;
+    logic [SUBLISTS-1:0][8:0]   sub_head;
+    logic [SUBLISTS-1:0][8:0]   sub_tail;
 
-    assign pop_return = pop_ret_valid & (pop_ret_macro == 2'(m));
-    assign queue_waiting = (queue_count != '0);
-    assign push_write = queue_waiting & list_ready;
-    assign push_direct = queue_waiting & ~list_ready;
+    // A macro whose push queue holds a cell hands that cell out, without a
+    // link read or write, and does not pop its sub-lists in that cycle. So
+    // cells freed from the macro that the walker reads every cycle still
+    // reach the pool, and a pop never meets a push on its macro.
+    assign waiting[m] = (queue_count != '0);
+    assign bypass = grant[m] & waiting[m];
+    assign list_pop = grant[m] & ~waiting[m];
+    assign push_write = waiting[m] & ~bypass & sub_ready[push_sel];
+    assign push_direct = waiting[m] & ~bypass & ~sub_ready[push_sel];
     assign push_done = push_accept[m] | push_direct;
 
-    cg_icg u_cg_list (
-      .clk     (clk),
-      .en      (pop_issue[m] | pop_return | push_done),
-      .rst     (rst),
-      .test_en (scan_en),
-      .gclk    (list_clk)
-    );
+    assign pop_ready[m] = sub_ready[pop_sel];
+    assign pop_head[m] = sub_head[pop_sel];
+    assign supply_cell[m] = waiting[m] ? queue_cell[queue_rd] : sub_head[pop_sel];
 
-    // The flags hold length >= 1 and length == 1, kept beside the length so
-    // that the pop arbitration starts from registers.
-    always_ff @(posedge list_clk) begin
-      if (rst) begin
-        list_head <= FIRST_FREE;
-        list_tail <= LAST_FREE;
-        list_length <= INITIAL_LENGTH;
-        list_ready <= 1'b1;
-        list_single <= 1'b0;
-      end else begin
-        if (pop_return & ~pop_last)
-          list_head <= pop_ret_next;
-        if (push_direct)
-          list_head <= queue_cell[queue_rd];
-        if (push_done)
-          list_tail <= queue_cell[queue_rd];
-        if (push_done & ~pop_issue[m]) begin
-          list_length <= list_length + 10'd1;
-          list_ready <= 1'b1;
-          list_single <= (list_length == 10'd0);
-        end
-        if (pop_issue[m] & ~push_done) begin
-          list_length <= list_length - 10'd1;
-          list_ready <= (list_length >= 10'd2);
-          list_single <= (list_length == 10'd2);
+    for (genvar s = 0; s < SUBLISTS; s++) begin : g_sub
+      logic       sub_clk;
+      logic       sub_pop;
+      logic       sub_return;
+      logic       sub_push;
+      logic       pop_last;
+      logic [8:0] head;
+      logic [8:0] tail;
+      logic [7:0] length;
+      logic       ready;
+      logic       single;
+
+      assign sub_pop = list_pop & (pop_sel == 2'(s));
+      assign sub_return = pop_ret_valid & (pop_ret_macro == 2'(m)) & (pop_sub_return == 2'(s));
+      assign sub_push = push_done & (push_sel == 2'(s));
+
+      cg_icg u_cg_sub (
+        .clk     (clk),
+        .en      (sub_pop | sub_return | sub_push),
+        .rst     (rst),
+        .test_en (scan_en),
+        .gclk    (sub_clk)
+      );
+
+      // The flags hold length >= 1 and length == 1, kept beside the length
+      // so that the pop arbitration starts from registers.
+      always_ff @(posedge sub_clk) begin
+        if (rst) begin
+          head <= 9'(SPARES_PER_MACRO + s);
+          tail <= 9'(SPARES_PER_MACRO + FREE_PER_MACRO - SUBLISTS + s);
+          length <= INITIAL_LENGTH;
+          ready <= 1'b1;
+          single <= 1'b0;
+        end else begin
+          if (sub_return & ~pop_last)
+            head <= pop_ret_next;
+          if (sub_push & push_direct)
+            head <= queue_cell[queue_rd];
+          if (sub_push)
+            tail <= queue_cell[queue_rd];
+          if (sub_push) begin
+            length <= length + 8'd1;
+            ready <= 1'b1;
+            single <= (length == 8'd0);
+          end
+          if (sub_pop) begin
+            length <= length - 8'd1;
+            ready <= (length >= 8'd2);
+            single <= (length == 8'd2);
+          end
         end
       end
+
+      // The word read for the last cell is dropped.
+      always_ff @(posedge clk) begin
+        if (rst)
+          pop_last <= 1'b0;
+        else if (sub_pop)
+          pop_last <= single;
+      end
+
+      assign sub_head[s] = head;
+      assign sub_tail[s] = tail;
+      assign sub_ready[s] = ready;
     end
 
-    // A pop keeps its list busy until the word read is back from the macro.
-    // The word read for the last cell is dropped.
     always_ff @(posedge clk) begin
       if (rst) begin
-        list_busy <= 1'b0;
-        pop_last <= 1'b0;
-      end else if (pop_issue[m]) begin
-        list_busy <= 1'b1;
-        pop_last <= list_single;
-      end else if (pop_return) begin
-        list_busy <= 1'b0;
+        push_sel <= 2'd0;
+        pop_sel <= 2'd0;
+      end else begin
+        if (push_done)
+          push_sel <= (push_sel == 2'(SUBLISTS - 1)) ? 2'd0 : push_sel + 2'd1;
+        if (list_pop)
+          pop_sel <= (pop_sel == 2'(SUBLISTS - 1)) ? 2'd0 : pop_sel + 2'd1;
       end
     end
-
-    assign head[m] = list_head;
-    assign busy[m] = list_busy;
-    assign ready[m] = list_ready & ~(list_single & queue_waiting);
 
     // PUSH QUEUE
     // Released cells wait here while the top's link write holds the port.
     assign queue_write = rel_valid & (rel_cell[10:9] == 2'(m));
     assign push_room[m] = ((queue_count + (QUEUE_BITS+1)'(queue_write)) < (QUEUE_BITS+1)'(PUSH_DEPTH));
     assign push_valid[m] = push_write;
-    assign push_row[m] = list_tail[8:2];
-    assign push_slot[m] = list_tail[1:0];
+    assign push_row[m] = sub_tail[push_sel][8:2];
+    assign push_slot[m] = sub_tail[push_sel][1:0];
     assign push_data[m] = {3'b000, part_id, 2'(m), queue_cell[queue_rd]};
 
     cg_icg u_cg_queue (
@@ -170,30 +214,33 @@ module qmb_free
       end else begin
         if (queue_write)
           queue_wr <= queue_wr + 1'b1;
-        if (push_done)
+        if (push_done | bypass)
           queue_rd <= queue_rd + 1'b1;
-        queue_count <= queue_count + (QUEUE_BITS+1)'(queue_write) - (QUEUE_BITS+1)'(push_done);
+        queue_count <= queue_count + (QUEUE_BITS+1)'(queue_write) - (QUEUE_BITS+1)'(push_done | bypass);
       end
     end
+
+    assign pop_sub_macro[m] = pop_sel;
   end
 
-  // POP ARBITRATION
-  // The list is chosen from registered state and the take just captured,
+  // SUPPLY ARBITRATION
+  // The macro is chosen from registered state and the take just captured,
   // so a pointer leaves one cycle after its take. A choice is made for each
   // macro that the walker may read, and the walker's capture register only
-  // selects among them at the end of the path.
-  logic [TAKE_BITS-1:0] takes;
-  logic [3:0]           eligible;
-  logic [1:0]           next_list;
-  logic [3:0]           grant_free;
-  logic [3:0][3:0]      grant_beside;
-  logic [3:0]           grant;
+  // selects among them at the end of the path. The walker's macro can still
+  // give a cell from its push queue.
+  logic [3:0]      eligible_queue;
+  logic [3:0]      eligible_list;
+  logic [1:0]      next_list;
+  logic [3:0]      grant_free;
+  logic [3:0][3:0] grant_beside;
+  logic            supply;
+  logic [1:0]      supply_macro;
 
-  for (genvar m = 0; m < 4; m++) begin : g_eligible
-    assign eligible[m] = init_done & ((takes != '0) | take) & ~busy[m] & ready[m];
-  end
+  assign eligible_queue = owed ? waiting : 4'b0000;
+  assign eligible_list = owed ? (~waiting & pop_ready) : 4'b0000;
 
-  // Round robin from the list after the last one popped: the lowest
+  // Round robin from the macro after the last one chosen: the lowest
   // candidate at or above the pointer, else the lowest candidate.
   function automatic logic [3:0] round_robin(input logic [3:0] candidate, input logic [1:0] pointer);
     logic [3:0] upper;
@@ -204,31 +251,34 @@ module qmb_free
       round_robin = candidate & (~candidate + 4'b0001);
   endfunction
 
-  assign grant_free = round_robin(eligible, next_list);
+  assign grant_free = round_robin(eligible_queue | eligible_list, next_list);
 
   for (genvar w = 0; w < 4; w++) begin : g_beside
-    assign grant_beside[w] = round_robin(eligible & ~(4'b0001 << w), next_list);
+    assign grant_beside[w] = round_robin(eligible_queue | (eligible_list & ~(4'b0001 << w)), next_list);
   end
 
   assign grant = walk_valid ? grant_beside[walk_macro] : grant_free;
-  assign pop_valid = (grant != 4'b0000);
-  assign pop_issue = grant;
+  assign supply = (grant != 4'b0000);
 
   always_comb begin
-    pop_macro = 2'd0;
+    supply_macro = 2'd0;
     for (int m = 1; m < 4; m++) begin
       if (grant[m])
-        pop_macro = 2'(m);
+        supply_macro = 2'(m);
     end
   end
 
-  assign pop_cell = head[pop_macro];
+  // Link read of a sub-list pop
+  assign pop_valid = supply & ~waiting[supply_macro];
+  assign pop_macro = supply_macro;
+  assign pop_cell = pop_head[supply_macro];
+  assign pop_sub = pop_sub_macro[supply_macro];
 
   always_ff @(posedge clk) begin
     if (rst)
       next_list <= 2'd0;
-    else if (pop_valid)
-      next_list <= pop_macro + 2'd1;
+    else if (supply)
+      next_list <= supply_macro + 2'd1;
   end
 
   // TAKES
@@ -236,10 +286,10 @@ module qmb_free
     if (rst)
       takes <= '0;
     else
-      takes <= takes + TAKE_BITS'(take) - TAKE_BITS'(pop_valid);
+      takes <= takes + TAKE_BITS'(take) - TAKE_BITS'(supply);
   end
 
-  assign error = take & ~pop_valid & (takes == '1);
+  assign error = (take & ~supply & (takes == '1));
 
   // SUPPLY AND FREE COUNT
   // The count covers the lists and the push queues.
@@ -248,9 +298,9 @@ module qmb_free
   always_ff @(posedge clk) begin
     if (rst)
       free_count <= INITIAL_FREE;
-    else if (rel_valid & ~pop_valid)
+    else if (rel_valid & ~supply)
       free_count <= free_count + 12'd1;
-    else if (pop_valid & ~rel_valid)
+    else if (supply & ~rel_valid)
       free_count <= free_count - 12'd1;
   end
 
@@ -259,13 +309,13 @@ module qmb_free
       fp_valid <= 1'b0;
       st_free <= 12'd0;
     end else begin
-      fp_valid <= pop_valid;
+      fp_valid <= supply;
       st_free <= init_done ? free_count : 12'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    fp_cell <= {3'b000, part_id, pop_macro, pop_cell};
+    fp_cell <= {3'b000, part_id, supply_macro, supply_cell[supply_macro]};
   end
 
 endmodule

@@ -40,15 +40,16 @@ module qmb_link
   localparam int FIRST_FREE = SPARES_PER_MACRO;
   localparam int LAST_FREE = SPARES_PER_MACRO + FREE_PER_MACRO - 1;
 
-  // Threaded word of one sweep row. Rows 0 and 1 hold the initial spares
-  // and get a null link like the last free cell.
+  // Threaded word of one sweep row. The free cells form three sub-lists,
+  // each cell linked to the one three places on. Rows 0 and 1 hold the
+  // initial spares and get a null link like the last cell of each sub-list.
   function automatic logic [63:0] sweep_word(input logic [1:0] part, input logic [1:0] macro, input logic [6:0] row);
     logic [8:0] this_cell;
     logic [8:0] next_cell;
     for (int slot = 0; slot < 4; slot++) begin
       this_cell = {row, 2'(slot)};
-      next_cell = this_cell + 9'd1;
-      if (int'(this_cell) < FIRST_FREE || int'(this_cell) == LAST_FREE)
+      next_cell = this_cell + 9'd3;
+      if (int'(this_cell) < FIRST_FREE || int'(this_cell) > LAST_FREE - 3)
         sweep_word[16*slot +: 16] = NULL_POINTER;
       else
         sweep_word[16*slot +: 16] = {3'b000, part, macro, next_cell};
