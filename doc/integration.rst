@@ -12,8 +12,8 @@ The block needs the following from the blocks around it.
 
 - Ingress buffer writer (west). It may offer a descriptor in any cycle, and a descriptor is taken only when ``ing_desc_ready`` is high. It must not interleave the cells of two packets on one queue, and it writes each admitted cell's data at the pointer returned on ``ing_adm`` (the interface note, Ingress).
 - Egress scheduler (east). It sends one dequeue request for each credit it holds, and sets its credit count to zero whenever it sees ``rst_n`` low. It must take every ``egr_cell`` and ``egr_evict`` report in the cycle it is driven, because these outputs have no ready signal.
-- Cell buffer. A dequeued cell can be handed out again ``REUSE_MIN`` cycles after it leaves on ``egr_cell``, so the buffer must serve the egress read of that cell within that time (the interface note, Reuse of dequeued cells).
-- APB host (south). A 32-bit APB master on ``pclk``. An access to a core register during a core reset or the sweep that follows it ends at once with ``apb_pslverr``, and the host must allow for that.
+- Cell buffer. A dequeued or evicted cell can be handed out again ``REUSE_MIN`` cycles after it leaves on ``egr_cell`` or ``egr_evict``, so the buffer must serve the egress read of a dequeued cell within that time (the interface note, Reuse of dequeued and evicted cells).
+- APB host (south). A 32-bit APB master on ``pclk``. An access to a core register during a core reset or the sweep that follows it completes after one wait state with ``apb_pslverr`` high, and the host must allow for that.
 - Clock. The neighbours balance their port registers to the mean clock arrival at the block's port registers (see Clock insertion). The chip's tree therefore treats the ``clk`` pin as one sink with that insertion behind it.
 - Supply. Both rails come from bumps on M9 over the whole die, at the pitch and pad size that the plan derives (Power). The bump places are listed under Supply.
 
@@ -27,7 +27,7 @@ The resets follow the interface note (Resets). For the chip this means:
 - Both clocks must run during every reset. The resets can be asserted together or apart, and released in either order.
 - ``rst_n`` must stay low for at least four ``clk`` and four ``pclk`` cycles, and ``presetn`` for at least four ``pclk`` and four ``clk`` cycles (the interface note, Resets, Minimum lengths).
 - The resets are asserted asynchronously at the pins. The block releases each one through two-stage synchronizers in both of its clock domains, so the chip adds no synchronizer of its own. The chip drives one ``rst_n``, and the block passes the synchronized core reset to its partitions itself.
-- ``ing_desc_ready`` rises 136 ``clk`` cycles (``SWEEP_CYCLES``) after the first edge at which ``rst_n`` is seen high, and the 16 dequeue credits follow (the interface note, Resets, Core reset alone). The workload run of the sign-off of run 2026-12-26-release measured the sweep at 136 cycles.
+- ``ing_desc_ready`` is first high at the 136th (``SWEEP_CYCLES``) ``clk`` edge after the first edge at which ``rst_n`` is seen high, and the 16 dequeue credits are granted from that cycle on (the interface note, Resets, Core reset alone). The workload run of the sign-off of run 2026-12-26-release measured the sweep at 136 cycles.
 - ``test_mode`` is held low in functional operation. When it is high, the synchronizers are bypassed and both resets act straight from their pins, so scan controls every reset.
 
 The flight from each reset pin is bounded at 1.0 ns, to the first synchronizer stage in ``func`` and to every reset flop in ``shift``. The timing logs of the sign-off of run 2026-12-26-release give the worst path into every register. At SS the bound holds with +878.3 ps for ``rst_n`` and +911.7 ps for ``presetn`` in ``func``, and with +127.5 ps for ``rst_n`` and +772.2 ps for ``presetn`` in ``shift``. The ``rst_n`` path in ``shift`` (into ``u_admit/admitted_last[40]``) is the worst ``shift`` path at SS.

@@ -180,11 +180,11 @@ Accepted descriptors are counted in groups of four. In each group exactly one de
 Fair share
 ~~~~~~~~~~
 
-Each queue's fair share ``s`` (16 bits, in samples) lives in the tail table with a 4-bit epoch. A global epoch counter advances every ``2^EPOCH_LOG2`` cycles (``SHARE_CONFIG``). When an arrival reaches write-back and its queue's stored epoch differs from the current one, the share is updated once, from the queue's occupancy ``q`` at that moment:
+Each queue's fair share ``s`` (16 bits, in samples) lives in the tail table with a 4-bit epoch. A global epoch counter advances every ``2^EPOCH_LOG2`` cycles (``SHARE_CONFIG``). When an arrival reaches write-back and its queue's stored epoch differs from the current one, the share is updated once, from the queue's occupancy ``q``:
 
 ``s_new = clamp(s + ((SHARE_TARGET - q) >>> SHARE_GAIN), 1, 65535)``
 
-where ``>>>`` is an arithmetic shift of the signed 17-bit difference, and the stored epoch becomes the current one. The drop test of an arrival uses the share as read when that arrival was taken, so an update by an arrival that is still in flight is not seen. After a core reset every queue's share is ``SHARE_INIT`` and every epoch is zero, with the global epoch at zero.
+where ``>>>`` is an arithmetic shift of the signed 17-bit difference, and the stored epoch becomes the current one. ``q`` counts the queue's cells admitted with an ``ing_adm_valid`` pulse at least four cycles before this arrival's, less those reported on ``egr_cell`` or ``egr_evict`` up to two cycles after it, so it never counts the arrival itself. The lag does no harm in an update made once an epoch. The drop test of an arrival uses the share as read when that arrival was taken, so an update by an arrival that is still in flight is not seen. After a core reset every queue's share is ``SHARE_INIT`` and every epoch is zero, with the global epoch at zero.
 
 Egress
 ------
@@ -192,7 +192,7 @@ Egress
 Credits
 ~~~~~~~
 
-The request buffer holds 16 requests. After a core reset the egress side holds no credit, and once the initialisation sweep has ended the block grants 16 credits with one ``egr_deq_credit`` pulse per cycle. After that, one credit is granted for each request that leaves the buffer. A request sent without a credit is lost, and the ``STATUS`` overflow bit is set.
+The request buffer holds 16 requests. After a core reset the egress side holds no credit, and once the initialisation sweep has ended the block grants 16 credits with one ``egr_deq_credit`` pulse in each of the 16 cycles from the one in which ``ing_desc_ready`` is first high. After that, one credit is granted for each request that leaves the buffer. A request sent without a credit is lost, and the ``STATUS`` overflow bit is set.
 
 Dequeue responses
 ~~~~~~~~~~~~~~~~~
@@ -201,15 +201,15 @@ Every request gives exactly one ``egr_cell_valid`` pulse, in request order. For 
 
 A request is issued from the head of the buffer, in order. It waits there while its queue has an unlink in flight. So two requests for one queue are answered at least one unlink loop apart, and requests for different queues overlap. The spacing of two cell pointers of one queue requested back to back is at most 14 cycles.
 
-Reuse of dequeued cells
-~~~~~~~~~~~~~~~~~~~~~~~
+Reuse of dequeued and evicted cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A dequeued cell returns to the free pool when its unlink completes. Its pointer appears on ``ing_adm`` again no sooner than ``REUSE_MIN`` (12) cycles after it left on ``egr_cell``. The buffer must serve the egress read of a dequeued cell within that time.
+A dequeued or evicted cell returns to the free pool when its unlink completes. Its pointer appears on ``ing_adm`` again no sooner than ``REUSE_MIN`` (12) cycles after it left on ``egr_cell`` or ``egr_evict``. The buffer must serve the egress read of a dequeued cell within that time.
 
 Eviction
 --------
 
-When the free cells (pool and partitions) fall below ``EVICT_THRESHOLD`` and eviction is enabled in ``CTRL``, the block evicts head cells, at most one a cycle, from queues whose excess is positive. Each evicted cell is reported once on ``egr_evict`` and returns to the free pool. An evicted cell was handed out by ``ing_adm``, was the head of its queue, and was never reported on ``egr_cell``.
+When the free cells (pool and partitions) fall below ``EVICT_THRESHOLD`` and eviction is enabled in ``CTRL``, the block evicts head cells, at most one a cycle, from queues whose excess is positive. The evictions already issued when the free cells reach ``EVICT_THRESHOLD`` still complete, so evictions alone can leave the free cells up to 20 above it. Each evicted cell is reported once on ``egr_evict`` and returns to the free pool. An evicted cell was handed out by ``ing_adm``, was the head of its queue, and was never reported on ``egr_cell``.
 
 The excess of queue ``q`` is ``e = occ + 4 * shadow - (OCC_TOTAL + 4 * SAMPLES) / 128`` where ``occ`` is its occupancy in cells, ``shadow`` its shadow count, ``OCC_TOTAL`` the sum of the occupancies and ``SAMPLES`` the number of samples in the shadow buffer. The first two terms weigh what a queue holds against what it has recently received, and the last one is the mean over the 128 queues. A queue is in the eviction set when ``e > 0`` and ``occ > 0``. Dequeue requests take precedence over evictions for the unlink slot. A queue with no positive excess is never evicted, and arrivals are dropped when no free cell remains.
 
@@ -231,8 +231,8 @@ Ordering where requests meet
 
    * - Meeting
      - Outcome
-   * - enqueue and dequeue of one queue in one cycle
-     - the dequeue sees the queue as it was before that enqueue's write-back, so a queue made non-empty by an admission can be dequeued from the cycle after its ``ing_adm`` write-back
+   * - enqueue and dequeue of one queue close together
+     - a request sees every admission of its queue whose ``ing_adm_valid`` pulse comes at most two cycles after the request is taken, so a queue made non-empty by an admission can be dequeued by a request taken two cycles before that pulse
    * - dequeue and eviction of one queue
      - they serialize: a queue has at most one unlink in flight, and the dequeue request waits at the head of the buffer
    * - eviction of a queue emptied by a dequeue still in flight
@@ -255,7 +255,7 @@ Ordering where requests meet
 Registers
 ---------
 
-All registers are 32 bits, in the core domain, reached over APB through a handshake. Unlisted addresses read zero and ignore writes. An access completes in at most 12 ``pclk`` cycles when the core is out of reset.
+All registers are 32 bits, in the core domain, reached over APB through a handshake. Unlisted addresses read zero and ignore writes. Bits outside the listed fields read zero and ignore writes. A write to an RO register is ignored. ``apb_pslverr`` is high only for an access that meets a core reset or the sweep (Resets). An access completes in at most 12 ``pclk`` cycles when the core is out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -356,11 +356,11 @@ Both resets are asserted asynchronously at the pins and released through two-sta
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``rst_n`` low clears every core-domain register, including the configuration registers, the counters, the occupancies, shadow counts and credits, and the partitions' state. The SRAMs keep their contents. The logic sees the reset through the synchronizer, so ``ing_desc_ready``, ``ing_adm_valid``, ``egr_cell_valid``, ``egr_evict_valid`` and ``egr_deq_credit`` are low from the third ``clk`` edge after ``rst_n`` is seen low until the sweep ends. A descriptor or request taken in the first three cycles of the reset is lost, as are those in flight, with their credits. The egress side must set its credit count to zero when it sees ``rst_n`` low.
+``rst_n`` low clears every core-domain register, including the configuration registers, the counters, the occupancies, shadow counts and credits, and the partitions' state. The SRAMs keep their contents. The logic sees the reset through the synchronizer, so ``ing_desc_ready``, ``ing_adm_valid``, ``egr_cell_valid``, ``egr_evict_valid`` and ``egr_deq_credit`` are low at every ``clk`` edge from the third one after the first edge at which ``rst_n`` is seen low, until the sweep ends. A descriptor or request taken at that first edge and the two after it is lost, as are those in flight, with their credits. The egress side must set its credit count to zero when it sees ``rst_n`` low.
 
-An APB access to a core register while the core is in reset, or during the sweep, completes at once with ``apb_pslverr`` high, reads zero and writes nothing. An access in flight when the core reset arrives completes within 12 ``pclk`` cycles with ``apb_pslverr`` high.
+An APB access to a core register while the core is in reset, or during the sweep, completes after one wait state with ``apb_pslverr`` high, reads zero and writes nothing. An access in flight when the core reset arrives completes within 12 ``pclk`` cycles. It completes normally, within three ``pclk`` cycles after ``rst_n`` falls, only if the core carried it out before the last ``pclk`` edge ahead of that fall. Otherwise it completes with ``apb_pslverr`` high. This includes an access that the core carried out after that edge, because its acknowledgement then reaches the APB side no sooner than the reset does. A write that ends this way may have been done, and the reset then clears its register.
 
-After ``rst_n`` rises, the sweep clears the head and tail tables (each queue gets its initial spare, ``SHARE_INIT`` and epoch zero), the flow-count shards and the link words, and threads the free lists. ``ing_desc_ready`` rises ``SWEEP_CYCLES`` (136) ``clk`` cycles after the first edge at which ``rst_n`` is seen high. The count includes the synchronizer and the wait for the four partitions' sweeps. Then ``STATUS`` bit 0 rises, ``ing_desc_ready`` rises and the 16 credits are granted. A descriptor or request offered in the first cycle of the sweep is not taken.
+After ``rst_n`` rises, the sweep clears the head and tail tables (each queue gets its initial spare, ``SHARE_INIT`` and epoch zero), the flow-count shards and the link words, and threads the free lists. ``ing_desc_ready`` is first high at the 136th (``SWEEP_CYCLES``) ``clk`` edge after the first edge at which ``rst_n`` is seen high. The count includes the synchronizer and the wait for the four partitions' sweeps. Then ``STATUS`` bit 0 rises, ``ing_desc_ready`` rises and the 16 credits are granted. No descriptor is taken during the sweep. A request taken at the first or second edge at which ``rst_n`` is seen high is ignored. A later one, before the credits are granted, is lost and sets the ``STATUS`` overflow bit.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
