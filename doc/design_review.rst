@@ -50,7 +50,7 @@ The plan was reviewed before design work by reading it against the requirements 
    * - R8
      - An APB access to a core register during a core reset never completes, or a write is done twice after the release.
      - minor
-     - The core reset is synchronized into ``pclk``, such accesses end at once with ``apb_pslverr``, and the handshake is cleared.
+     - The core reset is synchronized into ``pclk``, such accesses complete after one wait state with ``apb_pslverr``, and the handshake is cleared.
      - ``+test=apb_reset``
    * - R9
      - A decrement in the read slot of a lookup that hits the row window meets that lookup's increment at the shard's single write port.

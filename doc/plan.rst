@@ -226,11 +226,20 @@ An eviction credit is away from the top for the whole loop: request launch and f
 Free lists and pool
 -------------------
 
-Each link macro threads its own free list through its words. After the sweep the first two rows of each macro are the initial spares, and rows 2 to 127 are threaded in order, so each list starts with 504 cells. Queue ``q`` starts with the spare in partition ``q[1:0]``, macro ``q[3:2]``, row ``q[6]`` and slot ``q[5:4]``.
+Each link macro threads its own free list through its words. After the sweep the first two rows of each macro are the initial spares, and rows 2 to 127 hold 504 free cells. Queue ``q`` starts with the spare in partition ``q[1:0]``, macro ``q[3:2]``, row ``q[6]`` and slot ``q[5:4]``.
 
-A partition offers one free pointer for each take pulse that it receives from the top. ``qm_pool`` keeps ``POOL_DEPTH`` (8) pointers per partition, sends a take pulse whenever it uses one, and grants eight takes to each partition after its sweep. Write-back takes from the fullest of the four, lowest number first. A used slot is filled again about five cycles later (take launch and flight, the pop in the partition, the pointer's flight back), so a depth of four would let one partition feed only 0.8 admissions a cycle when it holds all the free cells. Eight slots cover that loop with margin.
+A partition offers one free pointer for each take pulse that it receives from the top. ``qm_pool`` keeps ``POOL_DEPTH`` (8) pointers per partition, sends a take pulse whenever it uses one, and grants eight takes to each partition after its sweep. Write-back takes from the fullest of the four, lowest number first. A used slot is filled again about five cycles later (take launch and flight, the choice in the partition, the pointer's flight back), so a depth of four would let one partition feed only 0.8 admissions a cycle when it holds all the free cells. Eight slots cover that loop with margin, as long as the partition can answer a take in every cycle from whichever macro holds its free cells.
 
-Each free list is first in, first out, with pushes at the tail. A pop from a one-cell list needs no link read, and a push into an empty list writes no link. The walker's macro is never chosen for a pop in the same cycle. ``st_free`` counts the cells on the lists and in the per-macro push queues.
+Admission needs one pointer a cycle wherever the free cells lie, even when every free cell of the buffer sits in one macro. Two things would stop a single macro from giving that:
+
+- A pop reads the link word of the list's head, and the word is back two cycles later. A single list can therefore give one pointer in three cycles.
+- The walker has the macro's read port first. When the unlinks read one macro in every cycle, that macro's list is never popped, although every unlinked cell is pushed onto it.
+
+The free list of a macro is therefore three sub-lists, each threaded through the macro's words with the link of a cell pointing to the next cell of the same sub-list. The sweep threads cell ``c`` to cell ``c + 3``, so sub-list ``k`` starts with cell ``8 + k`` and holds 168 cells. Pushes go to the three sub-lists in turn and so do pops, which keeps them one first-in, first-out list with lengths that differ by at most one. Because pops take the sub-lists in turn, a sub-list is popped again at the earliest three cycles after its last pop, when its new head is back, and a macro can give a pointer in every cycle. A pop from a one-cell sub-list needs no link read, and a push into an empty sub-list writes no link.
+
+A cell released by the tracker waits in its macro's four-entry push queue until the macro's write port is free of the top's link writes. While a take is owed, a macro whose push queue holds a cell gives that cell to the pool directly, with no link read or write, and does not pop its sub-lists in that cycle, so a pop and a push never meet on one macro. This path needs no read port, so it is open to the walker's macro too, and the cells that the walker frees reach the pool at the rate at which they are freed. A sub-list pop needs the macro's read port and is not chosen for the walker's macro in the same cycle. The partition chooses among its four macros round robin, from registered state and the take just captured. ``st_free`` counts the cells on the sub-lists and in the push queues.
+
+A released cell reaches the pool no sooner than through the direct path, one cycle after it enters the push queue. A dequeued or evicted cell then appears on ``ing_adm`` at the earliest 13 cycles after it left on ``egr_cell`` or ``egr_evict``, one cycle more than ``REUSE_MIN``.
 
 Flow counts
 -----------
