@@ -228,16 +228,24 @@ Free lists and pool
 
 Each link macro threads its own free list through its words. After the sweep the first two rows of each macro are the initial spares, and rows 2 to 127 hold 504 free cells. Queue ``q`` starts with the spare in partition ``q[1:0]``, macro ``q[3:2]``, row ``q[6]`` and slot ``q[5:4]``.
 
-A partition offers one free pointer for each take pulse that it receives from the top. ``qm_pool`` keeps ``POOL_DEPTH`` (8) pointers per partition, sends a take pulse whenever it uses one, and grants eight takes to each partition after its sweep. Write-back takes from the fullest of the four, lowest number first. A used slot is filled again about five cycles later (take launch and flight, the choice in the partition, the pointer's flight back), so a depth of four would let one partition feed only 0.8 admissions a cycle when it holds all the free cells. Eight slots cover that loop with margin, as long as the partition can answer a take in every cycle from whichever macro holds its free cells.
+A partition offers one free pointer for each take pulse that it receives from the top. ``qm_pool`` keeps ``POOL_DEPTH`` (24) pointers per partition, sends a take pulse whenever it uses one, and grants 24 takes to each partition after its sweep. Write-back takes from the fullest of the four, lowest number first, except that a partition that reports a backlog (below) goes before the others.
 
-Admission needs one pointer a cycle wherever the free cells lie, even when every free cell of the buffer sits in one macro. Two things would stop a single macro from giving that:
+Admission needs one pointer a cycle wherever the free cells lie, even when every free cell of the buffer sits in one macro. Three things stand in the way of a single macro:
 
 - A pop reads the link word of the list's head, and the word is back two cycles later. A single list can therefore give one pointer in three cycles.
-- The walker has the macro's read port first. When the unlinks read one macro in every cycle, that macro's list is never popped, although every unlinked cell is pushed onto it.
+- The walker has the macro's read port first. When the unlinks read one macro in every cycle, that macro's list cannot be popped, although every unlinked cell is pushed onto it.
+- The top's link write has the macro's write port first. When the admissions write links into one macro in every cycle, no released cell can be pushed onto that macro's list.
 
 The free list of a macro is therefore three sub-lists, each threaded through the macro's words with the link of a cell pointing to the next cell of the same sub-list. The sweep threads cell ``c`` to cell ``c + 3``, so sub-list ``k`` starts with cell ``8 + k`` and holds 168 cells. Pushes go to the three sub-lists in turn and so do pops, which keeps them one first-in, first-out list with lengths that differ by at most one. Because pops take the sub-lists in turn, a sub-list is popped again at the earliest three cycles after its last pop, when its new head is back, and a macro can give a pointer in every cycle. A pop from a one-cell sub-list needs no link read, and a push into an empty sub-list writes no link.
 
-A cell released by the tracker waits in its macro's four-entry push queue until the macro's write port is free of the top's link writes. While a take is owed, a macro whose push queue holds a cell gives that cell to the pool directly, with no link read or write, and does not pop its sub-lists in that cycle, so a pop and a push never meet on one macro. This path needs no read port, so it is open to the walker's macro too, and the cells that the walker frees reach the pool at the rate at which they are freed. A sub-list pop needs the macro's read port and is not chosen for the walker's macro in the same cycle. The partition chooses among its four macros round robin, from registered state and the take just captured. ``st_free`` counts the cells on the sub-lists and in the push queues.
+A cell released by the tracker waits in its macro's four-entry push queue until the macro's write port is free of the top's link writes. A macro whose push queue holds a cell gives that cell to the pool directly when a take is owed, with no link read or write, and does not pop its sub-lists in that cycle, so a pop and a push never meet on one macro. The partition answers a take from a push queue first, round robin over the macros whose queue holds a cell, and otherwise pops a sub-list, round robin over the macros whose next sub-list holds a cell and whose read port the walker leaves free. The choice is made from registered state and the take just captured. ``st_free`` counts the cells on the sub-lists and in the push queues.
+
+The two exits from the push queue cover the two ports:
+
+- The direct path needs no read port, so the cells that the walker frees in its macro reach the pool at the rate at which they are freed.
+- A partition raises ``st_backlog`` while any of its push queues holds two or more cells, and the pool then takes from it first. Only one link write is made per cycle, so only one macro's write port is held in a cycle, and its queue drains through the takes that the backlog draws. The tracker releases a cell only when its push queue has room, so cells wait in the tracker while the pool reacts, and its 32 entries cover that.
+
+The pool covers the loop of a take and the time in which a partition that holds every free cell cannot answer takes. A used slot is filled again five cycles later (take launch and flight, the choice in the partition, the pointer's flight back), so five of a partition's slots are in flight at one admission a cycle. When the walker starts to read the macro that holds the free cells in every cycle, no pop of that macro is possible until the first cell that it unlinked comes back through the direct path, 15 cycles later. The remaining 19 slots cover those 15 admissions. Each partition counts the takes that it owes, up to ``POOL_DEPTH``.
 
 A released cell reaches the pool no sooner than through the direct path, one cycle after it enters the push queue. A dequeued or evicted cell then appears on ``ing_adm`` at the earliest 13 cycles after it left on ``egr_cell`` or ``egr_evict``, one cycle more than ``REUSE_MIN``.
 
@@ -308,8 +316,8 @@ Every input of ``qmb`` is captured in a register at the partition's edge, and ev
      - 1
      - out
    * - status
-     - ``st_free[11:0]``, ``st_init_done``, ``st_error``
-     - 14
+     - ``st_free[11:0]``, ``st_init_done``, ``st_error``, ``st_backlog``
+     - 15
      - out
    * - configuration
      - ``cfg_afd_enable``
@@ -384,7 +392,7 @@ Bus plan
      - 1
    * - status
      - partition, top station
-     - 14
+     - 15
      - M6/M7
      - 1
    * - configuration
@@ -510,7 +518,7 @@ The partition is planned at 11,800 cells, which is what synthesis gives for the 
      - 189 signal pins
      - view of run 5, whose LEF run 2026-12-26-qmb-chain left unchanged
 
-Every pin is on the bottom edge of the master, which faces the band in all four placed copies, in the 36.7 um between the two stacks. The 189 pins need at least 18 um there at two M5 tracks a pin. Each bus has a stretch of its own, sized by its pin count, in this order from the inner corner:
+Every pin is on the bottom edge of the master, which faces the band in all four placed copies, in the 36.7 um between the two stacks. The 190 pins need at least 18 um there at two M5 tracks a pin. Each bus has a stretch of its own, sized by its pin count, in this order from the inner corner:
 
 - clock
 - unlink request, unlink response, unlink done and eviction credit

@@ -211,6 +211,7 @@ module qm
   logic [3:0][15:0] fp_cell;
   logic [3:0]       ec_credit;
   logic [3:0][11:0] st_free;
+  logic [3:0]       st_backlog;
 
   // STATION BUSES, PARTITION SIDE
   logic [3:0]       part_rst_n;
@@ -244,6 +245,7 @@ module qm
   logic [3:0][11:0] part_st_free;
   logic [3:0]       part_st_init_done;
   logic [3:0]       part_st_error;
+  logic [3:0]       part_st_backlog;
 
   // INGRESS
   logic        sample_valid;
@@ -326,6 +328,7 @@ module qm
     .fp_take        (fp_take),
     .part_init_done (st_init_done),
     .part_free      (st_free),
+    .part_backlog   (st_backlog),
     .pick_valid     (pick_valid),
     .pick_cell      (pick_cell),
     .pick_take      (pick_take),
@@ -526,6 +529,7 @@ module qm
       .part_st_free        (part_st_free[p]),
       .part_st_init_done   (part_st_init_done[p]),
       .part_st_error       (part_st_error[p]),
+      .part_st_backlog     (part_st_backlog[p]),
       .rs_drop             (rs_drop[p]),
       .rs_count            (rs_count[p]),
       .ur_evict            (ur_evict[p]),
@@ -537,7 +541,8 @@ module qm
       .ec_credit           (ec_credit[p]),
       .st_free             (st_free[p]),
       .st_init_done        (st_init_done[p]),
-      .st_error            (st_error[p])
+      .st_error            (st_error[p]),
+      .st_backlog          (st_backlog[p])
     );
   end
 
@@ -577,6 +582,7 @@ module qm
     .st_free        (part_st_free[0]),
     .st_init_done   (part_st_init_done[0]),
     .st_error       (part_st_error[0]),
+    .st_backlog     (part_st_backlog[0]),
     .cfg_afd_enable (part_cfg_afd_enable[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -617,6 +623,7 @@ module qm
     .st_free        (part_st_free[1]),
     .st_init_done   (part_st_init_done[1]),
     .st_error       (part_st_error[1]),
+    .st_backlog     (part_st_backlog[1]),
     .cfg_afd_enable (part_cfg_afd_enable[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -657,6 +664,7 @@ module qm
     .st_free        (part_st_free[2]),
     .st_init_done   (part_st_init_done[2]),
     .st_error       (part_st_error[2]),
+    .st_backlog     (part_st_backlog[2]),
     .cfg_afd_enable (part_cfg_afd_enable[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
@@ -697,6 +705,7 @@ module qm
     .st_free        (part_st_free[3]),
     .st_init_done   (part_st_init_done[3]),
     .st_error       (part_st_error[3]),
+    .st_backlog     (part_st_backlog[3]),
     .cfg_afd_enable (part_cfg_afd_enable[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),

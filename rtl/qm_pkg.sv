@@ -19,7 +19,7 @@ package qm_pkg;
 
   // EGRESS AND POOL
   localparam int REQ_DEPTH = 16;
-  localparam int POOL_DEPTH = 8;
+  localparam int POOL_DEPTH = 24;
 
   // SHADOW BUFFER
   localparam int SHADOW_DEPTH = 2048;

@@ -12,6 +12,7 @@ module qm_pool
   output logic [3:0]            fp_take,
   input  logic [3:0]            part_init_done,
   input  logic [3:0][11:0]      part_free,
+  input  logic [3:0]            part_backlog,
 
   // PICK FOR WRITE-BACK
   output logic                  pick_valid,
@@ -33,8 +34,10 @@ module qm_pool
   // FIFOS
   // A pointer slot comes back in five cycles: the take leaves in the cycle
   // that the pointer is used, and the new pointer is in the FIFO four
-  // cycles later. A partition that alone holds the free cells can feed one
-  // admission a cycle only if POOL_DEPTH covers that loop.
+  // cycles later. POOL_DEPTH also covers the 15 cycles in which a partition
+  // that alone holds the free cells cannot answer a take, when the walker
+  // reads the macro that holds them until the first cell it unlinked comes
+  // back.
   localparam logic [PTR_BITS-1:0] LAST_ENTRY = PTR_BITS'(POOL_DEPTH - 1);
 
   for (genvar p = 0; p < 4; p++) begin : g_part
@@ -99,13 +102,26 @@ module qm_pool
 
   // PICK
   // The fullest FIFO gives the pointer, the lowest partition among equals.
+  // A partition with a backlog of released cells goes before the others,
+  // because its takes are the only way out for cells whose macro cannot be
+  // written.
+  logic [3:0] filled;
+  logic [3:0] candidate;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      filled[p] = (count[p] != '0);
+  end
+
+  assign candidate = ((filled & part_backlog) != 4'b0000) ? (filled & part_backlog) : filled;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pick_part[p] = (count[p] != '0);
+      pick_part[p] = candidate[p];
       for (int other = 0; other < 4; other++) begin
-        if (other < p && count[other] >= count[p])
+        if (other < p && candidate[other] && count[other] >= count[p])
           pick_part[p] = 1'b0;
-        if (other > p && count[other] > count[p])
+        if (other > p && candidate[other] && count[other] > count[p])
           pick_part[p] = 1'b0;
       end
     end

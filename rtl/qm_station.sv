@@ -57,6 +57,7 @@ module qm_station (
   input  logic [11:0] part_st_free,
   input  logic        part_st_init_done,
   input  logic        part_st_error,
+  input  logic        part_st_backlog,
 
   // PARTITION TO TOP, CAPTURED
   output logic        rs_drop,
@@ -70,7 +71,8 @@ module qm_station (
   output logic        ec_credit,
   output logic [11:0] st_free,
   output logic        st_init_done,
-  output logic        st_error
+  output logic        st_error,
+  output logic        st_backlog
 );
 
   // PARTITION RESET
@@ -166,12 +168,14 @@ module qm_station (
       st_free <= 12'd0;
       st_init_done <= 1'b0;
       st_error <= 1'b0;
+      st_backlog <= 1'b0;
     end else begin
       fp_valid <= part_fp_valid;
       ec_credit <= part_ec_credit;
       st_free <= part_st_free;
       st_init_done <= part_st_init_done;
       st_error <= part_st_error;
+      st_backlog <= part_st_backlog;
     end
   end
 

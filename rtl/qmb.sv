@@ -46,6 +46,7 @@ module qmb (
   output logic [11:0] st_free,
   output logic        st_init_done,
   output logic        st_error,
+  output logic        st_backlog,
   input  logic        cfg_afd_enable,
 
   // TEST
@@ -246,6 +247,7 @@ module qmb (
     .fp_valid      (fp_valid),
     .fp_cell       (fp_cell),
     .st_free       (st_free),
+    .st_backlog    (st_backlog),
     .walk_valid    (walk_valid),
     .walk_macro    (walk_cell[10:9]),
     .pop_valid     (pop_valid),

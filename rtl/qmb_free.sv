@@ -13,6 +13,7 @@ module qmb_free
   output logic              fp_valid,
   output logic [15:0]       fp_cell,
   output logic [11:0]       st_free,
+  output logic              st_backlog,
 
   // LINK READ PORTS
   input  logic              walk_valid,
@@ -41,7 +42,7 @@ module qmb_free
 
   localparam int PUSH_DEPTH = 4;
   localparam int QUEUE_BITS = $clog2(PUSH_DEPTH);
-  localparam int TAKE_BITS = 4;
+  localparam int TAKE_BITS = $clog2(POOL_DEPTH + 1);
   localparam int SUBLISTS = 3;
   localparam logic [7:0] INITIAL_LENGTH = 8'(FREE_PER_MACRO / SUBLISTS);
   localparam logic [11:0] INITIAL_FREE = 12'(4 * FREE_PER_MACRO);
@@ -50,6 +51,7 @@ module qmb_free
   logic                 owed;
   logic [3:0]           grant;
   logic [3:0]           waiting;
+  logic [3:0]           crowded;
   logic [3:0]           pop_ready;
   logic [3:0][8:0]      pop_head;
   logic [3:0][8:0]      supply_cell;
@@ -96,6 +98,7 @@ module qmb_free
     // cells freed from the macro that the walker reads every cycle still
     // reach the pool, and a pop never meets a push on its macro.
     assign waiting[m] = (queue_count != '0);
+    assign crowded[m] = (queue_count >= (QUEUE_BITS+1)'(2));
     assign bypass = grant[m] & waiting[m];
     assign list_pop = grant[m] & ~waiting[m];
     assign push_write = waiting[m] & ~bypass & sub_ready[push_sel];
@@ -225,10 +228,12 @@ module qmb_free
 
   // SUPPLY ARBITRATION
   // The macro is chosen from registered state and the take just captured,
-  // so a pointer leaves one cycle after its take. A choice is made for each
-  // macro that the walker may read, and the walker's capture register only
-  // selects among them at the end of the path. The walker's macro can still
-  // give a cell from its push queue.
+  // so a pointer leaves one cycle after its take. Push queues go first,
+  // because a macro whose write port the top's link writes hold can empty
+  // its queue only this way. A choice is made for each macro that the walker
+  // may read, and the walker's capture register only selects among them at
+  // the end of the path. The walker's macro can still give a cell from its
+  // push queue.
   logic [3:0]      eligible_queue;
   logic [3:0]      eligible_list;
   logic [1:0]      next_list;
@@ -251,10 +256,13 @@ module qmb_free
       round_robin = candidate & (~candidate + 4'b0001);
   endfunction
 
-  assign grant_free = round_robin(eligible_queue | eligible_list, next_list);
+  logic [3:0] queue_first;
+
+  assign queue_first = round_robin(eligible_queue, next_list);
+  assign grant_free = (eligible_queue != 4'b0000) ? queue_first : round_robin(eligible_list, next_list);
 
   for (genvar w = 0; w < 4; w++) begin : g_beside
-    assign grant_beside[w] = round_robin(eligible_queue | (eligible_list & ~(4'b0001 << w)), next_list);
+    assign grant_beside[w] = (eligible_queue != 4'b0000) ? queue_first : round_robin(eligible_list & ~(4'b0001 << w), next_list);
   end
 
   assign grant = walk_valid ? grant_beside[walk_macro] : grant_free;
@@ -291,8 +299,10 @@ module qmb_free
 
   assign error = (take & ~supply & (takes == '1));
 
-  // SUPPLY AND FREE COUNT
-  // The count covers the lists and the push queues.
+  // SUPPLY, FREE COUNT AND BACKLOG
+  // The count covers the lists and the push queues. The backlog asks the
+  // pool to take from this partition first, so that a push queue whose
+  // macro's write port the top's link writes hold keeps draining.
   logic [11:0] free_count;
 
   always_ff @(posedge clk) begin
@@ -308,9 +318,11 @@ module qmb_free
     if (rst) begin
       fp_valid <= 1'b0;
       st_free <= 12'd0;
+      st_backlog <= 1'b0;
     end else begin
       fp_valid <= supply;
       st_free <= init_done ? free_count : 12'd0;
+      st_backlog <= |crowded;
     end
   end
 
