@@ -44,7 +44,6 @@ package qm_model_pkg;
   // The specification gives no upper bound on recycling, so a cell that left less than
   // RECYCLE_WINDOW cycles ago is taken as possibly not yet free.
   localparam int RECYCLE_WINDOW = 64;
-  localparam int FREE_MARGIN = 32;
   localparam int SCORE_WINDOW = SCORE_LAG + UNLINK_MAX + 12;
   localparam int SAMPLE_SLACK = 12;
   localparam int APPEND_SLACK = 2;
@@ -175,7 +174,6 @@ package qm_model_pkg;
     longint removals[$];
     logic [12:0] removed[$];        // cell of each entry of removals
     longint removed_at[CELLS];
-    bit exact_free;
     longint last_unlink[QUEUES];
     longint last_asked[QUEUES];
 
@@ -243,7 +241,6 @@ package qm_model_pkg;
       latency_max = 0;
       spacing_max = 0;
       spacing_pairs = 0;
-      exact_free = 0;
       reset_state();
     endfunction
 
@@ -647,7 +644,6 @@ package qm_model_pkg;
       int flow;
       int lat;
       int free_high;
-      int free_low;
       int free_sure;
       bit admit;
       bit first;
@@ -675,26 +671,21 @@ package qm_model_pkg;
       admit = word[23];
       pointer = word[15:0];
       free_high = USABLE_CELLS - occ_total;
-      free_low = free_high - recent_removals();
 
-      // A drop for want of a cell is judged against the cells surely free. The free supply runs count every
-      // settled cell, and the other runs allow FREE_MARGIN cells more.
-      if (exact_free) free_sure = free_settled();
-      else free_sure = free_low - FREE_MARGIN + 1;
+      // A drop for want of a cell is judged against the cells surely free.
+      free_sure = free_settled();
 
       // admission rule
       if (!first && prev_known[q]) begin
         if (!prev_admit[q] && admit)
           fail($sformatf("queue %0d: cell admitted after its packet was cut", q));
         if (prev_admit[q] && !admit && free_sure > 0)
-          fail($sformatf("queue %0d: packet cut with %0d free cells", q, free_low));
+          fail($sformatf("queue %0d: packet cut with %0d free cells", q, free_sure));
       end
       if (first && !admit && free_sure > 0 && config_stable(WORD_CTRL, a.taken - 2, now, ctrl)) begin
-        if (!ctrl[0] && exact_free)
+        if (!ctrl[0])
           fail($sformatf("queue %0d: arrival dropped with AFD off while the cells free for %0d cycles or more numbered %0d (admitted while a free cell remains)",
                          q, RECYCLE_WINDOW, free_sure));
-        else if (!ctrl[0])
-          fail($sformatf("queue %0d: first cell dropped with AFD disabled and %0d free cells", q, free_low));
         else if (a.count_max <= a.share_low)
           fail($sformatf("queue %0d: first cell dropped although its flow count (at most %0d) cannot exceed the share (%0d)",
                          q, a.count_max, a.share_low));
@@ -715,7 +706,7 @@ package qm_model_pkg;
           fail($sformatf("cell %h handed out to queue %0d while queue %0d holds it", pointer, q, owner[pointer]));
         end else begin
           if (now - left_at[pointer] < REUSE_MIN)
-            fail($sformatf("cell %h handed out %0d cycles after it was dequeued", pointer, now - left_at[pointer]));
+            fail($sformatf("cell %h handed out %0d cycles after it was dequeued or evicted", pointer, now - left_at[pointer]));
           in_use[pointer] = 1;
           owner[pointer] = q[7:0];
           cells[q].push_back(pointer);
@@ -825,6 +816,7 @@ package qm_model_pkg;
         return;
       end
       q = owner[pointer];
+      left_at[pointer] = now;
       if (cells[q][0] != pointer) begin
         fail($sformatf("evicted cell %h is not the head of queue %0d (head %h)", pointer, q, cells[q][0]));
         take_out(q, pointer);

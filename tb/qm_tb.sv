@@ -2533,7 +2533,6 @@ module qm_tb;
     // one arrival to the next filler. Every unlink then reads the macro, and every freed cell goes back to
     // its free list.
     phase("window");
-    model.exact_free = 1'b1;
     n0 = answers.size();
     admitted0 = model.admitted;
     dropped0 = model.dropped;
@@ -2578,7 +2577,6 @@ module qm_tb;
     phase("config");
     reg_write(ADDR_CTRL, 32'h0);
     wait_cycles(8);
-    model.exact_free = 1'b1;
 
     for (int pass = 0; pass <= FILL_PASSES; pass++) begin
       name = pass == 0 ? "fill" : $sformatf("refill_%0d", pass);
