@@ -63,6 +63,10 @@ The RTL is frozen at commit `ea8fb2e`. The partition outline is 59.616 x 107.190
 |---|---|
 | `qm_victim`: the pair order `b_before` is a packed 16 x 16 vector, not an unpacked array | the sign-off `rtl` check of the top paired 15 registers with the wrong RTL registers and left 7 without a partner, because synthesis named the unpacked array's 120 bits as one word (run 2026-12-25-qm-clock); on a fresh synthesis of the new RTL the check passes. Synthesis gives `qm_victim` 1,728 more cells (189 um2). Run 2026-12-25-qm-gds has this RTL, and the top's `rtl` check passes on it. |
 | `qm_dequeue`: the flag of a head-table register read loses its hold term `read_pending & ~init_done`, and the read's issue loses its `init_done` gate | a mutant of the term survived the top's sample (run 2026-12-25-qm-grid). A register read starts only while `init_done` is high, and `init_done` falls only with the core reset, which also clears the flag, so the term was never true and the gate always passed. `make proof-dequeue` proves that invariant on the whole top's RTL with abc pdr and k-induction, before and after the change, and fails on both bad inputs of `make proof-dequeue-cases`. All bench runs pass, and the top's function check then catches 27 of 30 mutants (20 of 20 in control logic) at commit `c0ea68e`. The routed top of run 2026-12-26-qm-trunk has the RTL before this change. |
+| `qmb_free`, `qmb_link`: each macro's free list is three sub-lists, threaded three cells apart and taken in turn; a macro's push queue gives its cell to the pool directly and answers a take before any sub-list pop | driven with legal traffic from the ports, the block dropped arrivals while free cells remained: 292 of 300 arrivals with up to 360 free cells when the unlinks read one macro in every cycle (its list was never popped), and one in two or three near the end of a refill when one macro held the last free cells (a list gave one pointer in three cycles) |
+| `qmb_free`, `qm_station`, `qm_pool`: a partition raises `st_backlog` while one of its push queues holds two or more cells, and the pool then takes from it first; the status bus has 15 bits | a review of the changed plan: when admissions write links into one macro in every cycle, its push queue drains only through takes, which the pool spread over the partitions, so the tracker would fill and refuse a dequeue |
+| `qm_pkg`: `POOL_DEPTH` is 24 (was 8), and the partition's take count is sized from it | the same review: when the walker starts to read the macro that holds every free cell, that macro cannot be popped for 15 cycles, and eight slots covered only the five-cycle take loop, so about six arrivals would be dropped with free cells left |
+| `qm_dequeue`: a credit pulse enters the egress credit count one cycle after it is driven | driven from the ports, a request sent without a credit in the cycle of a credit pulse was taken, and the credited request that followed was lost with the overflow bit set |
 
 
 ## Layout of the repository
