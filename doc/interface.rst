@@ -163,6 +163,8 @@ A descriptor is admitted when all of these hold:
 - for a first cell, the drop test passes, or AFD is disabled in ``CTRL``;
 - for a cell that is not a first cell, the queue's previous cell was admitted, so that a packet is admitted whole or cut at the first cell that could not be stored. The previous cell is the one most recently taken for that queue.
 
+A free cell is available to every arrival wherever it lies in the buffer, so with AFD disabled the block admits one descriptor a cycle for as long as any cell is free. A cell that left on ``egr_cell`` or ``egr_evict`` is free at the latest 64 cycles later.
+
 The ingress side must not interleave the cells of two packets on one queue. A first cell with the last-cell bit set is a one-cell packet.
 
 Each queue owns a spare cell at its tail. An admitted descriptor is given the spare, and a new spare is taken from the free pool in the same step. The block therefore never hands out the same cell twice before it has been dequeued or evicted, and an admitted cell is appended to its queue in the order of admission.
@@ -192,7 +194,7 @@ Egress
 Credits
 ~~~~~~~
 
-The request buffer holds 16 requests. After a core reset the egress side holds no credit, and once the initialisation sweep has ended the block grants 16 credits with one ``egr_deq_credit`` pulse in each of the 16 cycles from the one in which ``ing_desc_ready`` is first high. After that, one credit is granted for each request that leaves the buffer. A request sent without a credit is lost, and the ``STATUS`` overflow bit is set.
+The request buffer holds 16 requests. After a core reset the egress side holds no credit, and once the initialisation sweep has ended the block grants 16 credits with one ``egr_deq_credit`` pulse in each of the 16 cycles from the one in which ``ing_desc_ready`` is first high. After that, one credit is granted for each request that leaves the buffer. A credit granted by a pulse in cycle n can be spent by a request in cycle n + 1 or later, and not by one in cycle n. A request sent without a credit is lost, and the ``STATUS`` overflow bit is set.
 
 Dequeue responses
 ~~~~~~~~~~~~~~~~~
