@@ -20,15 +20,15 @@ qmb,bench_admission_cycles,12
 qmb,bench_enqueue_per_kcycle,1000
 qmb,bench_unlink_cycles,10
 qmb,bench_unlink_per_kcycle,1000
-qmb,cell_area_um2,1899.6
+qmb,cell_area_um2,2133.46
 qmb,core_area_um2,6034.6
 qmb,die_area_um2,6390.24
 qmb,excepted_endpoints,0
 qmb,exceptions,2
-qmb,hold_slack_ns,0.006851
+qmb,hold_slack_ns,0.011165
 qmb,period_ns,1.067
-qmb,power_mw,41.7319
-qmb,setup_slack_ns,0.105248
-qmb,synth_cells,11800
-qmb,timed_endpoints,9794
-qmb,wire_length_um,75994.3
+qmb,power_mw,42.006
+qmb,setup_slack_ns,0.13169
+qmb,synth_cells,13613
+qmb,timed_endpoints,10792
+qmb,wire_length_um,84059.4
