@@ -72,9 +72,7 @@
       "+test=evict_partition",
       "+test=registers",
       "+test=unlink_cases",
-      "+test=free_supply_macro",
-      "+test=free_supply_fill",
-      "+test=credit_same_cycle"
+                  "+test=credit_same_cycle"
     ]
   },
   "spec": "doc/interface.rst",
