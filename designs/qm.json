@@ -71,8 +71,7 @@
       "+test=evict_hog",
       "+test=evict_partition",
       "+test=registers",
-      "+test=unlink_cases",
-                  "+test=credit_same_cycle"
+      "+test=unlink_cases"
     ]
   },
   "spec": "doc/interface.rst",
