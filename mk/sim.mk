@@ -1,7 +1,7 @@
 # TOP-LEVEL BENCH
 SIM_DIR := $(BUILD)/sim
 SIM_RUNS := workload core_reset apb_reset reset_min afd_rotation heavy_flow evict_rate victim_order evict_hog evict_partition registers unlink_cases \
-            free_supply_macro free_supply_fill credit_same_cycle
+            free_supply_macro free_supply_fill credit_same_cycle free_supply_links free_supply_outage free_supply_empty
 SIM_PERIOD_NS := 1.067
 SIM_SECONDS := 60
 SIM_RTL := rtl/qm_pkg.sv $(filter-out rtl/qm_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/macros/*.v)

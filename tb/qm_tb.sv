@@ -2420,9 +2420,10 @@ module qm_tb;
   localparam int DRAIN_TO = 4000;
 
   int supply_turn = 0;
+  int sort_macro = SUPPLY_MACRO;
 
   function automatic bit in_supply_macro(input logic [15:0] pointer);
-    return int'(pointer[12:9]) == SUPPLY_MACRO;
+    return int'(pointer[12:9]) == sort_macro;
   endfunction
 
   function automatic int victim_total();
@@ -2489,15 +2490,11 @@ module qm_tb;
       for (int f = SUPPLY_VICTIMS; f < QUEUES; f++) if (run[f] > r) egr_script.push_back(f);
   endfunction
 
-  task automatic test_free_supply_macro();
+  // Fills the buffer over the fillers and gathers cells of the sort macro in the victims until they hold
+  // target cells. The buffer is full at the end, and every victim cell lies in the macro.
+  task automatic sort_victims(input int target);
     int rounds;
     int outside;
-    int in_macro;
-    int unsigned admitted0;
-    int unsigned dropped0;
-    int unsigned unlinks0;
-    int n0;
-    logic [31:0] status;
 
     phase("fill");
     reg_write(ADDR_CTRL, 32'h0);
@@ -2510,7 +2507,7 @@ module qm_tb;
     // list and the setup must not depend on how fast that list is drained.
     phase("sort");
     rounds = 0;
-    while (victim_total() < SUPPLY_TARGET && rounds < 16) begin
+    while (victim_total() < target && rounds < 16) begin
       plan_heads(1'b0);
       top_up(SUPPLY_VICTIMS, SUPPLY_FILLERS, 1, 8000);
       plan_heads(1'b1);
@@ -2518,7 +2515,7 @@ module qm_tb;
       rounds++;
     end
     $display("MEASURE sort: %0d rounds, victims hold %0d cells", rounds, victim_total());
-    if (victim_total() < SUPPLY_TARGET) fail($sformatf("victims hold only %0d cells after the sort", victim_total()));
+    if (victim_total() < target) fail($sformatf("victims hold only %0d cells after the sort", victim_total()));
 
     // The first cell of each victim is the spare that it held before the sort.
     phase("victim_heads");
@@ -2527,7 +2524,18 @@ module qm_tb;
     outside = 0;
     for (int v = 0; v < SUPPLY_VICTIMS; v++)
       foreach (model.cells[v][k]) if (!in_supply_macro(model.cells[v][k])) outside++;
-    if (outside > 0) fail($sformatf("victims hold %0d cells outside macro %0d", outside, SUPPLY_MACRO));
+    if (outside > 0) fail($sformatf("victims hold %0d cells outside macro %0d", outside, sort_macro));
+  endtask
+
+  task automatic test_free_supply_macro();
+    int in_macro;
+    int unsigned admitted0;
+    int unsigned dropped0;
+    int unsigned unlinks0;
+    int n0;
+    logic [31:0] status;
+
+    sort_victims(SUPPLY_TARGET);
 
     // Each cycle the egress asks for the next victim with no request outstanding, and the ingress offers
     // one arrival to the next filler. Every unlink then reads the macro, and every freed cell goes back to
@@ -2596,6 +2604,240 @@ module qm_tb;
         wait_egress(1000);
       end
     end
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // ONE MACRO'S PORTS HELD
+  // The runs below gather the free cells in macro 2 of partition 3, the partition that the pool picks last
+  // among equals. Each is set up from the sort above with the victims' cells dequeued, so that every free
+  // cell then lies in that macro.
+  localparam int LINK_MACRO = 14;                // pointer bits 12:9
+  localparam int LINKS_TARGET = 410;
+  localparam int LINKS_ROUNDS = 3;
+  localparam int OUTAGE_KEEP = 4;                // victim cells left for the walker
+  localparam int OUTAGE_LEAD = 48;
+  localparam int OUTAGE_WINDOW = 64;
+  localparam int EMPTY_FREE = 32;
+  localparam int EMPTY_HIGH = 25;
+  localparam int EMPTY_LOW = 21;
+  localparam int EMPTY_STEP = 1600;
+
+  // Requests for the first wanted[q] cells of each queue, sent in turn across the queues.
+  function automatic void request_in_turn(input int wanted[QUEUES]);
+    int longest;
+    longest = 0;
+    for (int q = 0; q < QUEUES; q++) if (wanted[q] > longest) longest = wanted[q];
+    for (int r = 0; r < longest; r++)
+      for (int q = 0; q < QUEUES; q++) if (wanted[q] > r) egr_script.push_back(q);
+  endfunction
+
+  // Dequeues all but keep cells of every victim and waits until the freed cells count as settled.
+  task automatic free_victims(input int keep);
+    int wanted[QUEUES];
+    for (int q = 0; q < QUEUES; q++) wanted[q] = 0;
+    for (int v = 0; v < SUPPLY_VICTIMS; v++) wanted[v] = model.occ[v] > keep ? model.occ[v] - keep : 0;
+    request_in_turn(wanted);
+    wait_egress(4000);
+    wait_cycles(RECYCLE_WINDOW + 16);
+  endtask
+
+  // An admitted cell is the old spare, whose link the admission writes.
+  function automatic int links_in_macro(input int from);
+    int n;
+    n = 0;
+    for (int i = from; i < admissions.size(); i++) if (admissions[i][23] && in_supply_macro(admissions[i][15:0])) n++;
+    return n;
+  endfunction
+
+  function automatic int unlinks_in_macro(input int from);
+    int n;
+    n = 0;
+    for (int i = from; i < answers.size(); i++) if (answers[i][15:13] == 0 && in_supply_macro(answers[i])) n++;
+    return n;
+  endfunction
+
+  // Every queue gets two head cells and its spare in the macro, and the other partitions fill the pool.
+  // Arrivals and dequeues then go over the 128 queues in turn, so the link writes hold the macro's write
+  // port while every unlink frees a cell of it, and its push queue drains only through the pool's takes.
+  task automatic test_free_supply_links();
+    int wanted[QUEUES];
+    int misplaced;
+    int a0;
+    int n0;
+    int links;
+    int unlinked;
+    logic [31:0] status;
+
+    sort_macro = LINK_MACRO;
+    sort_victims(LINKS_TARGET);
+
+    phase("free_macro");
+    free_victims(0);
+    if (model.free_settled() < 3 * QUEUES)
+      fail($sformatf("only %0d settled free cells in macro %0d, the spares need %0d", model.free_settled(), sort_macro,
+                     3 * QUEUES));
+
+    // Three arrivals a queue, each of which takes its new spare from the macro.
+    phase("spares");
+    for (int r = 0; r < 3; r++)
+      for (int q = 0; q < QUEUES; q++) one_cell(q);
+    wait_ingress(1000);
+
+    // Every cell ahead of the last two goes, which frees cells of all four partitions.
+    phase("older_cells");
+    for (int q = 0; q < QUEUES; q++) wanted[q] = model.occ[q] > 2 ? model.occ[q] - 2 : 0;
+    request_in_turn(wanted);
+    wait_egress(12000);
+    wait_cycles(100);
+    misplaced = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (model.cells[q].size() != 2) misplaced++;
+      else if (!in_supply_macro(model.cells[q][0]) || !in_supply_macro(model.cells[q][1])) misplaced++;
+    end
+    if (misplaced > 0) fail($sformatf("%0d queues do not hold exactly two cells of macro %0d", misplaced, sort_macro));
+
+    phase("window");
+    a0 = admissions.size();
+    n0 = answers.size();
+    ing_turn = 0;
+    ingress_range(0, QUEUES);
+    ing_order = ORDER_CELL;
+    one_cell_packets();
+    ing_rate = 1000;
+    egr_turn = 0;
+    egress_range(0, QUEUES);
+    egr_pick = PICK_ANY;
+    egr_rate = 1000;
+    ing_auto = 1'b1;
+    egr_auto = 1'b1;
+    wait_cycles(LINKS_ROUNDS * QUEUES);
+    stop_traffic();
+    reg_read(ADDR_STATUS, status);
+    wait_ingress(200);
+    wait_egress(2000);
+
+    links = links_in_macro(a0);
+    unlinked = unlinks_in_macro(n0);
+    $display("MEASURE window of %0d cycles: %0d link writes and %0d unlinks in macro %0d, STATUS %h",
+             LINKS_ROUNDS * QUEUES, links, unlinked, sort_macro, status);
+    if (links < QUEUES || unlinked < 2 * QUEUES)
+      fail($sformatf("only %0d link writes and %0d unlinks in macro %0d, too few to hold its ports", links, unlinked,
+                     sort_macro));
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // The macro holds every free cell, all settled, and arrivals take one a cycle. The dequeues then read
+  // victim heads in the macro in every cycle, so its free lists cannot be popped until the first cell
+  // that the walker freed comes back, and the pool alone must feed the arrivals meanwhile.
+  task automatic test_free_supply_outage();
+    int n0;
+    int unsigned admitted0;
+    int unsigned dropped0;
+    int settled;
+    int unlinked;
+
+    sort_macro = LINK_MACRO;
+    sort_victims(SUPPLY_TARGET);
+
+    phase("free_macro");
+    free_victims(OUTAGE_KEEP);
+    settled = model.free_settled();
+
+    phase("outage");
+    admitted0 = model.admitted;
+    dropped0 = model.dropped;
+    ingress_range(SUPPLY_VICTIMS, SUPPLY_FILLERS);
+    ing_order = ORDER_CELL;
+    one_cell_packets();
+    ing_rate = 1000;
+    ing_auto = 1'b1;
+    wait_cycles(OUTAGE_LEAD);
+    n0 = answers.size();
+    egress_range(0, SUPPLY_VICTIMS);
+    egr_pick = PICK_IDLE;
+    egr_rate = 1000;
+    egr_auto = 1'b1;
+    wait_cycles(OUTAGE_WINDOW);
+    stop_traffic();
+    wait_ingress(200);
+    wait_egress(1000);
+    unlinked = unlinks_in_macro(n0);
+    $display("MEASURE %0d settled free cells in macro %0d, %0d unlinks from it in %0d cycles, %0d admitted, %0d dropped",
+             settled, sort_macro, unlinked, OUTAGE_WINDOW, model.admitted - admitted0, model.dropped - dropped0);
+    if (unlinked < OUTAGE_WINDOW - 8)
+      fail($sformatf("only %0d unlinks from macro %0d in %0d cycles, too few to hold its read port", unlinked, sort_macro,
+                     OUTAGE_WINDOW));
+
+    phase("identity");
+    quiesce();
+    status_identity();
+    counters_check();
+    phase_done();
+  endtask
+
+  // Only victim cells move, all in the macro. Arrivals and dequeues of the victims come at random, steered
+  // towards 25 to 21 free cells. With the pool's 24 slots nearly full, the macro's sub-lists then hold only
+  // a few cells, and the last cell of a sub-list is often popped while a released cell is pushed into it
+  // before the pop's link word is back. The buffer is then filled, which hands out every free pointer once.
+  task automatic test_free_supply_empty();
+    int wanted[QUEUES];
+    int free_now;
+    int n0;
+    int unlinked;
+    int unsigned admitted0;
+    int unsigned dropped0;
+
+    sort_macro = LINK_MACRO;
+    sort_victims(SUPPLY_TARGET);
+
+    phase("free_macro");
+    for (int q = 0; q < QUEUES; q++) wanted[q] = q < SUPPLY_VICTIMS ? EMPTY_FREE / SUPPLY_VICTIMS : 0;
+    request_in_turn(wanted);
+    wait_egress(1000);
+    wait_cycles(RECYCLE_WINDOW + 16);
+
+    phase("near_empty");
+    n0 = answers.size();
+    admitted0 = model.admitted;
+    dropped0 = model.dropped;
+    ingress_range(0, SUPPLY_VICTIMS);
+    ing_order = ORDER_RANDOM;
+    one_cell_packets();
+    egress_range(0, SUPPLY_VICTIMS);
+    egr_pick = PICK_IDLE;
+    ing_auto = 1'b1;
+    egr_auto = 1'b1;
+    for (int target = EMPTY_HIGH; target >= EMPTY_LOW; target--) begin
+      repeat (EMPTY_STEP) begin
+        free_now = USABLE_CELLS - model.occ_total - model.arrivals.size();
+        ing_rate = free_now > target ? 700 : 300;
+        egr_rate = free_now > target ? 300 : 700;
+        @(negedge clk);
+      end
+    end
+    stop_traffic();
+    wait_ingress(200);
+    wait_egress(1000);
+    unlinked = unlinks_in_macro(n0);
+    $display("MEASURE %0d cycles: %0d admitted, %0d dropped, %0d unlinks in macro %0d",
+             (EMPTY_HIGH - EMPTY_LOW + 1) * EMPTY_STEP, model.admitted - admitted0, model.dropped - dropped0, unlinked,
+             sort_macro);
+    if (unlinked < (EMPTY_HIGH - EMPTY_LOW + 1) * EMPTY_STEP / 3)
+      fail($sformatf("only %0d unlinks from macro %0d, too few to keep its free list moving", unlinked, sort_macro));
+
+    phase("refill");
+    wait_cycles(RECYCLE_WINDOW + 16);
+    top_up(SUPPLY_VICTIMS, SUPPLY_FILLERS, 1, 2000);
 
     phase("identity");
     quiesce();
@@ -2716,6 +2958,9 @@ module qm_tb;
       "unlink_cases": test_unlink_cases();
       "free_supply_macro": test_free_supply_macro();
       "free_supply_fill": test_free_supply_fill();
+      "free_supply_links": test_free_supply_links();
+      "free_supply_outage": test_free_supply_outage();
+      "free_supply_empty": test_free_supply_empty();
       "credit_same_cycle": test_credit_same_cycle();
       default: fail($sformatf("unknown test %s", test));
     endcase
