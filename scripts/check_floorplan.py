@@ -14,7 +14,10 @@ except ImportError:
 # corner is the end of the pin edge where the clock pin must sit.
 LEVELS = {
     "qmb": {
-        "utilization": (54.0, 4.0),
+        # The outline started at 54% and is fixed since the RTL freeze, so
+        # later RTL repairs raise the utilization on the same outline.
+        "utilization": 54.0,
+        "outline": "flow/qmb/outline.mk",
         "top_layer": "M5",
         "top_supply_layer": "M5",
         "pins": [("*", "bottom")],
@@ -25,6 +28,7 @@ LEVELS = {
     },
     "qm": {
         "utilization": None,
+        "outline": None,
         "top_layer": "M7",
         "top_supply_layer": "M9",
         "pins": [("ing_*", "left"), ("egr_*", "right"), ("*", "bottom")],
@@ -75,6 +79,9 @@ def check_utilization(block, level):
     units = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / units / units
+    if core_area == 0:
+        fail("the block has no core area")
+        return
     cells = 0.0
     macros = 0.0
     for inst in block.getInsts():
@@ -88,8 +95,35 @@ def check_utilization(block, level):
     note(f"utilization {utilization:.1f}% ({cells:.0f} um2 cells and taps, {macros:.0f} um2 macros, "
          f"core {core.dx() / units:.3f} x {core.dy() / units:.3f} um)")
     target = LEVELS[level]["utilization"]
-    if target and abs(utilization - target[0]) > target[1]:
-        fail(f"utilization {utilization:.1f}% is not within {target[1]} points of {target[0]}%")
+    if target is not None and utilization < target:
+        fail(f"utilization {utilization:.1f}% is below the {target}% that the outline started at")
+
+
+# FROZEN OUTLINE
+# The die and core areas must be those written in the outline file, to one
+# database unit.
+def check_outline(block, level):
+    path = LEVELS[level]["outline"]
+    if path is None:
+        return
+    frozen = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*export\s+(DIE_AREA|CORE_AREA)\s*=\s*(.*?)\s*$", line)
+            if match:
+                frozen[match.group(1)] = [float(value) for value in match.group(2).split()]
+    units = block.getDbUnitsPerMicron()
+    before = len(failures)
+    for name, box in (("DIE_AREA", block.getDieArea()), ("CORE_AREA", block.getCoreArea())):
+        want = frozen.get(name)
+        if want is None or len(want) != 4:
+            fail(f"no {name} of four figures in {path}")
+            continue
+        have = [box.xMin() / units, box.yMin() / units, box.xMax() / units, box.yMax() / units]
+        if any(abs(a - b) * units > 1 for a, b in zip(have, want)):
+            fail(f"{name} {have} is not the frozen {want} of {path}")
+    if len(failures) == before:
+        note(f"outline: die and core as frozen in {path}")
 
 
 # MACROS
@@ -343,6 +377,7 @@ def main():
 
     print(f"check_floorplan: {args.level} in {args.odb}")
     check_utilization(block, args.level)
+    check_outline(block, args.level)
     check_macros(block, settings)
     check_pins(block, args.level)
     check_chains(block, args.level, block_chains)
