@@ -1,7 +1,7 @@
 Nemertean-QM design review
 ==========================
 
-The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each fault below has a failing case, and the plan carries every fix. The last column names the testbench run (its plusargs) or the flow step that shows the fix holds. A second reading of the plan, after the specification was written, found the cases S1 to S5, and a bench pass with the eviction set spread over all queues found S6.
+The plan was reviewed before design work by reading it against the requirements and working concrete cases through it. Each fault below has a failing case, and the plan carries every fix. The last column names the testbench run (its plusargs) or the flow step that shows the fix holds. A second reading of the plan, after the specification was written, found the cases S1 to S5, and a bench pass with the eviction set spread over all queues found S6. Traffic driven at the ports after layout found S7 and S8, and a reading of the changed free-list plan found S9 and S10.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,23 @@ The plan was reviewed before design work by reading it against the requirements 
      - serious
      - Sixteen search groups each name their best ready queue from the state of three cycles before the issue, a name is dropped only when its own queue is issued in between, and the issue takes the best remaining name. The interface note states the choice exactly. An exact choice over the issue cycle's own state was not taken, because it needs all 128 scores ranked against that cycle's busy bits.
      - ``+test=victim_order``
+   * - S7
+     - Arrivals are dropped while free cells remain. A free list gives one pointer in three cycles, because a pop waits two cycles for its link word, and the walker's macro is never popped. With the unlinks reading one macro in every cycle, 292 of 300 arrivals were dropped while the free cells rose to 360.
+     - serious
+     - Three sub-lists per macro taken in turn, and a direct path from the push queue to the pool that needs no read port.
+     - ``+test=free_supply_macro``, ``+test=free_supply_fill``
+   * - S8
+     - A request sent without a credit in the cycle of a credit pulse is taken, and the credited request that follows is lost with the overflow bit set.
+     - minor
+     - The pulse enters the egress credit count one cycle after it is driven.
+     - ``+test=credit_same_cycle``
+   * - S9
+     - Admissions write links into one macro in every cycle while its cells are unlinked in every cycle. That macro's push queue drains only through takes, which the pool spreads over the four partitions, so the tracker fills and a dequeue is refused.
+     - serious
+     - A partition with a push queue of two or more cells raises ``st_backlog``, and the pool takes from it first. Push queues answer takes before sub-list pops.
+     - ``+test=free_supply_links``
+   * - S10
+     - When the walker starts to read the macro that holds every free cell, that macro cannot be popped for 15 cycles, and eight pool slots covered only the five-cycle take loop, so about six arrivals are dropped with free cells left.
+     - serious
+     - ``POOL_DEPTH`` of 24, which covers the take loop and the 15 cycles.
+     - ``+test=free_supply_outage``
