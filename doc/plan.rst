@@ -401,9 +401,9 @@ Bus plan
      - M6/M7
      - 1
 
-``make signoff-bus-plan`` holds this table to the routed top. On run 2026-12-26-release it passes. Every bus has its planned width at each of the four copies, one cycle from the station register to the partition's edge register, and no top wire below M6 over a partition. In the band the router also uses M2 to M5. The wire of each bus is summed over its bits, and the table gives the copy with the least and the copy with the most.
+``make signoff-bus-plan`` holds this table to the routed top. On run 2026-12-28-supply it passes. Every bus has its planned width at each of the four copies, one cycle from the station register to the partition's edge register, and no top wire below M6 over a partition. In the band the router also uses M2 to M5. The wire of each bus is summed over its bits, and the table gives the copy with the least and the copy with the most.
 
-.. list-table:: Bus plan as routed in run 2026-12-26-release
+.. list-table:: Bus plan as routed in run 2026-12-28-supply
    :header-rows: 1
 
    * - Bus
@@ -414,60 +414,60 @@ Bus plan
    * - lookup
      - 28
      - 1
-     - 155 to 326
-     - 0 to 90
+     - 190 to 570
+     - 0 to 219
    * - drop result
      - 18
      - 1
-     - 76 to 240
+     - 83 to 101
      - 0
    * - decrement
      - 11
      - 1
-     - 63 to 79
+     - 53 to 65
      - 0
    * - unlink request
      - 20
      - 1
-     - 107 to 264
-     - 0 to 8
+     - 110 to 639
+     - 0 to 177
    * - unlink response
      - 41
      - 1
-     - 184 to 1,805
-     - 0 to 627
+     - 175 to 834
+     - 0 to 331
    * - link write
      - 28
      - 1
-     - 146 to 1,181
-     - 0 to 461
+     - 297 to 1,314
+     - 0 to 476
    * - free pointer supply
      - 17
      - 1
-     - 104 to 1,279
-     - 0 to 787
+     - 135 to 1,849
+     - 0 to 933
    * - pool take
      - 1
      - 1
-     - 5 to 62
-     - 0 to 43
+     - 6 to 60
+     - 0 to 6
    * - unlink done and eviction credit
      - 2
      - 1
-     - 19 to 81
-     - 0 to 42
+     - 15 to 129
+     - 0 to 73
    * - status
-     - 14
+     - 15
      - 1
-     - 197 to 961
-     - 0 to 514
+     - 143 to 938
+     - 0 to 318
    * - configuration
      - 1
      - 1
-     - 2 to 17
+     - 4 to 20
      - 0
 
-The most wire is at a western copy (``u_qmb0`` or ``u_qmb2``) on every bus but the drop result, the decrement and the configuration. The timing of every bus is under Budgets (Partition ports).
+The most wire is at a western copy (``u_qmb0`` or ``u_qmb2``) on every bus but the drop result and the configuration. The timing of every bus is under Budgets (Partition ports).
 
 Floorplan
 ---------
@@ -479,7 +479,7 @@ The RTL is frozen at commit ``ea8fb2e``, and with it both outlines. The partitio
 Partition
 ~~~~~~~~~
 
-The partition is planned at 11,800 cells, which is what synthesis gives for the frozen RTL with ``ENTRIES`` at 32, and the sign-off limits set its planned size to 24,000 cells, about twice that. The first estimate was 22,000 cells on an outline of 59 x 136 um, and nothing was added to make up the difference, so the outline came out smaller. Its height is one stack of three macros with the 2 um gaps between them, rounded up to whole rows. Its width was set in run 2026-12-24-qmb-place for 54% utilization of the cells after the scan swap, the taps and the macros, and it is fixed since the freeze.
+The partition was planned at 11,800 cells, which is what synthesis gave for the frozen RTL with ``ENTRIES`` at 32, and the sign-off limits set its planned size to 24,000 cells, about twice that. The first estimate was 22,000 cells on an outline of 59 x 136 um, and nothing was added to make up the difference, so the outline came out smaller. Its height is one stack of three macros with the 2 um gaps between them, rounded up to whole rows. Its width was set in run 2026-12-24-qmb-place for 54% utilization of the cells after the scan swap, the taps and the macros, and it is fixed since the freeze. The free-list repair after the freeze (design review S7 to S10) raised the partition to 13,613 cells at synthesis on the same outline, so its utilization is above the 54% that it started at.
 
 .. list-table::
    :header-rows: 1
@@ -497,26 +497,26 @@ The partition is planned at 11,800 cells, which is what synthesis gives for the 
      - six ``fakeregfile_128x64`` (8.36 x 33.6 um) in two stacks of three against the side edges, MY on the left and R0 on the right, the flow-count pair at the pin edge
      - fixed at RTL freeze
    * - cells at synthesis
-     - 11,800
-     - sign-off of run 2026-12-26-qmb-chain
+     - 13,613 (11,800 before the free-list repair of design review S7 to S10)
+     - sign-off of run 2026-12-28-supply
    * - cells after routing (taps and fill excluded)
-     - 14,037 (14,034 in run 5 of 2026-12-25-qmb-route, of which 2,998 buffers)
-     - sign-off of run 2026-12-26-qmb-chain
+     - 15,870, of which 3,166 buffers
+     - run 2026-12-28-supply
    * - flops, clock gates
-     - 1,951, 45
-     - flops in the sign-off of run 2026-12-26-qmb-chain, clock gates in run 5
+     - 2,196, 53
+     - run 2026-12-28-supply (scan chain length, placement report)
    * - taps
      - 973
-     - run 5
+     - run 2026-12-28-supply
    * - utilization (cells, taps and macros over the core)
-     - 55.7% placed, 59.8% routed
-     - placed in run 5, routed in the sign-off of run 2026-12-26-qmb-chain
+     - 59.4% placed, 63.8% routed
+     - run 2026-12-28-supply (floorplan check, ``make signoff-utilization``)
    * - SLVT share of cells
-     - 7.9%, against a cap of 28%
-     - ``make signoff-slvt`` on run 5
+     - 9.0%, against a cap of 28%
+     - ``make signoff-slvt`` on run 2026-12-28-supply
    * - pins
-     - 189 signal pins
-     - view of run 5, whose LEF run 2026-12-26-qmb-chain left unchanged
+     - 190 signal pins
+     - view of run 2026-12-28-supply
 
 Every pin is on the bottom edge of the master, which faces the band in all four placed copies, in the 36.7 um between the two stacks. The 190 pins need at least 18 um there at two M5 tracks a pin. Each bus has a stretch of its own, sized by its pin count, in this order from the inner corner:
 

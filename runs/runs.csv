@@ -63,3 +63,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-27-ndr-chain,29a23e5,qmb,final,105.4,0,5.9,0,0,1895.4,14037,make signoff SIGNOFF_FLAGS=--release from an empty build in a worktree; same violations per routing pass as run 2026-12-27-chain; release sign-off SIGNOFF PASS 28 checks with lock not applicable outside the project's folder
 2026-12-27-ndr-chain,29a23e5,qm,route,20.8,,2.0,0,0,,,tree builder's non-default rule taken off before detailed routing; 1 h 08 min on 15 threads; 23953 violations after pass 0 and 0 after pass 5; ECO stage stood down
 2026-12-27-ndr-chain,29a23e5,qm,final,20.8,0,2.0,0,0,8473.4,59062,release sign-off SIGNOFF PASS 29 checks with lock not applicable; flat hold -6 ps at FF on partition outputs to the stations (FAIL); top clock 438 to 503 ps at SS; chain 4 h 14 min; change reverted
+2026-12-28-supply,05b4cbc,qmb,final,131.7,0,11.2,0,0,2133.5,15870,free-list repair of design review S7 to S10; 13613 cells at synthesis on the frozen outline (59.4% placed); detailed routing 15 min 35 s on 15 threads; in-chain release sign-off failed record only; SIGNOFF PASS qmb 29 checks after the record renewal of 49a453f
+2026-12-28-supply,05b4cbc,qm,route,-32.3,,7.0,0,0,,,detailed routing 1 h 28 min on 15 threads; 29300 violations after pass 0 and 0 after pass 5; setup and hold read by the ECO stage on the extracted routes
+2026-12-28-supply,05b4cbc,qm,final,10.6,0,6.3,0,0,9152,63380,ECO added 10 buffers (setup -32.3 to +10.6 ps); sign-off SIGNOFF FAIL 27 passed on design (15 bench runs) levels and record only; checks across the levels pass; clock spread 96 ps at SS
