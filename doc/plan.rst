@@ -479,7 +479,7 @@ The RTL is frozen at commit ``ea8fb2e``, and with it both outlines. The partitio
 Partition
 ~~~~~~~~~
 
-The partition was planned at 11,800 cells, which is what synthesis gave for the frozen RTL with ``ENTRIES`` at 32, and the sign-off limits set its planned size to 24,000 cells, about twice that. The first estimate was 22,000 cells on an outline of 59 x 136 um, and nothing was added to make up the difference, so the outline came out smaller. Its height is one stack of three macros with the 2 um gaps between them, rounded up to whole rows. Its width was set in run 2026-12-24-qmb-place for 54% utilization of the cells after the scan swap, the taps and the macros, and it is fixed since the freeze. The free-list repair after the freeze (design review S7 to S10) raised the partition to 13,613 cells at synthesis on the same outline, so its utilization is above the 54% that it started at.
+The partition was planned at 11,800 cells, which is what synthesis gave for the frozen RTL with ``ENTRIES`` at 32, and the sign-off limits set its planned size to 24,000 cells, about twice that. The first estimate was 22,000 cells on an outline of 59 x 136 um, and nothing was added to make up the difference, so the outline came out smaller. Its height is one stack of three macros with the 2 um gaps between them, rounded up to whole rows. Its width was set in run 2026-12-24-qmb-place for 54% utilization of the cells after the scan swap, the taps and the macros, and it is fixed since the freeze. The free-list repairs of design review S7 to S10, made after the freeze, bring the partition to 13,613 cells at synthesis on the same outline, so its utilization is above the 54% that it started at.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +497,7 @@ The partition was planned at 11,800 cells, which is what synthesis gave for the 
      - six ``fakeregfile_128x64`` (8.36 x 33.6 um) in two stacks of three against the side edges, MY on the left and R0 on the right, the flow-count pair at the pin edge
      - fixed at RTL freeze
    * - cells at synthesis
-     - 13,613 (11,800 before the free-list repair of design review S7 to S10)
+     - 13,613
      - sign-off of run 2026-12-28-supply
    * - cells after routing (taps and fill excluded)
      - 15,870, of which 3,166 buffers
