@@ -3,19 +3,19 @@ qm,bench_admission_cycles,12
 qm,bench_enqueue_per_kcycle,1000
 qm,bench_unlink_cycles,10
 qm,bench_unlink_per_kcycle,1000
-qm,cell_area_um2,8580.69
+qm,cell_area_um2,9152.01
 qm,core_area_um2,57885.9
 qm,die_area_um2,58994.1
-qm,excepted_endpoints,10431
+qm,excepted_endpoints,10617
 qm,exceptions,22
-qm,hold_slack_ns,0.002036
+qm,hold_slack_ns,0.006346
 qm,max_delays_ns,1
 qm,period_ns,1.067
-qm,power_mw,196.868
-qm,setup_slack_ns,0.025035
-qm,synth_cells,58515
-qm,timed_endpoints,32698
-qm,wire_length_um,614862
+qm,power_mw,198.581
+qm,setup_slack_ns,0.010562
+qm,synth_cells,61113
+qm,timed_endpoints,37038
+qm,wire_length_um,664289
 qmb,bench_admission_cycles,12
 qmb,bench_enqueue_per_kcycle,1000
 qmb,bench_unlink_cycles,10
