@@ -1086,32 +1086,32 @@ The partition's columns held figures of run 5 of 2026-12-25-qmb-route before, re
      - Run
    * - clock insertion, clock pin to any flop or macro, SS
      - 250 ps
-     - mean 229.0 ps, and a clock tree path of 187.9 to 243.2 ps in the slow view; 178 to 252 ps over every sink of the slow view of run 5, with a link register file latest
-     - sign-off and slow view of run 2026-12-26-qmb-chain, and slow view of run 5
+     - mean 232.8 ps
+     - sign-off of run 2026-12-28-supply
    * - skew within the partition, SS
      - 40 ps
-     - 30.3 ps in the partition's sign-off, and a span of 46.4 to 46.5 ps over the sinks of each copy inside the top
-     - sign-off of run 2026-12-26-qmb-chain, and ``make signoff-clock-tree`` on run 2026-12-26-release
+     - 31.7 ps in the partition's sign-off, and a span of 44 ps over the sinks of each copy inside the top
+     - sign-off of run 2026-12-28-supply, and ``make signoff-clock-tree`` on the same run
    * - clock-pin slew, TT
      - 60 ps
-     - 19.1 ps
-     - sign-off of run 2026-12-26-qmb-chain
+     - 22.8 ps
+     - sign-off of run 2026-12-28-supply
    * - static drop, from the M5 pins to the cells
      - 1% a rail, of the 3%
-     - 0.187% on VDD, 0.200% on VSS (1.31 mV and 1.40 mV)
-     - sign-off of run 2026-12-26-qmb-chain
+     - 0.187% on VDD, 0.201% on VSS (1.31 mV and 1.41 mV)
+     - sign-off of run 2026-12-28-supply
    * - signal layers
      - M1 to M5
-     - M2 to M5 (16,880, 36,978, 16,584 and 5,366 um), nothing above M5
-     - sign-off of run 2026-12-26-qmb-chain
+     - M2 to M5 (18,811, 40,470, 18,552 and 6,226 um), nothing above M5
+     - sign-off of run 2026-12-28-supply
    * - supply pins
      - M5
      - the M5 straps at 2.976 um, written as 5.4 um segments in the abstract
-     - view of run 5, whose LEF run 2026-12-26-qmb-chain left unchanged
+     - view of run 2026-12-28-supply
    * - pin edge
      - bottom edge of the master, between the macro stacks, facing the band in every copy
-     - 189 signal pins on M5 from x = 11.52 to 48.0 um, 0.084 um deep
-     - view of run 5, whose LEF run 2026-12-26-qmb-chain left unchanged
+     - 190 signal pins on M5 from x = 11.52 to 48.024 um, 0.084 um deep
+     - view of run 2026-12-28-supply
    * - keep-outs inside
      - 2 um around each macro
      - rows cut 2 um around each macro
@@ -1121,7 +1121,7 @@ The partition's columns held figures of run 5 of 2026-12-25-qmb-route before, re
      - an obstruction on M1 to M5 over each copy but its 0.084 um pin strip, and no top wire below M6 inside a partition
      - ``make signoff-bus-plan`` on run 2026-12-26-release
 
-In the slow view of run 5 the latest sink lies 2 ps past the partition's 250 ps. For the view of run 2026-12-26-qmb-chain only the clock tree path is recorded, and it ends at 243.2 ps. Across both levels the insertion is 409.7 to 493.3 ps at SS on run 2026-12-26-release, inside the 595 ps cap, with a spread of 83.6 ps (the integration notes, Clock insertion, give the figures by level).
+Across both levels the insertion is 404 to 499 ps at SS on run 2026-12-28-supply, inside the 595 ps cap, with a spread of 96 ps against the limit of 100 ps (the integration notes, Clock insertion, give the figures by level).
 
 Bus flight
 ~~~~~~~~~~
