@@ -3,7 +3,7 @@ Nemertean-QM integration notes
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s pipeline, and a 12.8 Tb/s switch carries eight of them. Each is delivered as one hardened block, ``qm``, which holds four placed copies of the hardened partition ``qmb``. The ingress buffer writer sits on its west edge, the egress scheduler on its east edge and the APB host on its south edge. The ports, registers and resets are specified in the interface note. The floorplan, clocking, power feed and budgets are derived in the plan.
 
-The figures below come from the release run (run 2026-12-26-release), which rebuilt both levels from an empty build at commit ``c6f33f2``, and each names its run. The release run rebuilt the same partition as run 2026-12-26-qmb-chain, with the same final DEF and views, so the partition's figures still name that run. Both levels pass their release sign-off on this run, so the block is signed off.
+The figures below come from run 2026-12-28-supply, which ``make signoff`` built from an empty build at commit ``05b4cbc``, and each names its run. That commit carries the repairs of design review rows S7 to S10: the free lists in sub-lists, a direct path from the push queue to the pool, ``st_backlog``, a ``POOL_DEPTH`` of 24, a status bus of 15 bits and the credit pulse counted one cycle later. Release 1.0 (run 2026-12-26-release, at commit ``c6f33f2``) was the layout before these repairs. The sign-off state of both levels is given under Open items.
 
 Neighbours
 ----------
@@ -27,19 +27,19 @@ The resets follow the interface note (Resets). For the chip this means:
 - Both clocks must run during every reset. The resets can be asserted together or apart, and released in either order.
 - ``rst_n`` must stay low for at least four ``clk`` and four ``pclk`` cycles, and ``presetn`` for at least four ``pclk`` and four ``clk`` cycles (the interface note, Resets, Minimum lengths).
 - The resets are asserted asynchronously at the pins. The block releases each one through two-stage synchronizers in both of its clock domains, so the chip adds no synchronizer of its own. The chip drives one ``rst_n``, and the block passes the synchronized core reset to its partitions itself.
-- ``ing_desc_ready`` is first high at the 136th (``SWEEP_CYCLES``) ``clk`` edge after the first edge at which ``rst_n`` is seen high, and the 16 dequeue credits are granted from that cycle on (the interface note, Resets, Core reset alone). The workload run of the sign-off of run 2026-12-26-release measured the sweep at 136 cycles.
+- ``ing_desc_ready`` is first high at the 136th (``SWEEP_CYCLES``) ``clk`` edge after the first edge at which ``rst_n`` is seen high, and the 16 dequeue credits are granted from that cycle on (the interface note, Resets, Core reset alone). The workload run of the top's sign-off in run 2026-12-28-supply measured the sweep at 136 cycles.
 - ``test_mode`` is held low in functional operation. When it is high, the synchronizers are bypassed and both resets act straight from their pins, so scan controls every reset.
 
-The flight from each reset pin is bounded at 1.0 ns, to the first synchronizer stage in ``func`` and to every reset flop in ``shift``. The timing logs of the sign-off of run 2026-12-26-release give the worst path into every register. At SS the bound holds with +878.3 ps for ``rst_n`` and +911.7 ps for ``presetn`` in ``func``, and with +127.5 ps for ``rst_n`` and +772.2 ps for ``presetn`` in ``shift``. The ``rst_n`` path in ``shift`` (into ``u_admit/admitted_last[40]``) is the worst ``shift`` path at SS.
+The flight from each reset pin is bounded at 1.0 ns, to the first synchronizer stage in ``func`` and to every reset flop in ``shift``. The timing logs of the top's sign-off in run 2026-12-28-supply give the worst path into every register. At SS the bound holds with +870.7 ps for ``rst_n`` and +912.4 ps for ``presetn`` in ``func``, and with +89.8 ps for ``rst_n`` and +757.8 ps for ``presetn`` in ``shift``. The ``rst_n`` path in ``shift`` (into ``u_victim/g_queue[84].high[9]``) is the worst ``shift`` path at SS.
 
-``make reset-xsim`` holds both resets low for four ``pclk`` cycles from an unknown start, releases them together, and checks the 400 ``clk`` cycles that follow. On the routed netlists of run 2026-12-26-release it passed, with no control output unknown in 400 ``clk`` and 42 ``pclk`` cycles, and it read ``ID`` as 0x514D0001 after the sweep.
+``make reset-xsim`` holds both resets low for four ``pclk`` cycles from an unknown start, releases them together, and checks the 400 ``clk`` cycles that follow. On the routed netlists of run 2026-12-28-supply it passed, with no control output unknown in 400 ``clk`` and 42 ``pclk`` cycles, and it read ``ID`` as 0x514D0001 after the sweep.
 
 Port timing
 -----------
 
 The sign-off limits of the top set these budgets. Each delay counts from the mean clock arrival at the block's port registers, so the neighbours' share includes the chip's wire to the pins and the skew between the neighbours and that mean. Every minimum delay is zero. Inputs are driven by a BUFx4_ASAP7_75t_L and every output drives 10 fF. The clock uncertainty is 32 ps for setup and 8 ps for hold.
 
-The slack columns are the worst path at each group of ports, setup at SS and hold at FF, all on run 2026-12-26-release. The output figures are from its sign-off's timing logs, which give the slack at every output but only the worst path into each register. The input figures are measured by ``make port-slack``, which times the top's sign-off netlist and extracted parasitics with the partition's slow and fast views, the SDC of each mode and the same derates, and reports the worst path from and to each group of ports. It reads the same output figures as the sign-off, and the same worst setup and hold of each mode at SS and FF. On that run every path in ``func``, ports included, keeps at least +21.4 ps of setup at SS and +8.2 ps of hold at FF.
+The slack columns are the worst path at each group of ports, setup at SS and hold at FF, all on run 2026-12-28-supply. The output figures are from the timing logs of the top's sign-off, which give the slack at every output but only the worst path into each register. The input figures are measured by ``make port-slack``, which times the top's sign-off netlist and extracted parasitics with the partition's slow and fast views, the SDC of each mode and the same derates, and reports the worst path from and to each group of ports. It reads the same output figures as the sign-off, and the same worst setup and hold of each mode at SS and FF. On that run every path in ``func``, ports included, keeps at least +10.6 ps of setup at SS and +7.0 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -56,37 +56,37 @@ The slack columns are the worst path at each group of ports, setup at SS and hol
      - ``func``
      - ``core``
      - 430 ps
-     - +98.4 ps
-     - +284.3 ps
-     - +15.7 ps
-     - +55.8 ps
+     - +88.8 ps
+     - +305.6 ps
+     - +12.4 ps
+     - +46.5 ps
    * - ``egr_*``
      - ``func``
      - ``core``
      - 530 ps
-     - +243.2 ps
-     - +290.6 ps
-     - +18.7 ps
-     - +53.8 ps
+     - +229.0 ps
+     - +310.6 ps
+     - +20.0 ps
+     - +33.1 ps
    * - ``apb_*``
      - ``func``
      - ``pclk``
      - 4.5 ns
-     - +5,180.5 ps
-     - +5,323.7 ps
-     - +18.5 ps
-     - +46.3 ps
+     - +5,180.1 ps
+     - +5,311.6 ps
+     - +19.3 ps
+     - +47.4 ps
    * - every port
      - ``shift``
      - ``core`` or ``pclk``
      - 3.0 ns
-     - +6,461.4 ps
-     - +6,528.3 ps
-     - +6.2 ps
-     - +46.3 ps
+     - +6,451.8 ps
+     - +6,587.7 ps
+     - +6.3 ps
+     - +33.1 ps
 
-- On run 2026-12-26-release the worst output for setup at SS is ``ing_desc_ready``, and the worst output for hold at FF is ``apb_prdata[30]`` in both modes. The worst ``shift`` output is ``scan_out[1]``. At TT and FF the worst setup path of the whole block starts at ``ing_desc_valid``. The worst input path at SS starts there too and ends at ``u_ingress/sample_valid``, in both modes.
-- The thinnest input hold on run 2026-12-26-release is in ``shift``, from ``scan_in[0]`` into the scan input of a ``u_apb`` register. In ``func`` it is from ``ing_desc[11]`` into the sampler's queue register (``u_ingress/sample_queue[2]``). The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
+- On run 2026-12-28-supply the worst output for setup at SS is ``ing_desc_ready``, and the worst output for hold at FF is ``egr_cell[12]`` in both modes. The worst ``shift`` output is ``scan_out[1]``. At TT and FF the worst setup path of the whole block starts at ``ing_desc_valid``. The worst input path at SS starts there too and ends at the enable of the clock gate ``u_ingress/u_cg_a0``, in both modes.
+- The thinnest input hold on run 2026-12-28-supply is in ``shift``, from ``scan_in[0]`` into the scan input of a ``u_apb`` register. In ``func`` it is from ``ing_desc[35]`` into the sampler's hash register (``u_ingress/sample_hash[19]``). The hold figures assume the zero minimum delays, so the chip's own wire and skew add to them.
 - ``scan_out`` is sampled only in ``shift``, so it has no budget in ``func``.
 - The budgets between the top and its partitions are internal to the block, and they are handed over with the bus plan (the plan, Budgets and Bus plan).
 
@@ -95,7 +95,7 @@ Clock insertion
 
 Insertion from ``clk`` is capped at 595 ps across both levels, with a spread within 100 ps (the plan, Clocking). ``make signoff-clock-tree`` times the flat design on extracted parasitics, late, in ``func``, and reads every register and macro clock pin. The clock enters at ``clk`` in the south channel, runs up a trunk to the centre of the band and reaches the four partitions through an H of equal branches, and the top's own tree hangs on the same centre buffer.
 
-.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-26-release)
+.. list-table:: Insertion from ``clk`` (make signoff-clock-tree on run 2026-12-28-supply)
    :header-rows: 1
 
    * - Sinks
@@ -103,28 +103,28 @@ Insertion from ``clk`` is capped at 595 ps across both levels, with a spread wit
      - SS
      - FF
    * - the top's own registers and SRAMs
-     - 7,595
-     - 410 to 466 ps
-     - 260 to 298 ps
+     - 8,648
+     - 404 to 499 ps
+     - 258 to 322 ps
    * - each of ``u_qmb0`` to ``u_qmb3``
-     - 1,963
-     - 445 to 493 ps
-     - 268 to 303 ps
+     - 2,208
+     - 453 to 499 ps
+     - 274 to 307 ps
    * - all sinks
-     - 15,447
-     - 410 to 493 ps, spread 84 ps
-     - 260 to 303 ps, spread 44 ps
+     - 17,480
+     - 404 to 499 ps, spread 96 ps
+     - 258 to 322 ps, spread 65 ps
 
-The cap and the spread hold at both corners. At SS the earliest sink is ``u_dequeue/busy[29]`` at 409.7 ps and the latest a write clock of a partition's link memory at 493.3 ps, a spread of 83.6 ps. On run 2026-12-26-qm-scanfix the spread at SS was 110 ps, because three of the top's registers (``u_dequeue/req_queue[6]``, ``u_victim/w_admit_unlink`` and ``g_station[0].u_station/part_lw_valid``) hung on nets of the tree's fourth level beside the leaf buffers that those nets feed, with one buffer fewer from the clock than the registers around them. The tree stage now moves such a register to the nearest leaf buffer of its net, and in run 2026-12-26-release it moved those three. It read both levels at 437.1 to 497.4 ps at SS on placement parasitics. On run 2026-12-26-qm-trunk, before the tree stage split the widest gated leaves, the routed figure was 407 to 493 ps (86 ps), and on run 2026-12-25-qm-grid, before the trunk, 117 ps.
+The cap and the spread hold at both corners. At SS the earliest sink is ``u_victim/g_queue[5].count[12]`` at 403.5 ps and the latest the shadow buffer's clock pin at 499.3 ps, a spread of 95.8 ps against the limit of 100 ps. Both ends are the top's own sinks, and the sinks of each partition span 43.6 ps. In Release 1.0 the spread was 83.6 ps (409.7 to 493.3 ps). On run 2026-12-26-qm-scanfix the spread at SS was 110 ps, because three of the top's registers (``u_dequeue/req_queue[6]``, ``u_victim/w_admit_unlink`` and ``g_station[0].u_station/part_lw_valid``) hung on nets of the tree's fourth level beside the leaf buffers that those nets feed, with one buffer fewer from the clock than the registers around them. The tree stage now moves such a register to the nearest leaf buffer of its net. In run 2026-12-28-supply it found none to move, and it read both levels at 427.8 to 524.4 ps at SS on placement parasitics. On run 2026-12-26-qm-trunk, before the tree stage split the widest gated leaves, the routed figure was 407 to 493 ps (86 ps), and on run 2026-12-25-qm-grid, before the trunk, 117 ps.
 
-The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the sign-off of run 2026-12-26-release the mean at the 133 ``clk`` port registers is 410.6 ps at SS, 314.8 ps at TT and 259.7 ps at FF, and those registers lie within 20.2 ps of it at SS, against the sign-off's limit of 53.35 ps. The 77 ``pclk`` port registers have a mean of 134.1 ps at SS and lie within 5.1 ps of it. The slew at the top's 7,676 clock pins is at most 54.2 ps at TT (``u_victim/g_queue[20].high[8]``), so none is over ASAP7's 60 ps. Run 2026-12-26-qm-trunk had read up to 90.2 ps at 14 pins.
+The port budgets count from the mean arrival at the port registers, which is the figure that the neighbours balance to. In the top's sign-off of run 2026-12-28-supply the mean at the 133 ``clk`` port registers is 436.5 ps at SS, 333.8 ps at TT and 274.8 ps at FF, and those registers lie within 28.2 ps of it at SS, against the sign-off's limit of 53.35 ps. The mean at SS is 25.9 ps later than in Release 1.0 (410.6 ps), so the neighbours must balance to the new figure. The 77 ``pclk`` port registers have a mean of 133.1 ps at SS and lie within 5.1 ps of it. The slew at the top's 8,729 clock pins is at most 51.6 ps at TT (``u_apb/read_enqueued[1]``), so none is over ASAP7's 60 ps. Run 2026-12-26-qm-trunk had read up to 90.2 ps at 14 pins.
 
 Latency and throughput
 ----------------------
 
 The top-level testbench measures both loops at the pins and the sustained rates. Its workload run offers one descriptor and one dequeue request every cycle over 32 queues, so each queue is asked at most once in 32 cycles and its own unlink loop is hidden. The rates are counted over a steady window of 3,000 cycles. Admission is the time from the cycle in which a descriptor is taken (``ing_desc_valid`` and ``ing_desc_ready`` high) to its ``ing_adm_valid`` pulse, and the reference model fails the run if any descriptor's latency exceeds 14 cycles or differs from the first one's. The head unlink is the spacing of the ``egr_cell_valid`` pulses of two requests for one queue sent in consecutive cycles and both answered with a cell, taken over every such pair. A phase of the run offers 40 one-cell packets to queue 100 and then requests it 30 times back to back to make these pairs.
 
-.. list-table:: Workload run (sign-off of run 2026-12-26-release)
+.. list-table:: Workload run (top's sign-off of run 2026-12-28-supply)
    :header-rows: 1
 
    * - Figure
@@ -143,7 +143,7 @@ The top-level testbench measures both loops at the pins and the sustained rates.
      - 1,000 per 1,000 cycles
      - 1,000
 
-The report gives the same minimum and maximum for each of the four figures. In the same sign-off every test of the testbench passed on the RTL and on the synthesized and routed netlists, the netlists each from four start states. The partition's sign-off (run 2026-12-26-qmb-chain) measured the same four figures.
+The report gives the same minimum and maximum for each of the four figures. In the same sign-off all 15 runs of the testbench passed on the RTL and on the synthesized and routed netlists, the netlists each from four start states. The partition's release sign-off of run 2026-12-28-supply measured the same four figures.
 
 Scan
 ----
@@ -166,7 +166,7 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
      - 5 each
      - one bit a chain
 
-.. list-table:: Chains (make scan-shift on the routed netlists of run 2026-12-26-release)
+.. list-table:: Chains (make scan-shift on the routed netlists of run 2026-12-28-supply)
    :header-rows: 1
 
    * - Chain
@@ -176,26 +176,26 @@ Every flop is a scan flop, and every clock gate passes the clock while ``scan_en
    * - 0
      - the top's own ``pclk`` flops, a lockup latch on ``pclk`` (``scan_lockup_1_qm``), then the top's ``clk`` flops
      - the ``pclk`` segment by location from ``scan_in[0]`` in strips 5 um wide, then the ``clk`` segment by clock leaf, reordered once the tree is built
-     - 7,675, inverting end to end
+     - 8,728, not inverting end to end
    * - 1 + n
      - ``u_qmb<n>``, one partition each
      - by location from the partition's ``scan_in``, in strips 5 um wide
-     - 1,951 each, inverting end to end
+     - 2,196 each, not inverting end to end
 
 To shift the chains:
 
 - Hold ``test_mode`` and ``scan_en`` high, and ``rst_n`` and ``presetn`` high, for the whole shift. With ``test_mode`` high a reset pin acts straight on the flops.
-- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. Chain 0 shifted correctly with the clocks together and with either one 2.5 ns late on run 2026-12-26-release, because the lockup latch holds the bit between its two segments.
+- Run ``clk`` and ``pclk`` at 10 ns, as the ``shift`` mode times them. Chain 0 shifted correctly with the clocks together and with either one 2.5 ns late on run 2026-12-28-supply, because the lockup latch holds the bit between its two segments.
 - ``scan_in[0]`` is captured by a ``pclk`` flop and ``scan_out[0]`` is launched by a ``clk`` flop. Chains 1 to 4 are on ``clk`` alone.
-- The scan flop of ASAP7 (SDFH) has only a QN output, so every flop inverts and the lockup latch does not. All five chains have an odd length and invert end to end, and the pattern generator must model that.
+- The scan flop of ASAP7 (SDFH) has only a QN output, so every flop inverts and the lockup latch does not. A chain therefore inverts end to end when its length is odd. In run 2026-12-28-supply all five chains have an even length and do not invert, and the pattern generator must take the parity from the netlist that it is given.
 - No chain ends on the first stage of a synchronizer. Chain 0's order in the final netlist differs from the placed one, because the ``clk`` segment is reordered after the tree is built.
 
-``make scan-shift`` shifts twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late). On the routed netlists of run 2026-12-26-release it found every chain at its length and inverting, with no wrong bit in any run.
+``make scan-shift`` shifts twice the longest chain plus 64 bits in five runs (zeros, ones and random start states with the clocks together, ``pclk`` 2.5 ns late, ``clk`` 2.5 ns late). On the routed netlists of run 2026-12-28-supply it found every chain at its length and not inverting, with no wrong bit in any run.
 
 Supply
 ------
 
-Both rails are fed from bumps on M9 with 16 um pads, 45 um apart on each rail, the VSS array offset by half a pitch in both directions (the plan, Power). Each bump feeds every M9 strap of its net under its pad, at ten points 1.6 um apart along the pad's height. ``flow/qm/bumps.tcl`` places them from the floorplan, ``make qm-bumps`` writes the feed points to ``signoff/qm_bumps.toml``, where the top's sign-off reads them as its sources, and ``make qm-bumps-check`` finds that copy equal to the floorplan of run 2026-12-26-release. The sign-off of run 2026-12-26-release fed its static drop analysis from the 630 points of each rail in that file.
+Both rails are fed from bumps on M9 with 16 um pads, 45 um apart on each rail, the VSS array offset by half a pitch in both directions (the plan, Power). Each bump feeds every M9 strap of its net under its pad, at ten points 1.6 um apart along the pad's height. ``flow/qm/bumps.tcl`` places them from the floorplan, ``make qm-bumps`` writes the feed points to ``signoff/qm_bumps.toml``, where the top's sign-off reads them as its sources, and ``make qm-bumps-check`` finds that copy equal to the floorplan of run 2026-12-28-supply. The top's sign-off in that run fed its static drop analysis from the 630 points of each rail in that file.
 
 .. list-table::
    :header-rows: 1
@@ -222,22 +222,22 @@ The M8 and M9 straps are 1.6 um wide, each net at 5.4 um, and via stacks join M8
    :header-rows: 1
 
    * - Rail
-     - Partition (run 2026-12-26-qmb-chain)
-     - Top (run 2026-12-26-release)
-     - Sum (``make signoff-ir``, run 2026-12-26-release)
+     - Partition (run 2026-12-28-supply)
+     - Top (run 2026-12-28-supply)
+     - Sum (``make signoff-ir``, run 2026-12-28-supply)
      - Limit
    * - VDD
      - 0.187%
-     - 1.674%, 11.7 mV at the head table
-     - 1.860%
+     - 1.676%, 11.7 mV at the head table
+     - 1.862%
      - 3%
    * - VSS
-     - 0.200%
-     - 1.575%, 11.0 mV at the head table
-     - 1.775%
+     - 0.201%
+     - 1.577%, 11.0 mV at the head table
+     - 1.778%
      - 3%
 
-The partition's sign-off read 41.7 mW for one copy on the workload run at TT (run 2026-12-26-qmb-chain), 38.2 mW of it in the register files, whose views are typical-only. The top's drop analysis draws that figure from each copy (the plan, Power), and 1.2 mW for each of its own 128x64 macros and 3.5 mW for the 2048x39, as the specification asks.
+The partition's release sign-off read 42.0 mW for one copy on the workload run at TT (run 2026-12-28-supply), 38.2 mW of it in the register files, whose views are typical-only. The top's drop analysis draws that figure from each copy (the plan, Power), and 1.2 mW for each of its own 128x64 macros and 3.5 mW for the 2048x39, as the specification asks.
 
 Layers
 ------
@@ -249,24 +249,24 @@ The block uses every layer up to M9 over its whole die, so the chip routes nothi
 
    * - Layer
      - Use over the block
-     - Routed wire, top (run 2026-12-26-release)
+     - Routed wire, top (run 2026-12-28-supply)
    * - M1, M2
      - cell pins and supply rails at both levels, and signals on M2
-     - none on M1, 97,973 um on M2
+     - none on M1, 104,056 um on M2
    * - M3, M4
      - signals at both levels, over a partition only the partition's own wires, and the ``egr_*`` pins on M4
-     - 184,940 and 137,734 um
+     - 201,271 and 142,624 um
    * - M5
      - signals at both levels, the top's straps at 5.4 um, each partition's supply straps and pins, and the south-edge pins (``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` and the test ports)
-     - 115,842 um
+     - 130,109 um
    * - M6, M7
      - the top's signals, the only layers on which top buses cross a partition, and the ``ing_*`` pins on M6
-     - 60,492 and 18,419 um
+     - 61,287 and 24,942 um
    * - M8, M9
      - the supply mesh over the whole die, with the bumps on M9
      - supply only
 
-The sign-off of run 2026-12-26-release finds no net above M7, and that of run 2026-12-26-qmb-chain none above M5 in the partition.
+The top's sign-off of run 2026-12-28-supply finds no net above M7, and the partition's release sign-off of that run none above M5 in the partition.
 
 Hand-off views
 --------------
@@ -281,32 +281,36 @@ The block is handed over as the views below. Each Liberty view is written in a s
      - State
    * - GDS
      - ``qm/qm.gds`` with its four partitions, ``qmb/qmb.gds``
-     - both from run 2026-12-26-release, ``qm`` with no router violation, no DRC marker outside the rules that stock blocks also break, and LVS clean
+     - both from run 2026-12-28-supply, ``qm`` with no router violation, no DRC marker outside the rules that stock blocks also break, and LVS clean
    * - LEF
      - ``qm/qm.lef`` for the chip, with every M9 strap in its supply pin, and ``qmb/qmb.lef`` for the top
-     - ``qm`` written from the routed database of run 2026-12-26-release, and ``qmb`` from the views of run 2026-12-26-qmb-chain, which the release run rebuilt unchanged
+     - ``qm`` written from the routed database of run 2026-12-28-supply, and ``qmb`` from the partition's abstract of the same run
    * - Liberty
      - ``qm/qm_slow.lib``, ``qm_typical.lib``, ``qm_fast.lib`` and the same three of ``qmb``
-     - ``qm`` written from the routed database of run 2026-12-26-release with its extracted parasitics and the partition's views, and ``qmb`` from run 2026-12-26-qmb-chain with extracted parasitics and its built tree
+     - ``qm`` written from the routed database of run 2026-12-28-supply with its extracted parasitics and the partition's views, and ``qmb`` from the same run with extracted parasitics and its built tree
    * - netlist
      - ``qm/qm.v`` (the top, partitions as blocks), ``qm/qm_flat.v`` (with the four copies) and ``qmb/qmb.v``
-     - routed, as the release sign-offs of both levels in run 2026-12-26-release wrote them
+     - routed, as the in-chain sign-offs of both levels in run 2026-12-28-supply wrote them
    * - SPEF
      - ``qm_SS.spef``, ``qm_TT.spef``, ``qm_FF.spef`` and the same three of ``qmb``
      - from the same sign-off runs
    * - SDC
      - ``qm_func.sdc``, ``qm_shift.sdc``, ``qmb_func.sdc``, ``qmb_shift.sdc``, and ``qmb/qmb_budgets.sdc``
-     - the constraints of each mode, and the partition's final SDC of run 2026-12-26-release with its port budgets
+     - the constraints of each mode, and the partition's final SDC of run 2026-12-28-supply with its port budgets
    * - partition budgets and bus plan
      - the plan, Budgets and Bus plan
-     - bus plan held to the layout of run 2026-12-26-release by ``make signoff-bus-plan``
+     - bus plan held to the layout of run 2026-12-28-supply by ``make signoff-bus-plan``
 
-``make handoff`` wrote these 24 views and a manifest (``manifest.tsv``) on run 2026-12-26-release, and the flat checks read their netlist and parasitics from them.
+``make handoff`` wrote these 24 views and a manifest (``manifest.tsv``) on run 2026-12-28-supply, and the flat checks read their netlist and parasitics from them.
 
 Open items
 ----------
 
-The block is signed off at both levels on run 2026-12-26-release. The partition's release sign-off gives SIGNOFF PASS with 29 checks, and the top's gives SIGNOFF PASS with 30 checks. Flat timing passes in both modes at SS and FF (``func`` +21.4 ps of setup at SS and +6.4 ps of hold at FF, ``shift`` +127.5 ps and +6.2 ps), and so does the clock insertion across both levels (409.7 to 493.3 ps at SS, a spread of 83.6 ps). The SLVT share (19.8% in the top, 7.9% in the partition and 14.0% over the design), utilization (65.9% in the top, channels of 11.688 um), the bus plan, the bump check, the scan shift, the four-state reset and the static drop of both levels added (1.860% on VDD and 1.775% on VSS) pass on the same run.
+The in-chain sign-off of the top in run 2026-12-28-supply failed design, levels and record (SIGNOFF FAIL qm, 27 checks passed). Design failed on the bench count, because the sign-off bench listed 15 runs where at most 12 are allowed, and three of them now run in ``make sim`` alone. Levels failed because the top read the partition's in-chain report, which had failed record, and record failed because ``runs/signoff.csv`` still held the top's figures from before the repairs. None of the three judges the layout. After the partition's figures were recorded, its release sign-off on the same build gave SIGNOFF PASS qmb with 29 checks. The top's release sign-off on this layout is given by run 2026-12-28-release, which rebuilds it from an empty build.
 
-- The ECO stage is part of ``make signoff`` and edits only where the extracted routes miss. On the release run it read +21.45 ps of setup and +8.19 ps of hold in ``func`` and no clock pin over 60 ps at TT, so it made no edit. Forced on the same layout (run 2026-12-27-eco-forced), it added 4 cells, routed them clean and went through fill and the final stage, and that layout passes the top's sign-off and the flat checks.
-- The partition's timing views are optimistic for hold on its outputs. On a trial layout (run 2026-12-27-ndr-chain, not the release) the top read the path from ``u_qmb0`` output ``ur_next[0]`` to its station register at +14.4 ps of hold at FF with the partition's fast view, and flat timing read -6 ps on the same layout. Hold at the partition boundary should therefore be judged flat, as ``make signoff-flat-timing`` does. On the release layout the same path reads +25.9 ps with the view and +6 ps flat. Over all 86 registered outputs of the partition, the fast view's clock-to-output arc exceeds the partition's earliest path with the early derate by 19 to 40 ps at 10 fF, and the top's early derate takes back about 10 ps of it.
+@QM_RELEASE_SENTENCE@
+
+Flat timing of run 2026-12-28-supply passes in both modes at SS and FF (``func`` +10.6 ps of setup at SS and +7.0 ps of hold at FF, ``shift`` +89.8 ps and +6.3 ps), and so does the clock insertion across both levels (403.5 to 499.3 ps at SS, a spread of 95.8 ps). The SLVT share (18.9% in the top, 9.0% in the partition and 13.9% over the design), utilization (67.1% in the top and 63.8% in the partition, channels of 11.688 um), the bus plan, the bump check, the scan shift, the four-state reset and the static drop of both levels added (1.862% on VDD and 1.778% on VSS) pass on the same run.
+
+- The ECO stage is part of ``make signoff`` and edits only where the extracted routes miss. In run 2026-12-28-supply it found -32.30 ps of setup and 9 slew and capacitance violators, added 10 buffers, and ended at +10.56 ps of setup and +7.02 ps of hold in ``func``, and +5.29 ps of hold with the test ports free. Its closing count of 257 routing violations is the report of a router run that stopped on DRT-1231 and was started again, so after such a retry the count does not describe the written database, which the top's sign-off finds free of routing violations. Forced on the Release 1.0 layout (run 2026-12-27-eco-forced), the stage had added 4 cells, routed them clean and gone through fill and the final stage, and that layout passed the top's sign-off and the flat checks.
+- The partition's timing views are optimistic for hold on its outputs. On a trial layout (run 2026-12-27-ndr-chain, not the release) the top read the path from ``u_qmb0`` output ``ur_next[0]`` to its station register at +14.4 ps of hold at FF with the partition's fast view, and flat timing read -6 ps on the same layout. Hold at the partition boundary should therefore be judged flat, as ``make signoff-flat-timing`` does. On the layout of run 2026-12-28-supply the thinnest such path is from ``u_qmb0`` output ``ur_queue[3]`` to its station register, at +26.6 ps of hold at FF with the fast view in the top's sign-off and +10.2 ps flat (``make bus-slack``). On the partition of run 2026-12-27-chain, over all 86 registered outputs, the fast view's clock-to-output arc exceeded the partition's earliest path with the early derate by 19 to 40 ps at 10 fF, and the top's early derate takes back about 10 ps of it. That comparison was not repeated on the partition of run 2026-12-28-supply.
