@@ -806,7 +806,7 @@ Budgets
 Loops
 ~~~~~
 
-The workload run of the testbench measures 12 cycles for admission and 10 for the unlink loop, against 14 each, in the sign-off of run 2026-12-26-release, where the testbench passed on the RTL and on the synthesized and routed netlists alike. The tables set the plan's steps beside the RTL's. The bench measures only the totals, and the split is read from the RTL's pipeline registers. In both loops the partition holds one register more than the step tables above planned. The shard registers the row read and the window merge apart, and the walker registers its response after the merge. The partition latencies ``QMB_LOOKUP_LAT`` (5) and ``QMB_UNLINK_LAT`` (4) already count these registers.
+The workload run of the testbench measures 12 cycles for admission and 10 for the unlink loop, against 14 each, in the top's sign-off of run 2026-12-28-supply, where the testbench passed on the RTL and on the synthesized and routed netlists alike. The tables set the plan's steps beside the RTL's. The bench measures only the totals, and the split is read from the RTL's pipeline registers. In both loops the partition holds one register more than the step tables above planned. The shard registers the row read and the window merge apart, and the walker registers its response after the merge. The partition latencies ``QMB_LOOKUP_LAT`` (5) and ``QMB_UNLINK_LAT`` (4) already count these registers.
 
 .. list-table::
    :header-rows: 1
@@ -981,7 +981,7 @@ Each bus between the levels has one cycle of flight, from a register on one side
      - ``u_tracker``, station ``ec_credit``
      - 1
    * - status
-     - 14
+     - 15
      - out
      - 640 ps
      - 427 ps
@@ -999,83 +999,83 @@ Each bus between the levels has one cycle of flight, from a register on one side
 
 Unlink done and eviction credit are one row of the bus plan, one bit each way. The partition's reset pin (``rst_n``) has the same budget, launched from the station's ``part_rst_n``, and ``part_id`` is tied.
 
-Both sides are measured on the hand-off views of run 2026-12-26-release, whose partition layout and views are the same files as those of run 2026-12-26-qmb-chain. Setup is at SS and hold at FF, in ``func``. The partition's side is measured by ``make partition-bus-slack``, with ``HANDOFF`` set to that run's hand-off folder. It times the partition's netlist and extracted parasitics alone, with the functional SDC that its sign-off reads, against the budgets above, and takes the worst path from each bus's input ports or to its output ports. The flight is measured by ``make bus-slack`` in flat timing on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies.
+Both sides are measured on the hand-off views of run 2026-12-28-supply. They hold the partition's netlist and parasitics as its in-chain sign-off wrote them, on the layout that its release sign-off passed. Setup is at SS and hold at FF, in ``func``. The partition's side is measured by ``make partition-bus-slack``, with ``HANDOFF`` set to that run's hand-off folder. It times the partition's netlist and extracted parasitics alone, with the functional SDC that its sign-off reads, against the budgets above, and takes the worst path from each bus's input ports or to its output ports. The flight is measured by ``make bus-slack`` in flat timing on the netlists, parasitics and SDC that ``make signoff-flat-timing`` reads, taken through each bus's partition pins in all four copies.
 
-The partition's columns held figures of run 5 of 2026-12-25-qmb-route before, read by hand from that run's sign-off report. The partition was rebuilt from synthesis in run 2026-12-26-qmb-chain, and no figure moved by more than 3.0 ps (the lookup and status setup, both 3.0 ps less). The three port figures that the sign-off of run 2026-12-26-qmb-chain gives for its worst paths (setup +105.4 ps at ``fp_cell[1]``, hold +5.9 ps at ``ul_valid`` and +57.9 ps at ``ur_cell[5]``) are measured again exactly.
+The partition's sign-off on this layout gives its worst port paths as +131.7 ps of output setup at ``fp_cell[9]``, +145.9 ps of input setup at ``lk_share[3]`` and +57.0 ps of output hold at ``ur_queue[2]``, and the partition's columns below read them again within 0.2 ps. The difference comes from the register that the port budgets count from, because under sta the mean clock arrival also counts the register files' clock pins. The worst hold path of that sign-off (+11.2 ps at FF) lies inside the partition. Against Release 1.0 (run 2026-12-26-release) the thinnest partition side went from +105.4 to +131.7 ps in setup and from +5.9 to +17.5 ps in hold, and the thinnest flight from +540.0 to +523.9 ps in setup and from +6.4 to +10.2 ps in hold.
 
 .. list-table:: Worst slack of each bus (ps)
    :header-rows: 1
 
    * - Bus
-     - Partition side, setup (run 2026-12-26-release)
-     - Partition side, hold (run 2026-12-26-release)
-     - Flight, setup (run 2026-12-26-release)
-     - Flight, hold (run 2026-12-26-release)
+     - Partition side, setup (run 2026-12-28-supply)
+     - Partition side, hold (run 2026-12-28-supply)
+     - Flight, setup (run 2026-12-28-supply)
+     - Flight, hold (run 2026-12-28-supply)
    * - lookup
-     - +157.3
-     - +19.2
-     - +540.0
-     - +47.8
+     - +145.8
+     - +22.8
+     - +554.3
+     - +52.4
    * - drop result
-     - +211.9
-     - +63.5
-     - +659.5
-     - +13.1
+     - +191.4
+     - +62.6
+     - +693.1
+     - +11.7
    * - decrement
-     - +166.9
-     - +21.4
-     - +676.2
-     - +50.3
+     - +166.8
+     - +25.7
+     - +659.7
+     - +51.5
    * - unlink request
-     - +181.5
-     - +5.9
-     - +635.6
-     - +30.5
+     - +177.6
+     - +18.5
+     - +571.5
+     - +51.2
    * - unlink response
-     - +184.0
-     - +57.9
-     - +599.2
-     - +6.4
+     - +177.1
+     - +57.2
+     - +576.2
+     - +10.2
    * - link write
-     - +193.9
-     - +12.4
-     - +617.0
-     - +46.1
+     - +182.4
+     - +17.5
+     - +523.9
+     - +53.9
    * - free pointer supply
-     - +105.4
-     - +61.5
-     - +589.3
-     - +11.5
+     - +131.7
+     - +60.1
+     - +611.2
+     - +12.3
    * - pool take
-     - +212.3
-     - +23.4
-     - +673.5
-     - +46.7
+     - +209.1
+     - +21.6
+     - +629.8
+     - +50.5
    * - unlink done
-     - +212.1
-     - +21.4
-     - +710.8
-     - +45.7
+     - +184.6
+     - +31.2
+     - +587.1
+     - +57.4
    * - eviction credit
-     - +248.2
-     - +59.9
-     - +758.2
-     - +31.0
+     - +246.0
+     - +60.8
+     - +765.4
+     - +33.1
    * - status
-     - +216.5
-     - +62.3
-     - +688.3
-     - +30.9
+     - +206.6
+     - +62.6
+     - +709.9
+     - +19.9
    * - configuration
-     - +202.0
-     - +26.2
-     - +733.6
-     - +49.7
+     - +204.1
+     - +24.3
+     - +694.7
+     - +58.6
 
-- Every flight has at least 540 ps of setup slack, so no bus needs a repeater or a second cycle, and the margin of the loops is untouched.
-- The thinnest partition side in setup is the output ``fp_cell[1]`` at +105.4 ps. Its register in ``u_free`` is clocked at 249.5 ps at SS, and the inverter that drives the port buffer also feeds nine loads inside the partition. The thinnest input is the lookup's ``lk_index[5]`` at +157.3 ps, whose route to ``lk_index_q[5]`` passes five hold buffers. In hold the thinnest is the unlink request's ``ul_valid`` at +5.9 ps, into ``ul_valid_q``. The partition's reset pin keeps +195.1 ps of setup and +17.3 ps of hold on the partition side.
-- The partition's hold figures count from a zero minimum delay, so only the flight's figures apply across the edge. The thinnest bus is the unlink response at +6.4 ps (into the station's ``ur_next[0]`` from ``u_qmb0``), which is the worst hold path of the flat timing at FF, and the partition's reset pin reads +41.4 ps of hold and +730.1 ps of setup in the same flat timing.
-- The station clocks the data registers of the drop result, the unlink response and the free pointer supply through a clock gate enabled by the bus's valid bit, so the worst setup flight of the first two ends at the gate's enable. That of the free pointer supply ends at the station's ``fp_cell[1]`` register.
+- Every flight has at least 523.9 ps of setup slack, so no bus needs a repeater or a second cycle, and the margin of the loops is untouched.
+- The thinnest partition side in setup is the output ``fp_cell[9]`` at +131.7 ps, on a path that starts at ``u_link.pop_macro_q[0]``. The thinnest input is the lookup's ``lk_share[3]`` at +145.8 ps, into ``lk_share_q[3]``. In hold the thinnest is the link write's ``lw_data[12]`` at +17.5 ps, into ``lw_data_q[12]``. The partition's reset pin keeps +171.0 ps of setup and +26.6 ps of hold on the partition side.
+- The partition's hold figures count from a zero minimum delay, so only the flight's figures apply across the edge. The thinnest bus is the unlink response at +10.2 ps (into the station's ``ur_queue[3]`` from ``u_qmb0``), and the partition's reset pin reads +59.1 ps of hold and +685.5 ps of setup in the same flat timing. The worst hold path of the flat timing at FF (+7.0 ps) lies inside the top and crosses no bus.
+- The station clocks the data registers of the drop result, the unlink response and the free pointer supply through a clock gate enabled by the bus's valid bit, so the worst setup flight of all three ends at the gate's enable.
 
 .. list-table:: The partition's other budgets
    :header-rows: 1
@@ -1218,4 +1218,4 @@ Three effects use part of the spare time:
 - The budgets count from the mean clock arrival, so the skew between a station and a partition edge register, within the 100 ps above, falls on the bus.
 - The minimum input and output delays are zero, so hold across the boundary is seen only in flat timing, and is repaired on the top's side.
 
-In run 2026-12-26-release every flight keeps at least 540 ps of setup slack and 6.4 ps of hold in flat timing, with all three effects included (Partition ports).
+In run 2026-12-28-supply every flight keeps at least 523.9 ps of setup slack and 10.2 ps of hold in flat timing, with all three effects included (Partition ports).
