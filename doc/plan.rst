@@ -1119,7 +1119,7 @@ The partition's sign-off on this layout gives its worst port paths as +131.7 ps 
    * - keep-outs from the top
      - no top wire on M1 to M5 over a partition, buses across it on M6/M7 only
      - an obstruction on M1 to M5 over each copy but its 0.084 um pin strip, and no top wire below M6 inside a partition
-     - ``make signoff-bus-plan`` on run 2026-12-26-release
+     - ``make signoff-bus-plan`` on run 2026-12-28-supply
 
 Across both levels the insertion is 404 to 499 ps at SS on run 2026-12-28-supply, inside the 595 ps cap, with a spread of 96 ps against the limit of 100 ps (the integration notes, Clock insertion, give the figures by level).
 
