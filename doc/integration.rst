@@ -3,7 +3,7 @@ Nemertean-QM integration notes
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s pipeline, and a 12.8 Tb/s switch carries eight of them. Each is delivered as one hardened block, ``qm``, which holds four placed copies of the hardened partition ``qmb``. The ingress buffer writer sits on its west edge, the egress scheduler on its east edge and the APB host on its south edge. The ports, registers and resets are specified in the interface note. The floorplan, clocking, power feed and budgets are derived in the plan.
 
-The figures below come from run 2026-12-28-supply, which ``make signoff`` built from an empty build at commit ``05b4cbc``, and each names its run. That commit carries the repairs of design review rows S7 to S10: the free lists in sub-lists, a direct path from the push queue to the pool, ``st_backlog``, a ``POOL_DEPTH`` of 24, a status bus of 15 bits and the credit pulse counted one cycle later. Release 1.0 (run 2026-12-26-release, at commit ``c6f33f2``) was the layout before these repairs. The sign-off state of both levels is given under Open items.
+The figures below come from run 2026-12-28-supply, which ``make signoff`` built from an empty build at commit ``05b4cbc``, and each names its run. That commit carries the repairs of design review rows S7 to S10: the free lists in sub-lists, a direct path from the push queue to the pool, ``st_backlog``, a ``POOL_DEPTH`` of 24, a status bus of 15 bits and the credit pulse counted one cycle later. Run 2026-12-28-release rebuilt the same layout from an empty build and signed it off at both levels (Release 1.1). Release 1.0 (run 2026-12-26-release, at commit ``c6f33f2``) was the layout before these repairs.
 
 Neighbours
 ----------
@@ -306,9 +306,7 @@ The block is handed over as the views below. Each Liberty view is written in a s
 Open items
 ----------
 
-The in-chain sign-off of the top in run 2026-12-28-supply failed design, levels and record (SIGNOFF FAIL qm, 27 checks passed). Design failed on the bench count, because the sign-off bench listed 15 runs where at most 12 are allowed, and three of them now run in ``make sim`` alone. Levels failed because the top read the partition's in-chain report, which had failed record, and record failed because ``runs/signoff.csv`` still held the top's figures from before the repairs. None of the three judges the layout. After the partition's figures were recorded, its release sign-off on the same build gave SIGNOFF PASS qmb with 29 checks. The top's release sign-off on this layout is given by run 2026-12-28-release, which rebuilds it from an empty build.
-
-@QM_RELEASE_SENTENCE@
+The block is signed off at both levels on run 2026-12-28-release, which rebuilt the layout of run 2026-12-28-supply from an empty build folder with one ``make signoff SIGNOFF_FLAGS=--release`` (``strmcmp`` finds the GDS of each level equal). The partition's release sign-off gives SIGNOFF PASS with 29 checks, and the top's gives SIGNOFF PASS with 30 checks, with the same figures as run 2026-12-28-supply. Every check across the levels passes on both runs.
 
 Flat timing of run 2026-12-28-supply passes in both modes at SS and FF (``func`` +10.6 ps of setup at SS and +7.0 ps of hold at FF, ``shift`` +89.8 ps and +6.3 ps), and so does the clock insertion across both levels (403.5 to 499.3 ps at SS, a spread of 95.8 ps). The SLVT share (18.9% in the top, 9.0% in the partition and 13.9% over the design), utilization (67.1% in the top and 63.8% in the partition, channels of 11.688 um), the bus plan, the bump check, the scan shift, the four-state reset and the static drop of both levels added (1.862% on VDD and 1.778% on VSS) pass on the same run.
 

@@ -66,3 +66,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 2026-12-28-supply,05b4cbc,qmb,final,131.7,0,11.2,0,0,2133.5,15870,free-list repair of design review S7 to S10; 13613 cells at synthesis on the frozen outline (59.4% placed); detailed routing 15 min 35 s on 15 threads; in-chain release sign-off failed record only; SIGNOFF PASS qmb 29 checks after the record renewal of 49a453f
 2026-12-28-supply,05b4cbc,qm,route,-32.3,,7.0,0,0,,,detailed routing 1 h 28 min on 15 threads; 29300 violations after pass 0 and 0 after pass 5; setup and hold read by the ECO stage on the extracted routes
 2026-12-28-supply,05b4cbc,qm,final,10.6,0,6.3,0,0,9152,63380,ECO added 10 buffers (setup -32.3 to +10.6 ps); sign-off SIGNOFF FAIL 27 passed on design (15 bench runs) levels and record only; checks across the levels pass; clock spread 96 ps at SS
+2026-12-28-release,e393895,qmb,final,131.7,0,11.2,0,0,2133.5,15870,make signoff SIGNOFF_FLAGS=--release from an empty build; same layout as run 2026-12-28-supply (GDS equal by strmcmp); release sign-off SIGNOFF PASS qmb 29 checks
+2026-12-28-release,e393895,qm,route,-32.3,,7.0,0,0,,,detailed routing 1 h 18 min 21 s on 15 threads; same violations per pass as run 2026-12-28-supply
+2026-12-28-release,e393895,qm,final,10.6,0,6.3,0,0,9152,63380,release sign-off SIGNOFF PASS qm 30 checks; same layout as run 2026-12-28-supply (GDS equal by strmcmp); checks across the levels pass; chain 3 h 58 min to its last check

@@ -2,15 +2,15 @@
 
 Nemertean-QM is the queue manager of one 1.6 Tb/s switch pipeline. It admits or drops each arriving 256-byte cell with approximate fair dropping (AFD), links admitted cells into 128 queues in an 8,192-cell buffer, serves dequeue requests from the egress scheduler, and evicts head cells from the queues that most exceed their share when the buffer runs short. It runs at 937.5 MHz (1,067 ps) in ASAP7 and has two levels: the top `qm`, with the head table, the tail table and the shadow buffer, and the partition `qmb`, hardened once and placed four times, each copy with a quarter of the link memory and of the flow counts.
 
-![qm routed](runs/2026-12-26-release-small.png)
+![qm placed](runs/2026-12-28-release-small.png)
 
-The routed top of the release run (run 2026-12-26-release): the four partitions (dark), the shadow buffer in the west strip, the head and tail tables at the centre of the band, and the victim selection (blue) over most of the band.
+The placed top of the release run (run 2026-12-28-release): the four partitions (dark), the shadow buffer in the west strip, the head and tail tables at the centre of the band, and the victim selection (blue) over most of the band.
 
-Release 1.0 is the layout of run 2026-12-26-release, built from an empty build folder by `make signoff` at commit `c6f33f2`. Both levels pass their release sign-off: SIGNOFF PASS qmb with 29 checks and SIGNOFF PASS qm with 30 checks, each run with `--release`. Across the levels, flat timing, the clock insertion (410 to 493 ps at SS, spread 83 ps), the summed IR drop, the SLVT share, utilization, the bus plan, the scan shift and the four-state reset all pass. That chain did not run to the end as one command, because its release flags were wrong (see Release 1.0). Run 2026-12-27-chain then ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder at commit `1fd6c9c` to its last check as one command, with no step by hand, and rebuilt the same layout (GDS equal by `strmcmp` at both levels) with the same sign-off figures. The targets on the flow's own time are still missed (see Open items).
+Release 1.1 is the layout of run 2026-12-28-release, built from an empty build folder by one `make signoff SIGNOFF_FLAGS=--release` with the stage inputs of commit `e393895`; its sign-off runs compared their figures with `runs/signoff.csv` of commit `49e2329`, which changes no stage input. It carries the free-pointer supply and credit repairs of design review S7 to S10 (see RTL freeze). Both levels pass their release sign-off: SIGNOFF PASS qmb with 29 checks and SIGNOFF PASS qm with 30 checks, each run with `--release`. Across the levels, flat timing, the clock insertion (404 to 499 ps at SS, spread 96 ps), the summed IR drop, the SLVT share, utilization, the bus plan, the scan shift and the four-state reset all pass. The targets on the flow's own time are still missed (see Open items). Release 1.0, the layout before those repairs, is that of run 2026-12-26-release at commit `c6f33f2`.
 
 ## Targets and results
 
-The figures come from run 2026-12-26-release at commit `c6f33f2`: the top's and the partition's release sign-off runs, and the checks across the levels on the same build. Run 2026-12-27-chain at commit `1fd6c9c` rebuilt that layout from an empty build with one `make signoff`, and its release sign-off runs and checks across the levels read the same figures (runs/2026-12-27-chain.rst). The partition's layout and views in that run are the same files as in run 2026-12-26-qmb-chain (equal sha256 sums), so its figures are unchanged. Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
+The figures come from run 2026-12-28-release (stage inputs of commit `e393895`): the top's and the partition's release sign-off runs, and the checks across the levels on the same build (runs/2026-12-28-release.rst). Timing is at SS (0.63 V, 100 C) with scan flops, clock gates, 5% derates, 10% on the typical-only SRAM views and 32 ps of setup uncertainty, so every path through an SRAM is an estimate.
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
@@ -18,42 +18,44 @@ The figures come from run 2026-12-26-release at commit `c6f33f2`: the top's and 
 | Unlink rate (dequeues and evictions) | 1,000 per 1,000 cycles | 1,000 | same run |
 | Admission, descriptor to admit/drop | at most 14 cycles | 12 | same run |
 | Head unlink, back-to-back pointers of one queue | at most 14 cycles | 10 | same run |
-| Testbench runs | all pass | qm 16 of 16, qmb 15 of 15 | release sign-off of both levels (`bench`) |
-| Line and branch coverage | 90% | qm 100% and 99.2%, qmb 100% and 100% | same (`coverage`) |
-| Mutants caught, 30 over all modules (20 in control logic) | at least 26 (14) | qm 27 (20), qmb 26 (17) | same (`mutants`) |
-| Partition size | 11,800 cells planned (limit 24,000) | 11,800 at synthesis, 14,037 routed | release sign-off of `qmb` |
-| Top size | 58,515 cells planned (limit 117,000) | 57,448 at synthesis, 59,062 placed | release sign-off of `qm` |
+| Testbench runs | all pass | qm 12 of 12, qmb 12 of 12 in sign-off; 18 of 18 in `make sim` | release sign-off of both levels (`bench`); `make sim` at `a561688` |
+| Line and branch coverage | 90% | qm 100% and 99.3%, qmb 100% and 100% | same (`coverage`) |
+| Mutants caught, 30 over all modules (20 in control logic) | at least 26 (14) | qm 27 (20), qmb 26 (16) | same (`mutants`) |
+| Partition size | 11,800 cells planned (limit 24,000) | 13,613 at synthesis, 15,870 routed | release sign-off of `qmb`; routed count from its database |
+| Top size | 58,515 cells planned (limit 117,000) | 61,113 at synthesis (sign-off's count), 63,380 routed | release sign-off of `qm`; routed count from its database |
 | Die areas | 6,390 um2 and 58,994 um2, fixed at RTL freeze | 6,390.2 um2 and 58,994.1 um2 | both release sign-off runs (`goals`) |
-| Partition utilization | 54% at the start | 59.8% routed | run 2026-12-26-release |
-| Partition setup and hold slack, routed | 0 or more | +105.4 ps (SS), +5.9 ps (FF) | release sign-off of `qmb` |
-| Partition clock latency and skew | inside 250 ps | 229 ps mean, 30 ps skew, 19.1 ps clock-pin slew | run 2026-12-26-qmb-chain, the same layout |
-| Partition static IR drop | 1% | 0.20% | release sign-off of `qmb` |
+| Partition utilization | 54% at the start, outline frozen | 59.4% placed, 63.8% routed | floorplan check and `make signoff-utilization` |
+| Partition setup and hold slack, routed | 0 or more | +131.7 ps (SS), +11.2 ps (FF) | release sign-off of `qmb` |
+| Partition clock latency and skew | inside 250 ps | 232.8 ps mean, 31.7 ps skew, 22.8 ps clock-pin slew | same (`clocks`) |
+| Partition static IR drop | 1% | 0.201% (0.187% on VDD) | same |
 | Partition DRC, LVS | clean | 0 DRC, LVS traced clean (no device extraction in ASAP7) | same |
-| Top setup and hold slack, routed | 0 or more | func +21.4 ps setup (SS), +8.2 ps hold (FF); shift +127.5 ps setup (SS), +6.2 ps hold (FF) | release sign-off of `qm` |
-| Top static IR drop | 2% | 1.67% on VDD, 1.57% on VSS | same, fed at the bumps of `signoff/qm_bumps.toml`; an estimate between 1.67% and 3.91% (see Open items) |
+| Top setup and hold slack, routed | 0 or more | func +10.6 ps setup (SS), +7.0 ps hold (FF); shift +89.8 ps setup (SS), +6.3 ps hold (FF) | release sign-off of `qm` |
+| Top static IR drop | 2% | 1.68% on VDD, 1.58% on VSS | same, fed at the bumps of `signoff/qm_bumps.toml`; an estimate (see Open items) |
 | Top routing, DRC, LVS | clean | 0 violations after the router's pass 5, DRC clean, LVS clean | same |
-| Top clock-pin slew | 60 ps at TT | 54.2 ps | same (`clocks`) |
-| Top detailed routing | about an hour | 2 h 50 min on 15 threads (missed, see Open items) | run 2026-12-26-release |
-| Flat setup and hold slack, both levels | 0 or more | func +21 ps setup at SS, +6 ps hold at FF; shift +128 ps setup at SS, +6 ps hold at FF | `make signoff-flat-timing` on run 2026-12-26-release |
-| Clock insertion and skew across levels | 595 ps, 100 ps | 410 to 493 ps at SS, spread 83 ps; 260 to 303 ps at FF | `make signoff-clock-tree` on run 2026-12-26-release |
-| Static IR drop, both levels added | 3% per rail | 1.860% on VDD, 1.775% on VSS | `make signoff-ir` on run 2026-12-26-release |
-| SLVT share | at most 28% | qmb 7.9%, qm 19.8%, 14.0% over the design | `make signoff-slvt` on the same |
-| Plain channels, partition outline | at most 12 um, frozen outline | 11.688 um, outline as frozen; top utilization 65.9% | `make signoff-utilization` on the same |
-| Bus plan | plan's width, cycles and layers | 11 buses at each copy as planned, no top wire below M6 inside a partition | `make signoff-bus-plan` on the same |
-| Scan chains | every flop on a chain | chain 0 7,675 flops, chains 1 to 4 1,951 each, inverting, 0 wrong bits in 5 runs | `make scan-shift` on the same |
-| Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` on the same |
-| Sign-off at both levels | SIGNOFF PASS | qmb: SIGNOFF PASS, 29 checks; qm: SIGNOFF PASS, 30 checks; both with `--release` | runs/2026-12-26-release.rst |
+| Top clock-pin slew | 60 ps at TT | 51.6 ps | same (`clocks`) |
+| Top detailed routing | about an hour | 1 h 18 min on 15 threads (missed, see Open items) | run 2026-12-28-release |
+| Flat setup and hold slack, both levels | 0 or more | func +11 ps setup at SS, +7 ps hold at FF; shift +90 ps setup at SS, +6 ps hold at FF | `make signoff-flat-timing` |
+| Clock insertion and skew across levels | 595 ps, 100 ps | 404 to 499 ps at SS, spread 96 ps; 258 to 322 ps at FF | `make signoff-clock-tree` |
+| Static IR drop, both levels added | 3% per rail | 1.862% on VDD, 1.778% on VSS | `make signoff-ir` |
+| SLVT share | at most 28% | qmb 9.0%, qm 18.9%, 13.9% over the design | `make signoff-slvt` |
+| Plain channels, partition outline | at most 12 um, frozen outline | 11.688 um, outline as frozen; utilization 67.1% in the top and 63.8% in the partition | `make signoff-utilization` |
+| Bus plan | plan's width, cycles and layers | 11 buses at each copy as planned, no top wire below M6 inside a partition | `make signoff-bus-plan` |
+| Scan chains | every flop on a chain | chain 0 8,728 flops, chains 1 to 4 2,196 each, none inverting, 0 wrong bits in 5 runs | `make scan-shift` |
+| Control outputs after reset, four-state | never unknown | 0 unknown in 400 `clk` and 42 `pclk` cycles | `make reset-xsim` |
+| Sign-off at both levels | SIGNOFF PASS | SIGNOFF PASS qmb with 29 checks and SIGNOFF PASS qm with 30 checks, each run with `--release` | runs/2026-12-28-release.rst |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout that `make signoff` built at commit `c6f33f2` from an empty build folder (run 2026-12-26-release, runs/2026-12-26-release.rst), signed off with the release bars at both levels:
+Release 1.1 is the layout that `make signoff SIGNOFF_FLAGS=--release` built from an empty build folder in run 2026-12-28-release (runs/2026-12-28-release.rst), with the stage inputs of commit `e393895`, signed off with the release bars at both levels:
 
     signoff run -j 4 --release signoff/qmb.toml     SIGNOFF PASS qmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     signoff run -j 11 --release signoff/qm.toml     SIGNOFF PASS qm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The chain was started with `SIGNOFF_FLAGS='--release --record'`, and `signoff` refuses `--record` in a release run, so both levels' runs inside it stopped at once with SIGNOFF ERROR. The flow's stages were not affected. The partition's release run was started by hand beside the top's flow and the top's after the top's final stage, each with the command that `make signoff` runs, and the hand-off views, the flat checks and the IR sum, which read the top's sign-off, were run after it by their make targets. Commit `31981e3` makes `make signoff` take `SIGNOFF_FLAGS=--release` and stop on both flags together. It changes no stage of the flow, so commit `31981e3` rebuilds the same layout.
+Both layouts are the same as those of run 2026-12-28-supply, which built them at commit `05b4cbc` (`strmcmp` finds the GDS of each level equal).
 
-The release contains the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty of both levels at SS, TT and FF, SPEF at each corner, SDC of each mode and the partition's budget SDC, 24 files listed with their sha256 sums in `build/handoff/manifest.tsv`. The views are not committed. To rebuild them, check out `31981e3` or later, point `build/` at an empty folder and run `make signoff SIGNOFF_FLAGS=--release`. It rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels. On the build machine's 15 cores the stages of run 2026-12-26-release took about 6 hours in all, 2 h 50 min of it in the top's detailed routing. Run 2026-12-27-chain, the same command at commit `1fd6c9c`, ran to its last check in 5 h 10 min, 2 h 35 min of it in the top's detailed routing, and rebuilt the same layout.
+The release contains the RTL and testbench, the constraints, the flow and sign-off configuration, and the hand-off views that `make handoff` writes into `build/handoff`: GDS of the whole block and of the partition, the flat netlist, each level's netlist, LEF and Liberty of both levels at SS, TT and FF, SPEF at each corner, SDC of each mode and the partition's budget SDC, 24 files listed with their sha256 sums in `build/handoff/manifest.tsv`. The views are not committed. To rebuild them, check out `49e2329` or later, point `build/` at an empty folder and run `make signoff SIGNOFF_FLAGS=--release`. It rebuilds the partition, signs it off beside the top's flow, rebuilds the top against the partition's views, signs the top off, writes the hand-off views and runs the checks across the levels. On the build machine's 15 cores run 2026-12-28-release took 3 h 58 min to its last check, 1 h 18 min of it in the top's detailed routing. The ECO stage of `make signoff` is the only edit of a routed database; no ECO script or metal patch outside the flow was used.
+
+Release 1.0 was the layout of run 2026-12-26-release at commit `c6f33f2` (runs/2026-12-26-release.rst), before the repairs of design review S7 to S10.
 
 ## RTL freeze
 
@@ -125,18 +127,21 @@ Each level's sign-off run judges that level alone. `make signoff` builds the par
 | `make qm-bumps-check` | the bumps' feed points in `signoff/qm_bumps.toml`, which the top's sign-off reads, against a fresh floorplan | equal |
 | `make handoff` | GDS of the whole block and of the partition, the flat netlist (one `read_verilog`), each level's netlist, LEF and Liberty (SS, FF, TT), SPEF at SS, TT and FF, SDC of each mode and the partition's budget SDC, in `build/handoff` with a manifest of sha256 sums; the flat checks read their netlist and SPEF from it | every view written and listed |
 
-Neither SDC limits clock-path slew, so that has no check of its own. `make flat-cases` runs the flat checks on their bad inputs. Every check above passes on run 2026-12-26-release, the last four after the top's sign-off, which they read (see Release 1.0).
+Neither SDC limits clock-path slew, so that has no check of its own. `make flat-cases` runs the flat checks on their bad inputs. Every check above passes on run 2026-12-28-release, the last four after the top's sign-off, which they read (see Release 1.1).
 
 ## Open items
 
 Every miss of the sign-off command and of the checks above stands in `signoff/pending` with its reason. The main open items are:
 
-- Detailed routing of the top takes 2 h 35 min on 15 threads (run 2026-12-27-chain; 2 h 50 min in run 2026-12-26-release), most of it in the first three passes (26,658, 5,174 and 4,443 violations), against about an hour asked for. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst). A fourth attempt took the tree builder's non-default rule off every net before detailed routing, as the ECO stage does (run 2026-12-27-ndr-chain). The routing then took 1 h 08 min with a third of the CPU time, but the clock wires at the deck's spacing made the top's sinks 28 to 37 ps later at SS, and flat hold at FF fell to -6 ps on the partition outputs that the stations capture, so the change was taken back.
-- Hold at FF is +8.2 ps in func and +6.2 ps in shift at the top (run 2026-12-26-release), +5.9 ps in the partition and +6 ps in flat timing. On the layout of run 2026-12-27-ndr-chain the top's timing with the partition's fast view read the path from `u_qmb0` output `ur_next[0]` to its station register at +14.4 ps, where flat timing read -6 ps. The partition views are therefore optimistic for hold on partition outputs, by about 20 ps on that path, and neither the top's hold repair nor the ECO gate sees the difference. Only the flat check does. On the release layout the same path reads +25.9 ps with the view and +6 ps flat. The view has one arc from the clock to each output, the latest path without derates (200.5 ps on `ur_next[0]`), which the top uses for both setup and hold, where the partition's earliest path with its early derate is 182.1 ps (run 2026-12-27-ndr-chain). Over all 86 registered outputs the view's arc exceeds that earliest path by 19 to 40 ps at 10 fF (median 28 ps), of which the top's early derate takes back about 10 ps.
-- The ECO stage is part of `make signoff` and edits only when the extracted routes miss. On run 2026-12-26-release it read +21.45 ps of setup and +8.19 ps of hold and stood down. Forced on that run's routed database, its routing had kept about 1,150 metal spacings on M1 and M2 after three passes (runs/2026-12-27-eco.rst), all of them at clock pins beside the supply rails, because the router on its second visit of a routed database holds those pins to the tree builder's non-default rule (double spacing on M1 to M3). With the rule taken off every net, the same router with no edit ended its first pass with no violation (1,147 with the rule), and the stage now does that before its routing. Forced again with that change, its first round routed its 4 new cells and 8 nets clean (92, 3, 2 and 0 violations after passes 0 to 3, 44.5 min on 6 threads) at +21.49 ps of setup and +8.19 ps of hold (runs/2026-12-27-eco-ndr.rst). Forced once more on the routed database of run 2026-12-27-chain, it ran to the end (run 2026-12-27-eco-forced): the same first round, a second round with nothing to route that skipped the router, fill and the final stage. That layout passes the top's sign-off (SIGNOFF PASS qm, 30 checks, hold +8.2 ps against +6.2 ps without the edits) and the flat timing, clock and IR checks on its own hand-off views. A round whose first pass leaves violations costs a second whole-die pass, about an hour on 6 threads in all.
-- `make signoff` ran as one command from an empty build to its last check in 5 h 10 min (run 2026-12-27-chain), against about five hours. The top's detailed routing is 2 h 35 min of it and the partition's flow about an hour, and the steps that do not read each other's results run side by side. Two trials on 4 and 6 threads ran beside the chain's first two hours. With the fourth routing attempt the chain took 4 h 14 min, but its flat hold failed (run 2026-12-27-ndr-chain). The supply mesh above M5 and its via stacks take about a fifth of the top's routing time (runs/2026-12-27-eco.rst).
+- Detailed routing of the top takes 1 h 18 min on 15 threads in run 2026-12-28-release (1 h 28 min in run 2026-12-28-supply, 2 h 35 min in run 2026-12-27-chain on the layout of Release 1.0), most of it in the first three passes (29,300, 5,352 and 4,965 violations), against about an hour asked for. Why the repaired layout routes faster than Release 1.0, with more violations in the first pass, was not found. Three attempts missed it: global-routing adjustments of 0.5, 0.4, 0.3 and 0.15 from M2 up (run 2026-12-25-qm-gds, first pass 38,887 violations against 39,567), the M5 strap halo at the partitions' pin edges (run 2026-12-26-qm-make, which ended the leftover violations but not the time), and two sites of padding on the victim selection (10 to 17% fewer violations, 3 h 13 min to 2 h 47 min). Stronger adjustments (M2 0.6, M3 0.45) took a quarter of the M2 demand off at global routing but cost 42 ps of setup before repair, and were not taken to detailed routing (runs/2026-12-26-chain.rst). A fourth attempt took the tree builder's non-default rule off every net before detailed routing, as the ECO stage does (run 2026-12-27-ndr-chain). The routing then took 1 h 08 min with a third of the CPU time, but the clock wires at the deck's spacing made the top's sinks 28 to 37 ps later at SS, and flat hold at FF fell to -6 ps on the partition outputs that the stations capture, so the change was taken back.
+- Hold at FF is +7.0 ps in func and +6.3 ps in shift at the top (run 2026-12-28-release), +11.2 ps in the partition and +7 ps (func) and +6 ps (shift) in flat timing. On the layout of run 2026-12-27-ndr-chain the top's timing with the partition's fast view read the path from `u_qmb0` output `ur_next[0]` to its station register at +14.4 ps, where flat timing read -6 ps. The partition views are therefore optimistic for hold on partition outputs, by about 20 ps on that path, and neither the top's hold repair nor the ECO gate sees the difference. Only the flat check does. On the layout of Release 1.0 the same path read +25.9 ps with the view and +6 ps flat. On the layout of Release 1.1 the thinnest partition output into a station register, `ur_queue[3]` of `u_qmb0`, reads +26.6 ps with the view and +10.2 ps flat (run 2026-12-28-supply, `make bus-slack`). The view has one arc from the clock to each output, the latest path without derates (200.5 ps on `ur_next[0]`), which the top uses for both setup and hold, where the partition's earliest path with its early derate is 182.1 ps (run 2026-12-27-ndr-chain). Over all 86 registered outputs the view's arc exceeds that earliest path by 19 to 40 ps at 10 fF (median 28 ps), of which the top's early derate takes back about 10 ps.
+- The ECO stage is part of `make signoff` and edits only when the extracted routes miss. In run 2026-12-28-supply it read -32.30 ps of setup and nine slew and capacitance violators, added 10 buffers and ended at +10.56 ps of setup and +7.02 ps of hold; run 2026-12-28-release repeated the same edits with the same figures. After its first round's router stopped with DRT-1231 and ran again in the same session, the stage printed 257 routing violations (136 of them shorts, all on `u_victim` nets), and round 2's report is the same file byte for byte. OpenROAD's `drt::check_drc` in a fresh session found none of them in 2 x 2 um windows around the first 12 entries of the final database, and the top's sign-off passes `routing`, `drc` and `lvs`, so the count describes the router's state, not the database (runs/2026-12-28-supply.rst). A whole-die check was not completed (the kernel stopped it for memory), and the stage does not gate on the count. On run 2026-12-26-release it read +21.45 ps of setup and +8.19 ps of hold and stood down. Forced on that run's routed database, its routing had kept about 1,150 metal spacings on M1 and M2 after three passes (runs/2026-12-27-eco.rst), all of them at clock pins beside the supply rails, because the router on its second visit of a routed database holds those pins to the tree builder's non-default rule (double spacing on M1 to M3). With the rule taken off every net, the same router with no edit ended its first pass with no violation (1,147 with the rule), and the stage now does that before its routing. Forced again with that change, its first round routed its 4 new cells and 8 nets clean (92, 3, 2 and 0 violations after passes 0 to 3, 44.5 min on 6 threads) at +21.49 ps of setup and +8.19 ps of hold (runs/2026-12-27-eco-ndr.rst). Forced once more on the routed database of run 2026-12-27-chain, it ran to the end (run 2026-12-27-eco-forced): the same first round, a second round with nothing to route that skipped the router, fill and the final stage. That layout passes the top's sign-off (SIGNOFF PASS qm, 30 checks, hold +8.2 ps against +6.2 ps without the edits) and the flat timing, clock and IR checks on its own hand-off views. A round whose first pass leaves violations costs a second whole-die pass, about an hour on 6 threads in all.
+- `make signoff` ran as one command from an empty build to its last check in 3 h 58 min (run 2026-12-28-release), within the five hours asked for (5 h 10 min in run 2026-12-27-chain on the layout of Release 1.0). The top's detailed routing is 1 h 18 min of it, the ECO stage 45 min and the partition's flow 40 min, and the steps that do not read each other's results run side by side. The landing test and the bus and port slack reports ran beside the chain's first two hours. The supply mesh above M5 and its via stacks take about a fifth of the top's routing time (runs/2026-12-27-eco.rst).
 - The top's IR drop is an estimate between two bounds. The partition's abstract gives its supply straps as 5.4 um segments (plan, Power), since the top's grid analysis draws a block's current at the centre of each pin shape. With the segments the top reads 1.67% on VDD (sign-off of run 2026-12-25-qm-grid); with whole straps it put the partition's 41.7 mW on one line across its middle and read 3.91% (grid trial in runs/2026-12-25-qm-grid.rst). The partition's cells draw their current along the whole strap, so the segmented figure is the nearer one, and 3.91% is the upper bound.
+- The clock insertion across both levels spreads 96 ps at SS against the limit of 100 ps (83 ps on Release 1.0), from the top's earliest flops in `u_victim` to the shadow buffer's clock pin; the partitions' own flops spread 44 ps.
+- The partition's utilization is 59.4% placed and 63.8% routed (run 2026-12-28-supply), above the 54% that its outline started at, because the repairs of design review S7 to S10 came after the outline was frozen. The floorplan check of the landing test holds the frozen outline and a utilization of at least 54%.
 - The RTL changes after freeze moved the top's mutant sample. A phase of the `registers` run (`deep_queues`, queues 121 to 127 past 1,024 cells) catches one of its survivors. Another was the never-true term of `qm_dequeue`, removed with this finding as its reason (see RTL freeze); its place in the sample went to a bit of the dequeue count, which the `core_reset` run catches, and the top now catches 27 of 30. The other three survivors cannot change the ports or registers: the tracker's match feeds only the protocol-error flag, hash bits 31:12 are stored in the shadow buffer but never read, and bit 15 of a flow count never rises. The hash bits are the flow hash that the specification gives the shadow buffer, so they stay.
+- The partition's sign-off leaves eight mutants uncaught by the 12 runs of its sign-off bench, which holds no more: four of the 30 of the whole sample and four of the 20 in control logic (numbers of run 2026-12-28-supply). Three are in the free lists (`qmb_free`, numbers 9, 28 and 92). `make sim` runs `free_supply_links`, which catches 9 and 92, and `free_supply_empty`, which caught 28 with each of the seeds 1 to 9 tried, but neither is in the sign-off bench. The other five (5, 13, 96, 97 and 99) change only the partition's protocol-error flag, the tracker's bits behind it or a push into a full decrement queue, which no legal input produces.
 - The flow-count register read can return zero when its lookup gave its read slot to a queued decrement (interface note, Registers).
 - The eviction choice reads the ready state three cycles before the issue (interface note, Eviction), so a queue of higher excess can be passed over for a few cycles.
 - The eviction credit stall of design review row R3 cannot be seen at the pins with `ENTRIES` at 32, because the eviction loop needs 13 entries.
